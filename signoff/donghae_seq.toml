@@ -1,0 +1,128 @@
+# donghae_seq sign-off configuration
+include = "signoff/donghae_seq.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/donghae_seq/1_synth.v"
+odb = "build/donghae_seq/6_final.odb"
+gds = "build/donghae_seq/6_final.gds"
+
+# Macros and the hardened site
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "seq_site"
+lef = "build/seq_site/abstract/seq_site.lef"
+gds = "build/seq_site/6_final.gds"
+lib = { slow = "build/seq_site/abstract/seq_site_slow.lib", typical = "build/seq_site/abstract/seq_site_typ.lib", fast = "build/seq_site/abstract/seq_site_fast.lib" }
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/donghae_seq.func.sdc"]
+
+[[mode]]
+name = "standby"
+sdc = ["constraints/donghae_seq.standby.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/donghae_seq.shift.sdc"]
+
+# Port budgets in shift
+# The functional ports keep their budgets against clk_vec, which also clocks the register port in test mode.
+[[timing.port]]
+name = ["scan_in", "scan_out"]
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = ["site*_code*"]
+modes = ["shift"]
+output_ns = [0.0, 4.3]
+
+[[timing.port]]
+name = ["site*_fail*"]
+modes = ["shift"]
+input_ns = [0.0, 3.9]
+
+[[timing.port]]
+name = ["load_*"]
+modes = ["shift"]
+input_ns = [0.0, 3.4]
+output_ns = [0.0, 3.4]
+
+[[timing.port]]
+name = ["reg_*"]
+modes = ["shift"]
+input_ns = [0.0, 16.0]
+output_ns = [0.0, 16.0]
+
+# Scan ports outside shift, where the chain ends carry functional values
+# 1.5 ns at the pins leaves the route across the die and the site's own 4.0 ns inside the cycle.
+[[timing.port]]
+name = ["scan_in", "scan_out"]
+modes = ["func", "standby"]
+input_ns = [0.0, 1.5]
+output_ns = [0.0, 1.5]
+
+# Drivers and loads
+[[timing.port]]
+name = ["clk_vec", "clk_reg"]
+driver = "sg13g2_buf_8"
+
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_4"
+load_ff = 20.0
+
+[timing]
+max_fanout = 8
+
+# Crossings and asynchronous inputs
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regport.send", "access_done"]
+reason = "the request and completion levels of the register port's four-phase handshake, each through a two-flop synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["access_we", "access_addr", "access_wdata"]
+reason = "registered in clk_reg as the request rises and held until the acknowledge falls, and clk_vec takes them only after the synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["access_rdata"]
+to = ["reg_rdata"]
+reason = "held in clk_vec from the completion until the request falls, and reg_rdata takes it only when the synchronised completion sets reg_ack"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_vec_n", "rst_reg_n"]
+modes = ["func", "standby"]
+reason = "asserted asynchronously and released through a two-flop reset synchroniser in its own clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["vdd_site_good"]
+to = ["u_power.u_good_sync.stage1"]
+reason = "the site supply's power-good pin, read in clk_vec through a two-flop synchroniser"
+
+[[crossing]]
+scheme = "other"
+from = ["vdd_site_good"]
+to = ["u_power.loss"]
+reason = "a low on the pin sets the power-loss flop asynchronously, so iso_en rises without a clock. clk_vec logic reads the flop only through its own synchroniser, and a register write clears it once the pin is high again"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan stage of the flow swaps the top's flops, ties its clock gates' test pins to test_mode and stitches the chains, whose ends in the sites change with them"
