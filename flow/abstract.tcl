@@ -1,0 +1,43 @@
+# Abstract of a placed partition for its parent, as LEF and as the Liberty view of one corner
+source $::env(FLOW_DIR)/setup.tcl
+read_db $build/6_dplace.odb
+design_setup
+
+# Constraints without the driving cells
+# write_timing_model would count the clock port's driver into every arc and hide hold misses at the parent.
+# The SDC sources its neighbours, so the whole folder is copied without set_driving_cell commands.
+set views $::env(BLOCK_VIEWS)
+set copies $views/sdc
+file mkdir $copies
+foreach file [glob [file dirname $::env(SDC_FILE)]/*.sdc] {
+  set source [open $file]
+  set kept {}
+  set skip 0
+  foreach line [split [read $source] "\n"] {
+    if {[regexp {^\s*set_driving_cell\M} $line]} {
+      set skip 1
+    }
+    if {!$skip} {
+      lappend kept $line
+    }
+    if {![regexp {\\$} $line]} {
+      set skip 0
+    }
+  }
+  close $source
+  set sink [open $copies/[file tail $file] w]
+  puts $sink [join $kept "\n"]
+  close $sink
+}
+set sdc $copies/[file tail $::env(SDC_FILE)]
+read_sdc $sdc
+estimate_parasitics -placement
+
+# The parent applies its own derates to the block's arcs, so the views are written without them.
+set_timing_derate -early 1.0
+set_timing_derate -late 1.0
+
+write_timing_model -library_name ${level}_$corner -cell_name $level $views/${level}_$corner.lib
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $views/$level.lef
+}

@@ -1,0 +1,39 @@
+# Flow settings of the top level donghae_seq, by stage
+
+# synthesis
+set synth_blackboxes {seq_site}
+set synth_parameters {}
+set clock_gate_min_registers 8
+set abc_clock_period_ps 8574
+
+# floorplan
+set macro_masters {RM_IHPSG13_1P_512x64_c2_bm_bist}
+set block_masters {seq_site}
+set core_margin 5
+set south_strip 50
+set site_margin 60
+set site_channel 40
+set bus_channel 110
+set macro_spine 90
+set macro_gap 130
+set macro_halo 20
+set macro_halo_pin_side 10
+set site_halo_side 2
+set site_halo_edge 5
+set pin_layer Metal4
+set west_pin_layer Metal3
+set pin_corner_margin 40
+set north_pins {
+  reg_req reg_we reg_addr reg_wdata reg_ack reg_rdata clk_reg rst_reg_n
+  clk_vec rst_vec_n vdd_site_good
+  test_mode scan_en scan_in scan_out
+}
+set west_pins {load_valid load_data load_ready}
+set top_routing_layer TopMetal2
+
+# scan
+set scan_chains 8
+set scan_stitch_script ""
+
+# placement
+set place_density 0.60

@@ -1,0 +1,84 @@
+# Top outline, partitions, pattern memory strips and pins
+
+# Four sites with their margins and channels set the width, and the die is 1.6:1.
+# The channel is rounded down to the placement grid, since it may not exceed its width.
+set site_master [[ord::get_db] findMaster seq_site]
+set site_width [expr {[$site_master getWidth] / 1000.0}]
+set site_height [expr {[$site_master getHeight] / 1000.0}]
+set site_channel [expr {floor($site_channel / 0.48) * 0.48}]
+set die_width [snap [expr {4 * $site_width + 2 * $site_margin + 3 * $site_channel}] 0.48]
+set die_height [snap [expr {$die_width / 1.6}] 0.42]
+set core_x [snap $core_margin 0.48]
+set core_y [snap $core_margin 0.42]
+set row_count [expr {int(($die_height - 2 * $core_y) / 3.78)}]
+initialize_floorplan -site CoreSite \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_x $core_y [expr {$die_width - $core_x}] [expr {$core_y + $row_count * 3.78}]]
+routing_tracks
+
+# Sites
+# The channels between sites are plain. A blockage keeps cells out of each, and its straps carry VDD and VSS
+# down to the south strip. The sites' own halos are kept small, since pdngen cuts straps at halos.
+set site_y [snap $south_strip 0.42]
+foreach inst [macros_of seq_site] {
+  regexp {u_site(\d)} [$inst getName] -> k
+  set x [snap [expr {$site_margin + $k * ($site_width + $site_channel)}] 0.48]
+  place_macro -macro_name [$inst getName] -location [list $x $site_y] -orientation R0
+  keep_out $inst $site_halo_side $site_halo_edge $site_halo_side $site_halo_edge
+  if {$k > 0} {
+    set channel_x [expr {$x - $site_channel}]
+    create_blockage -region [list $channel_x $site_y $x [expr {$site_y + $site_height}]]
+  }
+}
+
+# Pattern memory
+# Bank 0 is strip A (R0, pins down) and bank 1 strip B (MX, pins up), so both face the spine's capture
+# registers. Column c holds bits 64c+63 to 64c and stands c columns from the west.
+set sram_master [[ord::get_db] findMaster RM_IHPSG13_1P_512x64_c2_bm_bist]
+set sram_width [expr {[$sram_master getWidth] / 1000.0}]
+set sram_height [expr {[$sram_master getHeight] / 1000.0}]
+set strip_b_y [snap [expr {$site_y + $site_height + $bus_channel}] 0.42]
+set strip_a_y [snap [expr {$strip_b_y + $sram_height + $macro_spine}] 0.42]
+set first_x [expr {($die_width - 4 * $sram_width - 3 * $macro_gap) / 2}]
+foreach inst [macros_of RM_IHPSG13_1P_512x64_c2_bm_bist] {
+  regexp {bank(\d+)_col(\d+)} [$inst getName] -> bank column
+  set x [snap [expr {$first_x + $column * ($sram_width + $macro_gap)}] 0.48]
+  if {$bank == 0} {
+    place_macro -macro_name [$inst getName] -location [list $x $strip_a_y] -orientation R0
+    keep_out $inst $macro_halo $macro_halo_pin_side $macro_halo $macro_halo
+  } else {
+    place_macro -macro_name [$inst getName] -location [list $x $strip_b_y] -orientation MX
+    keep_out $inst $macro_halo $macro_halo $macro_halo $macro_halo_pin_side
+  }
+}
+
+# South pins
+# Each site's vector pins stand right below the same pins of that site, in its formatter order.
+foreach inst [macros_of seq_site] {
+  regexp {u_site(\d)} [$inst getName] -> k
+  set origin [lindex [$inst getOrigin] 0]
+  foreach mterm [$site_master getMTerms] {
+    set name [$mterm getName]
+    if {![regexp {^(code|fail|code_valid)(\[\d+\])?$} $name]} {
+      continue
+    }
+    set box [$mterm getBBox]
+    set x [expr {($origin + ([$box xMin] + [$box xMax]) / 2) / 1000.0}]
+    place_pin -pin_name site${k}_$name -layer $pin_layer -location [list $x 0.36] -pin_size {0.2 0.72} \
+      -force_to_die_boundary -placed_status
+  }
+}
+
+# North and west pins
+# The loader sits at the west end of the spine, so its pins span the two strips and the spine.
+set north {}
+foreach port $north_pins {
+  lappend north {*}[port_bits $port]
+}
+edge_pins $north north $pin_layer $pin_corner_margin [expr {$die_width - $pin_corner_margin}]
+
+set west {}
+foreach port $west_pins {
+  lappend west {*}[port_bits $port]
+}
+edge_pins $west west $west_pin_layer $strip_b_y [expr {$strip_a_y + $sram_height}]

@@ -1,0 +1,72 @@
+# Views, wire models and timing setup shared by the OpenROAD stages
+
+set level $::env(LEVEL)
+set build $::env(BUILD_DIR)
+source $::env(FLOW_DIR)/$level.tcl
+source $::env(FLOW_DIR)/kit.tcl
+set_thread_count 4
+
+# Physical views
+read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+foreach macro $macro_masters {
+  read_lef $kit/sg13g2_sram/lef/$macro.lef
+}
+foreach block $block_masters {
+  read_lef $::env(BLOCK_VIEWS)/$block.lef
+}
+
+# Timing views of one corner
+set corner slow
+if {[info exists ::env(CORNER)]} {
+  set corner $::env(CORNER)
+}
+read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_[dict get $cell_corners $corner].lib
+foreach macro $macro_masters {
+  read_liberty $kit/sg13g2_sram/lib/${macro}_[dict get $macro_corners $corner].lib
+}
+foreach block $block_masters {
+  read_liberty $::env(BLOCK_VIEWS)/${block}_$corner.lib
+}
+
+# Cell choices and wire models, set once a design is linked
+proc design_setup {} {
+  set_dont_use $::dont_use_cells
+
+  # Per-layer values are the open flow's IHP correlation against extraction. We keep them until our own
+  # routed runs give better ones.
+  set_layer_rc -layer Metal1 -resistance 8.54576E-03 -capacitance 1e-10
+  set_layer_rc -layer Metal2 -resistance 2.53519E-03 -capacitance 1.69121E-04
+  set_layer_rc -layer Metal3 -resistance 1.54329E-03 -capacitance 1.82832E-04
+  set_layer_rc -layer Metal4 -resistance 6.31424E-04 -capacitance 1.66454E-04
+  set_layer_rc -layer Metal5 -resistance 6.84051E-04 -capacitance 8.57431E-05
+  set_layer_rc -via Via1 -resistance 2.0E-3
+  set_layer_rc -via Via2 -resistance 2.0E-3
+  set_layer_rc -via Via3 -resistance 2.0E-3
+  set_layer_rc -via Via4 -resistance 2.0E-3
+  set_layer_rc -via TopVia1 -resistance 0.4E-3
+  set_layer_rc -via TopVia2 -resistance 0.22E-3
+  set_wire_rc -signal -resistance 2.07259E-03 -capacitance 1.73072E-04
+  set_wire_rc -clock -resistance 2.48603E-03 -capacitance 1.44812E-04
+}
+
+# Constraints, with 5% derates on cells and nets
+proc read_constraints {} {
+  read_sdc $::env(SDC_FILE)
+  set_timing_derate -early -cell_delay 0.95
+  set_timing_derate -early -net_delay 0.95
+  set_timing_derate -late -cell_delay 1.05
+  set_timing_derate -late -net_delay 1.05
+}
+
+proc write_timing_reports {stage} {
+  set reports $::build/reports
+  file mkdir $reports
+  report_tns > $reports/${stage}_timing.txt
+  report_wns >> $reports/${stage}_timing.txt
+  report_worst_slack -max >> $reports/${stage}_timing.txt
+  report_worst_slack -min >> $reports/${stage}_timing.txt
+  report_checks -path_delay max -group_path_count 20 -sort_by_slack -fields {slew capacitance fanout} \
+    -format full_clock_expanded > $reports/${stage}_paths.txt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${stage}_electrical.txt
+}
