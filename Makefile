@@ -13,7 +13,7 @@ FORCE:
 
 LEVEL ?= seq_site
 LOOKAHEAD_LINES ?= 4
-SITE_WIDTH ?= 890
+SITE_WIDTH ?= 950
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 SITE_SDC ?= constraints/seq_site.func.sdc
 TOP_SDC ?= constraints/donghae_seq.func.sdc

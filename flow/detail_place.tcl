@@ -1,9 +1,16 @@
-# Detailed placement and the placed timing at the slow corner
+# Detailed placement, setup repair and the placed timing at the slow corner
 source $::env(FLOW_DIR)/setup.tcl
 read_db $build/5_gplace.odb
 design_setup
 read_constraints
 
+detailed_placement
+estimate_parasitics -placement
+
+# Setup repair
+# Paths are repaired to a margin that leaves room for the clock tree's skew and the routed wires. Hold is left
+# to the stages after the tree, where the clock arrivals are known.
+repair_timing -setup -setup_margin $setup_repair_margin
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -33,3 +33,4 @@ set scan_stitch_script ""
 
 # placement
 set place_density 0.60
+set setup_repair_margin 0.2

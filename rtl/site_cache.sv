@@ -237,30 +237,38 @@ module site_cache (
   end
 
   // Pinned bits
+  // A victim is never pinned, so a fill start leaves the pinned bits alone.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pinned_q <= '0;
     end else if (flush || !loop_active) begin
       pinned_q <= '0;
     end else if (fill_cancel) begin
-      pinned_q <= (pinned_q | pin_mask) & ~inv_mask & ~start_mask & ~fill_way_mask;
+      pinned_q <= (pinned_q | pin_mask) & ~inv_mask & ~fill_way_mask;
     end else begin
-      pinned_q <= (pinned_q | pin_mask) & ~inv_mask & ~start_mask;
+      pinned_q <= (pinned_q | pin_mask) & ~inv_mask;
     end
   end
 
   // Tags and victim pointers
+  // A fill writes its tag and moves its set's pointer in its first cycle, from its registered way, so that the
+  // victim choice drives neither. Nothing reads them earlier: the filling way is invalid until the fill finishes,
+  // and no other fill starts while this one runs.
+  logic fill_first;
+
+  assign fill_first = fill_active_q && fill_vector_q == 2'd1;
+
   always_ff @(posedge clk) begin
-    if (fill_start) begin
-      tag_q[{fill_set, victim_way}] <= fill_tag;
+    if (fill_first) begin
+      tag_q[{fill_set, fill_way_q}] <= fill_tag;
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pointer_q <= '0;
-    end else if (fill_start) begin
-      pointer_q[fill_set] <= victim_way + 2'd1;
+    end else if (fill_first) begin
+      pointer_q[fill_set] <= fill_way_q + 2'd1;
     end
   end
 
@@ -338,9 +346,16 @@ module site_cache (
   end
 
   // Checks
-  logic [ENTRIES-1:0] held;
+  logic [ENTRIES-1:0]      held;
+  logic [ENTRIES-1:0][4:0] held_tag;
 
   assign held = valid_q | fill_way_mask;
+
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      held_tag[e] = fill_first && fill_way_mask[e] ? fill_tag : tag_q[e];
+    end
+  end
 
   assert property (@(posedge clk) disable iff (!rst_n)
     !(write_en && read_en && write_addr == read_addr));
@@ -349,7 +364,10 @@ module site_cache (
     !read_en || issue_valid[issue_way] || (issue_filling && issue_way == fill_way_q && issue_vector < fill_vector_q));
 
   assert property (@(posedge clk) disable iff (!rst_n)
-    !fill_active_q || (fill_valid && !valid_q[{fill_set, fill_way_q}] && tag_q[{fill_set, fill_way_q}] == fill_tag));
+    !fill_active_q || (fill_valid && !valid_q[{fill_set, fill_way_q}] && held_tag[{fill_set, fill_way_q}] == fill_tag));
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !fill_start || (!pinned_q[{fill_set, victim_way}] && !read_exclude[victim_way]));
 
   for (genvar s = 0; s < SETS; s++) begin : g_set_checks
     assert property (@(posedge clk) disable iff (!rst_n)
@@ -358,7 +376,7 @@ module site_cache (
     for (genvar i = 0; i < WAYS; i++) begin : g_way
       for (genvar j = i + 1; j < WAYS; j++) begin : g_other
         assert property (@(posedge clk) disable iff (!rst_n)
-          !(held[WAYS*s+i] && held[WAYS*s+j] && tag_q[WAYS*s+i] == tag_q[WAYS*s+j]));
+          !(held[WAYS*s+i] && held[WAYS*s+j] && held_tag[WAYS*s+i] == held_tag[WAYS*s+j]));
       end
     end
   end

@@ -56,13 +56,17 @@ module site_sequencer (
   logic [3:0]  e0_epoch;
 
   // loop stack, entry 0 innermost
-  logic        level_valid   [4];
-  logic [11:0] level_top     [4];
-  logic [11:0] level_end     [4];
-  logic [11:0] level_fall    [4];
-  logic [11:0] level_count   [4];
-  logic        level_match   [4];
-  logic        level_forever [4];
+  typedef struct packed {
+    logic [11:0] top;
+    logic [11:0] last;
+    logic [11:0] fall;
+    logic [11:0] count;
+    logic        match;
+    logic        endless;
+  } level_t;
+
+  logic   level_valid [4];
+  level_t level       [4];
 
   // field decode
   logic [3:0]  opcode;
@@ -85,33 +89,107 @@ module site_sequencer (
   logic at_end;
   logic last_pass;
   logic match_exit;
-  logic loop_repeat;
-  logic pop;
-  logic push;
-  logic overflow;
-  logic kill;
 
   assign issue_req = running_q;
   assign issue_addr = addr_q;
   assign issue_fire = running_q && issue_hit;
-  assign in_match = level_valid[0] && level_match[0];
-  assign at_end = level_valid[0] && addr_q == level_end[0];
-  assign last_pass = level_count[0] == 12'd0 && !level_forever[0];
+  assign in_match = level_valid[0] && level[0].match;
+  assign at_end = level_valid[0] && addr_q == level[0].last;
+  assign last_pass = level[0].count == 12'd0 && !level[0].endless;
   assign match_exit = running_q && in_match && match_flag;
-  assign loop_repeat = issue_fire && at_end && !last_pass && !match_exit;
-  assign pop = match_exit || (issue_fire && at_end && last_pass);
-  assign overflow = loop_request && level_valid[3] && !pop;
-  assign push = loop_request && !overflow;
-  assign kill = do_halt || overflow || (running_q && stop);
+
+  // Decisions for a hit and for a miss
+  // The tag lookup answers late in the cycle, so every decision that depends on it is made for both answers
+  // here, and issue_hit picks one of them just ahead of the registers. Index 1 is the hit.
+  logic [1:0] repeat_if;
+  logic [1:0] pop_if;
+  logic [1:0] overflow_if;
+  logic [1:0] push_if;
+  logic [1:0] kill_if;
+  logic [1:0] mark_if;
+
+  always_comb begin
+    for (int h = 0; h < 2; h++) begin
+      repeat_if[h] = h == 1 && running_q && at_end && !last_pass && !match_exit;
+      pop_if[h] = match_exit || (h == 1 && running_q && at_end && last_pass);
+      overflow_if[h] = loop_request && level_valid[3] && !pop_if[h];
+      push_if[h] = loop_request && !overflow_if[h];
+      kill_if[h] = do_halt || overflow_if[h] || (running_q && stop);
+      mark_if[h] = push_if[h] && opcode == OP_MATCH;
+    end
+  end
+
+  logic overflow;
+  logic kill;
+
+  assign overflow = issue_hit ? overflow_if[1] : overflow_if[0];
+  assign kill = issue_hit ? kill_if[1] : kill_if[0];
 
   // Match vectors: the two younger vectors in flight join the new entry when its MATCH is decoded.
   logic       mark;
   logic [3:0] epoch_next;
 
-  assign mark = push && opcode == OP_MATCH;
+  assign mark = issue_hit ? mark_if[1] : mark_if[0];
   assign epoch_next = epoch_q + 4'd1;
   assign match_entry = mark;
   assign match_epoch = epoch_q;
+
+  // next issue address and stack, for a hit and for a miss
+  logic [11:0] new_count;
+  level_t      new_level;
+  logic [11:0] addr_if        [2];
+  logic        level_valid_if [2][4];
+  level_t      level_if       [2][4];
+
+  assign new_count = count_q == 12'd0 ? 12'd0 : count_q - 12'd1;
+  assign new_level = '{
+    top: e1_addr + 12'd1,
+    last: operand,
+    fall: operand + 12'd1,
+    count: new_count,
+    match: opcode == OP_MATCH,
+    endless: opcode == OP_MATCH && count_q == 12'd0
+  };
+
+  always_comb begin
+    for (int h = 0; h < 2; h++) begin
+      if (match_exit) begin
+        addr_if[h] = level[0].fall;
+      end else if (h == 1 && running_q) begin
+        if (at_end) begin
+          addr_if[h] = last_pass ? level[0].fall : level[0].top;
+        end else begin
+          addr_if[h] = addr_q + 12'd1;
+        end
+      end else begin
+        addr_if[h] = addr_q;
+      end
+
+      for (int i = 0; i < 4; i++) begin
+        level_valid_if[h][i] = level_valid[i];
+        level_if[h][i] = level[i];
+      end
+
+      if (push_if[h] && !pop_if[h]) begin
+        level_valid_if[h][0] = 1'b1;
+        level_if[h][0] = new_level;
+        for (int i = 1; i < 4; i++) begin
+          level_valid_if[h][i] = level_valid[i - 1];
+          level_if[h][i] = level[i - 1];
+        end
+      end else if (pop_if[h] && !push_if[h]) begin
+        for (int i = 0; i < 3; i++) begin
+          level_valid_if[h][i] = level_valid[i + 1];
+          level_if[h][i] = level[i + 1];
+        end
+        level_valid_if[h][3] = 1'b0;
+      end else if (push_if[h]) begin
+        level_if[h][0] = new_level;
+      end else if (repeat_if[h]) begin
+        level_if[h][0].count = level[0].count - 12'd1;
+      end
+    end
+  end
 
   // run state and issue address
   always_ff @(posedge clk or negedge rst_n) begin
@@ -137,19 +215,11 @@ module site_sequencer (
         stack_error <= 1'b1;
       end
 
-      if (issue_fire && at_end && last_pass && level_match[0] && !match_exit) begin
+      if (issue_fire && at_end && last_pass && level[0].match && !match_exit) begin
         match_timeout <= 1'b1;
       end
 
-      if (match_exit) begin
-        addr_q <= level_fall[0];
-      end else if (issue_fire) begin
-        if (at_end) begin
-          addr_q <= last_pass ? level_fall[0] : level_top[0];
-        end else begin
-          addr_q <= addr_q + 12'd1;
-        end
-      end
+      addr_q <= issue_hit ? addr_if[1] : addr_if[0];
     end
   end
 
@@ -195,10 +265,6 @@ module site_sequencer (
   end
 
   // loop stack
-  logic [11:0] new_count;
-
-  assign new_count = count_q == 12'd0 ? 12'd0 : count_q - 12'd1;
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int i = 0; i < 4; i++) begin
@@ -208,61 +274,23 @@ module site_sequencer (
       for (int i = 0; i < 4; i++) begin
         level_valid[i] <= 1'b0;
       end
-    end else if (push && !pop) begin
-      level_valid[0] <= 1'b1;
-      for (int i = 1; i < 4; i++) begin
-        level_valid[i] <= level_valid[i - 1];
+    end else begin
+      for (int i = 0; i < 4; i++) begin
+        level_valid[i] <= issue_hit ? level_valid_if[1][i] : level_valid_if[0][i];
       end
-    end else if (pop && !push) begin
-      for (int i = 0; i < 3; i++) begin
-        level_valid[i] <= level_valid[i + 1];
-      end
-      level_valid[3] <= 1'b0;
     end
   end
 
   // Only the valid flags carry a reset, since an entry's fields are read only while its valid bit is set.
   always_ff @(posedge clk) begin
-    if (push) begin
-      level_top[0] <= e1_addr + 12'd1;
-      level_end[0] <= operand;
-      level_fall[0] <= operand + 12'd1;
-      level_count[0] <= new_count;
-      level_match[0] <= opcode == OP_MATCH;
-      level_forever[0] <= opcode == OP_MATCH && count_q == 12'd0;
-    end else if (pop) begin
-      level_top[0] <= level_top[1];
-      level_end[0] <= level_end[1];
-      level_fall[0] <= level_fall[1];
-      level_count[0] <= level_count[1];
-      level_match[0] <= level_match[1];
-      level_forever[0] <= level_forever[1];
-    end else if (loop_repeat) begin
-      level_count[0] <= level_count[0] - 12'd1;
-    end
-
-    for (int i = 1; i < 4; i++) begin
-      if (push && !pop) begin
-        level_top[i] <= level_top[i - 1];
-        level_end[i] <= level_end[i - 1];
-        level_fall[i] <= level_fall[i - 1];
-        level_count[i] <= level_count[i - 1];
-        level_match[i] <= level_match[i - 1];
-        level_forever[i] <= level_forever[i - 1];
-      end else if (pop && !push && i < 3) begin
-        level_top[i] <= level_top[i + 1];
-        level_end[i] <= level_end[i + 1];
-        level_fall[i] <= level_fall[i + 1];
-        level_count[i] <= level_count[i + 1];
-        level_match[i] <= level_match[i + 1];
-        level_forever[i] <= level_forever[i + 1];
-      end
+    for (int i = 0; i < 4; i++) begin
+      level[i] <= issue_hit ? level_if[1][i] : level_if[0][i];
     end
   end
 
   assign running = running_q;
   assign loop_active = level_valid[0];
-  assign loop_end_line = level_end[0][11:2];
+  assign loop_end_line = level[0].last[11:2];
   assign pipeline_active = running_q || e0_valid || e1_valid;
 
   // checks
@@ -281,7 +309,7 @@ module site_sequencer (
   end
 
   always_ff @(posedge clk) begin
-    exit_addr_q <= level_fall[0];
+    exit_addr_q <= level[0].fall;
   end
 
   always_ff @(posedge clk) begin
