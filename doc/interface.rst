@@ -45,7 +45,7 @@ Register port
 
 The host raises ``reg_req`` with ``reg_addr``, ``reg_we`` and ``reg_wdata`` stable, and holds all of them until
 ``reg_ack`` rises. It then drops ``reg_req`` and may not raise it again until ``reg_ack`` has fallen. ``reg_rdata`` is
-valid while ``reg_ack`` is high and is zero otherwise. ``reg_addr`` is a word address. An access takes about four
+valid while ``reg_ack`` is high and is zero otherwise. A write returns zero data. ``reg_addr`` is a word address. An access takes about four
 ``clk_reg`` cycles and a few ``clk_vec`` cycles.
 
 Pattern load
@@ -53,7 +53,8 @@ Pattern load
 
 ``load_data`` carries 128-bit beats, the low half of a line first. A beat is taken on a rising edge of ``clk_vec``
 where ``load_valid`` and ``load_ready`` are both high. Two beats make a line, which is written at ``LOAD_LINE``.
-``load_ready`` is registered and may fall at any time, for example while a line waits for its bank.
+``load_ready`` is registered and may fall at any time, for example while a line waits for its bank. It rises only
+after ``load_valid`` has been seen high, so the source must raise ``load_valid`` without waiting for ``load_ready``.
 
 Vector ports
 ------------
@@ -121,7 +122,9 @@ Address  Name              Access  Fields
 =======  ================  ======  ==================================================================
 
 ``START`` bits for several sites in one write start them on the same edge. The top first flushes every stale site
-among them (one cycle) and then pulses ``start``. ``START`` to a site that is busy, off or in standby is ignored.
+among them with a ``FLUSH`` write on one edge and pulses ``start`` on the next. ``START`` to a site that is busy, off
+or in standby is ignored, and so are ``START`` bits written together with ``STANDBY`` set. Writes of ``BUS_READS``
+and ``BUS_MERGES`` drop the count of their own cycle.
 
 ``STANDBY`` is the requested state: 1 enters standby, 0 powers up once ``vdd_site_good`` is high and ``POWER_LOSS`` is
 clear. ``IN_STANDBY`` is high from the moment ``iso_en`` rises until it falls again.
@@ -150,7 +153,9 @@ Address  Name                Access  Fields
 0x20+i   ``FAIL_BITS[i]``    R       [23:0] its masked fail bits
 =======  ==================  ======  =============================================================
 
-Unlisted addresses read as zero. ``start`` clears the counters, the fail log and the status bits 2 to 5.
+Unlisted addresses read as zero, and fail log entries not yet written read as zero. ``start`` clears the counters,
+the fail log, the count register and the status bits 2 to 5. ``ROUND_TRIP`` writes of 0 or 1 store 2. ``LOG_FULL``
+means that eight fails are logged. The edge that takes ``start`` already counts as busy.
 ``START_ADDR`` and ``ROUND_TRIP`` writes while the site is busy are ignored. ``BIST`` and ``FLUSH`` writes while the
 site is busy are ignored.
 

@@ -89,7 +89,10 @@ has already issued up to two more addresses by then. The rules follow from this.
 - ``HALT`` ends the run after vector ``A``. Up to two vectors issued after ``A`` are dropped in the pipeline and never
   reach ``code``.
 - ``SETC`` writes ``C`` when decoded. A ``LOOP`` or ``MATCH`` that follows reads ``C`` when it is decoded, so one
-  vector between them is enough.
+  vector between them is enough. ``C`` is cleared at ``start``, so a ``MATCH`` with no ``SETC`` before it waits for
+  an answer without limit, and a ``LOOP`` with none runs once.
+- A write of ``CONTROL.STOP`` acts like a ``HALT`` decoded on its write edge: the vector in the E1 stage is the last
+  one played.
 
 Program rules
 -------------
@@ -102,7 +105,8 @@ A program that breaks these rules gives no defined result. The test generator ke
   pinned in the cache (three ways of 32 sets).
 - No control instruction lies in the two vectors after a ``HALT``.
 
-A push onto a full loop stack stops the site with the status bit ``STACK_ERROR``.
+A push onto a full loop stack stops the site as a ``HALT`` would, with the status bit ``STACK_ERROR``. ``HALT``,
+``STOP`` and a stack error all set ``HALTED``.
 
 Loops
 -----
@@ -176,8 +180,10 @@ filling, and a lookup hits a filling line only for vectors already written. Port
 cycle after that vector's write. So the two ports never address one entry in one cycle, and no torn line is played.
 A site can therefore start playing a demand line one cycle after its vector 0 is written.
 
-The victim of a fill is an invalid way if the set has one, otherwise the way at the set's pointer, skipping pinned and
-filling ways. The pointer then moves past the victim.
+The victim of a fill is the lowest invalid way if the set has one, otherwise the way at the set's pointer, skipping
+pinned ways and the way that port B reads on that edge. The pointer then moves past the victim. When no way is left,
+which needs a loop body of more than 96 lines, the fill waits. Only one fill runs at a time, so the filling mark is
+the fill's own way and count of vectors written. Full buffers go to the cache in the order they were filled.
 
 While a loop is running, every line read by port B is pinned, unless three ways of its set are pinned already. All
 pinned bits clear when the loop stack becomes empty. A pinned line is evicted only by an invalidate, and is fetched
@@ -193,7 +199,11 @@ exits, its fall-through lines are already in the cache.
 
 A pointer walks these lines one a cycle. A line that is in the cache, filling, or in a buffer is passed over. A missing
 line gets a free buffer and a request, if the site holds a credit. A demand miss of the issue address goes ahead of
-the walk and is sent with ``req_demand`` set. Requests leave the site from a register (edge E0) and need one credit
+the walk, takes the free buffer and credit first, and is sent with ``req_demand`` set. The pointer restarts from the
+line after the current one whenever the site is not running, the current line has reached it, or it is more than one
+line past the window. An invalidate of a line between the current line and the pointer pulls the pointer back to that
+line. Lines past 1,023 are never requested. Because the walk requests the next line in the same cycle that the current
+line advances, the cover budget below is met with a cycle to spare. Requests leave the site from a register (edge E0) and need one credit
 each. The site starts with two credits and gets one back on each ``req_credit`` pulse.
 
 A full buffer is written into the cache through port A as soon as port A is free, and then becomes free.
@@ -209,7 +219,10 @@ for that line captures it (edge E5), whether its own request was read or merged 
 line that it does not wait for.
 
 The top sends an invalidate on ``bus_inv_valid`` and ``bus_inv_line`` for every line that the loader writes, in order
-with read data. An invalidate clears the line's valid and pinned bits, cancels a fill of that line in progress (the
+with read data. The site registers an invalidate once before acting on it, so an invalidate on the bus in cycle ``k``
+takes effect at edge ``k+2``, and port B reads sampled at edges ``k+1`` and ``k+2`` may still return the old line.
+This keeps the order with read data because a line's read data and its own invalidate are never on the bus in the
+same cycle: they use one bank, which serves either a read or a write in a cycle. An invalidate clears the line's valid and pinned bits, cancels a fill of that line in progress (the
 rest of the fill is not written), and frees a full buffer holding it. A waiting buffer keeps waiting, because any
 read of that line still to come is made after the write.
 
@@ -231,9 +244,18 @@ The cycle count is the number of ``clk_vec`` cycles since the site took ``start`
 Busy
 ----
 
-``busy`` is high from ``start`` until the run has ended, ``RT+3`` cycles have passed since the last vector so that its
-returns are compared, no request or buffer is outstanding, and both credits are back. It is also high while the site's
-BIST runs.
+``busy`` rises on the edge that takes ``start`` and stays high until the run has ended, ``RT+3`` edges have passed
+since the last vector left so that its returns are compared, no request or buffer is outstanding, and both credits are
+back. It is also high while the site's BIST runs. A ``start`` held high for several cycles is taken once.
+
+Counters
+--------
+
+``CYCLE_COUNT`` counts from the edge that takes ``start`` while the site runs or drains, and stops ``RT+2`` edges
+after the last vector. Without a stall the first vector leaves at cycle 3. ``FAIL_CYCLE[i]`` is ``CYCLE_COUNT`` at the
+edge that put the failing vector out. ``FAIL_COUNT`` counts every failing compare outside match loops, the eight logged
+ones included. ``STALL_COUNT`` counts edges without a vector from the first vector to the halt edge. ``REFILL_MAX``
+counts from the cycle in which a demand request is decided to the edge that fills its buffer, six without contention.
 
 Pattern memory and bus
 ======================
@@ -273,9 +295,13 @@ Loader
 ------
 
 The loader takes 128-bit beats, low half first, and assembles a line. A beat is accepted on a rising edge where
-``load_valid`` and ``load_ready`` are both high. The whole line is written into its bank in one cycle, so a line is
-never seen half written. The line address comes from ``LOAD_LINE``, which counts up with each line written and wraps
-from 1,023 to 0.
+``load_valid`` and ``load_ready`` are both high. The loader's clock gate opens when ``load_valid`` is seen, so
+``load_ready`` is high only in cycles after ``load_valid`` was seen high. A source therefore raises ``load_valid``
+without waiting for ``load_ready``, as in any valid/ready stream; the first beat is taken on the second edge after
+``load_valid`` rises, and later beats at full rate. The whole line is written into its bank in one cycle, so a line is
+never seen half written. The line address comes from ``LOAD_LINE`` when the line enters the write register, and
+``LOAD_LINE`` counts up with each line and wraps from 1,023 to 0. A write of ``LOAD_LINE`` in that same cycle wins,
+and the entering line keeps the old address.
 
 A write goes to its bank in a cycle when the read does not use that bank. A line that has waited 16 cycles takes its
 bank ahead of lookahead reads, but not ahead of demand reads. Each line written sends an invalidate down the bus
@@ -286,9 +312,9 @@ Stale flags
 -----------
 
 A site whose clock is stopped cannot take invalidates. The top keeps a stale flag for each site on the free clock. It
-is set when an invalidate is on the bus in a cycle where that site's clock gate is closed, or while the site is in
-standby, which is exactly the case where the site would miss it. The flag is cleared when the site is flushed at its
-next ``start``.
+is set when an invalidate is on the bus in a cycle where that site's registered gate enable is low, which is exactly
+the case where the site would miss it, and in every cycle while the site is in standby, since a site that was off
+holds nothing. The flag is cleared on the edge of the flush at the site's next ``start``.
 
 Register port and its crossing
 ==============================
@@ -300,8 +326,13 @@ and ``reg_ack`` rises. The host then drops ``reg_req``, and ``reg_ack`` falls on
 ``reg_rdata`` is held while ``reg_ack`` is high and is zero otherwise. The data words cross as held data, qualified
 by the synchronised handshake.
 
-An access to a site goes over the ``cfg`` bus. The top opens the site's clock gate one cycle ahead, drives
-``cfg_sel`` for one cycle, and captures ``cfg_rdata`` two cycles later. A site that is off, in reset or in standby is
+An access to a site goes over the ``cfg`` bus. The top raises the site's gate enable register one cycle before
+``cfg_sel``, drives ``cfg_sel`` for one cycle, and captures ``cfg_rdata`` two edges later. The site's readiness is
+checked when the access is decoded and again at the capture. A site holds ``cfg_rdata`` at its last read value until
+the next read. A ``FLUSH`` write takes effect one edge after its write edge, from a register.
+
+The level sent to ``clk_vec`` falls as soon as the completion is seen, so ``reg_ack`` falls about two ``clk_reg``
+cycles after ``reg_req`` falls. A ``clk_vec`` reset after the acknowledge never repeats the access. A site that is off, in reset or in standby is
 not accessed. The top then answers reads with ``0xFFFF_FFFF``, ignores writes and sets ``SITE_REFUSED`` in its status.
 
 Resets
@@ -310,7 +341,11 @@ Resets
 ``rst_vec_n`` and ``rst_reg_n`` are asserted asynchronously and released through a reset synchroniser in their own
 clock domain. Each reset alone acts as follows.
 
-``rst_vec_n`` alone resets all ``clk_vec`` logic in the top, and the sites through their ``rst_n``. Lines in the
+``rst_vec_n`` alone resets all ``clk_vec`` logic in the top, and the sites through their ``rst_n``. After it the
+requested state is power-up (``STANDBY`` of 0), so the top powers the sites up by itself, and ``IN_STANDBY`` is high
+during that sequence. Every stale flag therefore reads 1 until the site's first ``start``. ``POWER_LOSS`` is cleared
+by the reset unless ``vdd_site_good`` is low. The root gate enables reset to open, so that gated registers see clock
+edges while a reset is held. Lines in the
 pattern memory are kept, but ``LOAD_LINE`` returns to 0 and a half-assembled line is lost. ``load_ready`` is low
 during the reset and for the two cycles of the synchroniser's release. A register access is not carried out while
 ``clk_vec`` logic is in reset. An access that is under way when the reset arrives is abandoned and ``reg_ack`` does not
@@ -324,8 +359,9 @@ undone. Once the reset is released, a request that is still high starts a new ac
 Power and standby
 =================
 
-Software halts the sites and writes ``CONTROL.STANDBY``. The top asserts ``iso_en``, stops the site clocks and asserts
-the site resets, and the board may switch ``VDD_SITE`` off. Standby requested while a site runs aborts the run. The
+Software halts the sites and writes ``CONTROL.STANDBY``. The top asserts ``iso_en``, asserts the site resets one cycle
+later with the clocks running for five cycles, then stops the site clocks, and the board may switch ``VDD_SITE``
+off. Standby requested while a site runs aborts the run. The
 site is reset without draining, and its request queue and owed credits are cleared with it.
 
 A falling ``vdd_site_good`` sets a power-loss flip-flop asynchronously. It asserts ``iso_en`` at once, without
@@ -334,8 +370,8 @@ however short, is taken as a power loss. The top then puts the sites in standby,
 until software clears it. A glitch can stop a run, but it never leaves a lost request, a leaked credit or a hung site.
 
 To power up, software clears ``CONTROL.STANDBY`` (and ``POWER_LOSS`` where set). Once the synchronised
-``vdd_site_good`` is high, the top releases the site resets with their clocks running for four cycles, and then
-releases ``iso_en``. The sites start with cold caches and reach full rate once their lookahead fills.
+``vdd_site_good`` is high, the top starts the site clocks, releases the site resets one edge later, and releases
+``iso_en`` four edges after that. The sites start with cold caches and reach full rate once their lookahead fills.
 
 Clock gating
 ============
@@ -366,7 +402,8 @@ Each site has a BIST controller for its two macros, and the top has one for its 
 the register port. The controller runs March C- with a solid background through the macros' BIST ports:
 up (w0), up (r0, w1), up (r1, w0), down (r0, w1), down (r1, w0), up (r0). In a site, port A writes and port B reads,
 so both ports are tested. All macros of a controller run together, and a mismatch on any bit sets ``BIST_FAIL``.
-A pass of the site controller takes about 5,200 cycles and of the top controller about 5,200 cycles.
+A pass takes 5,128 cycles. The top's BIST runs on the pipeline's clock gate. While it runs the arbiter grants nothing
+and the loader does not write, and since it overwrites the pattern memory, software reloads the pattern afterwards.
 
 Clocking
 ========
