@@ -321,6 +321,8 @@ module donghae_seq (
   logic [9:0]       stage2_line;
   logic             stage3_valid;
   logic [9:0]       stage3_line;
+  logic             bus_valid;
+  logic [9:0]       bus_line;
   logic [3:0]       demand_queued;
   logic [3:0]       queue_active;
 
@@ -343,6 +345,8 @@ module donghae_seq (
       .stage2_line      (stage2_line),
       .stage3_valid     (stage3_valid),
       .stage3_line      (stage3_line),
+      .bus_valid        (bus_valid),
+      .bus_line         (bus_line),
       .merges           (merges[k]),
       .demand_queued    (demand_queued[k]),
       .active           (queue_active[k]),
@@ -381,8 +385,6 @@ module donghae_seq (
   logic [8:0]   bist_mem_address;
   logic         bist_mem_data;
   logic [511:0] bist_read_data;
-  logic         bus_valid;
-  logic [9:0]   bus_line;
   logic [255:0] bus_data;
   logic [9:0]   bus_inv_line;
   logic         memory_active;

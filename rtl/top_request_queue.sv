@@ -29,6 +29,8 @@ module top_request_queue (
   input  logic [9:0] stage2_line,
   input  logic       stage3_valid,
   input  logic [9:0] stage3_line,
+  input  logic       bus_valid,
+  input  logic [9:0] bus_line,
 
   output logic [1:0] merges,
   output logic       demand_queued,
@@ -69,9 +71,11 @@ module top_request_queue (
   assign insert[0] = req_valid && !insert_slot;
   assign insert[1] = req_valid && insert_slot;
 
-  // The lines granted this cycle and held at E2 and E3 are the ones between E2 and E4 on the next cycle.
+  // The lines granted this cycle and held at E2 and E3 are the ones between E2 and E4 on the next cycle. The site
+  // registered its request on the edge that put the line on the bus, so it already waits for that line and
+  // captures it; reading it again would waste a slot.
   assign incoming_hit = grant_valid && req_line == grant_line || stage2_valid && req_line == stage2_line ||
-                        stage3_valid && req_line == stage3_line;
+                        stage3_valid && req_line == stage3_line || bus_valid && req_line == bus_line;
 
   // next entries
   logic [1:0]      next_valid;
