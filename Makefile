@@ -4,8 +4,12 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
 
-.PHONY: FORCE
+.DEFAULT_GOAL := all
+
+.PHONY: FORCE all
 FORCE:
+
+all: place-top
 
 #############################################################################
 # Flow from synthesis to detailed placement, one level at a time
@@ -154,3 +158,27 @@ check-floorplan-fails: $(BUILD_DIR)/6_dplace.odb
 	fi
 	grep "^MISS  orientation" $(BUILD_DIR)/damaged_check.txt
 	echo "check_floorplan failed on the flipped macro, as it must"
+
+#############################################################################
+# Continuous integration: bench, site flow to placement, early sign-off, floorplan check
+#############################################################################
+
+CI_CHECKS ?= lock,design,bench
+
+.PHONY: ci
+
+ci:
+	scripts/ci_steps.sh \
+	  "function=signoff run signoff/donghae_seq.toml --only $(CI_CHECKS) --out build/ci/function" \
+	  "site_place=$(MAKE) LEVEL=seq_site place" \
+	  "site_early=signoff run signoff/seq_site.toml --early build/seq_site/6_dplace.odb --out build/ci/early_seq_site" \
+	  "top_synth=$(MAKE) LEVEL=donghae_seq synth" \
+	  "top_early=signoff run signoff/donghae_seq.toml --early build/donghae_seq/1_synth.v --out build/ci/early_donghae_seq" \
+	  "site_floorplan=$(MAKE) LEVEL=seq_site check-floorplan" \
+	  "site_floorplan_fails=$(MAKE) LEVEL=seq_site check-floorplan-fails"
+
+#############################################################################
+# Protocol models (outside CI)
+#############################################################################
+
+include protocol/model.mk

@@ -206,7 +206,10 @@ line. Lines past 1,023 are never requested. Because the walk requests the next l
 line advances, the cover budget below is met with a cycle to spare. Requests leave the site from a register (edge E0) and need one credit
 each. The site starts with two credits and gets one back on each ``req_credit`` pulse.
 
-A full buffer is written into the cache through port A as soon as port A is free, and then becomes free.
+A full buffer is written into the cache through port A as soon as port A is free, and then becomes free. A demand
+miss on a line that is already filling or in a buffer waits for it and makes no new request. Port A does not start a
+fill from a buffer that an invalidate frees on the same edge, or the old line would become valid after its
+invalidate had passed.
 
 When the site halts, the walk stops and no new requests are made. The site stays busy until every request has come
 back, every buffer is free and both credits have returned, so that its clock is never stopped with a line in flight.
@@ -287,7 +290,12 @@ A refill takes six cycles from the miss to the buffered line, against the limit 
 spare register. The arbiter is combinational from the queue registers to the macro address pins.
 
 A queued request leaves its queue without a read when its line is granted to another site in the same cycle, or is
-already between E2 and E4, because every waiting site captures that line. Each entry that leaves, read or not, earns
+already between E2 and E4, because every waiting site captures that line. The same holds for a request that arrives
+while its line is on the bus: the site registered the request on the edge that launched the line, so it already
+waits for the line and captures it. An entry in this merge window is never a candidate for the arbiter, so no line is
+read twice. The checks against the window are made as the request arrives and kept as a flag in the entry, which
+keeps them off the arbiter's path. A request keeps its class, so a demand miss on a line already queued as lookahead
+waits as lookahead. Each entry that leaves, read or not, earns
 its site a credit. Two entries of one site can leave on one edge, so the top keeps a count of the credits owed to
 each site and pulses ``req_credit`` once a cycle until the count is zero.
 
@@ -362,7 +370,8 @@ Power and standby
 Software halts the sites and writes ``CONTROL.STANDBY``. The top asserts ``iso_en``, asserts the site resets one cycle
 later with the clocks running for five cycles, then stops the site clocks, and the board may switch ``VDD_SITE``
 off. Standby requested while a site runs aborts the run. The
-site is reset without draining, and its request queue and owed credits are cleared with it.
+site is reset without draining, and its request queue, owed credits and pending ``req_credit`` pulse are cleared with
+it. Reads already in the bus pipeline are not cancelled; no site waits for them any more, so they are dropped.
 
 A falling ``vdd_site_good`` sets a power-loss flip-flop asynchronously. It asserts ``iso_en`` at once, without
 waiting for its synchroniser, so the clamps act on a power loss that software did not announce. Any low on the pin,
@@ -489,3 +498,13 @@ the die height, and the strips above and below the sites take 712 um of it, so t
 ``(4w + 240) / 1.6 - 712``. Utilisation is counted on the final layout, as standard cells with the clock tree and
 repair buffers, and macros, over the partition's core. The tree and repair add 15 to 20% to the synthesised cell
 area, so the outline is fixed from the first full pass's final cell area for 52% (review finding R4).
+
+Protocol models
+===============
+
+The bus protocol and the site's refill pipeline were model-checked in Murphi before their RTL was written, at the
+smallest size at which requests collide. The donghae-seq protocol models document gives their size, what they leave
+out and what they found. Three of their counterexamples changed this specification: the merge window includes the
+line on the bus when a request arrives, port A's first write skips the way that port B reads, and a fill does not
+start from a buffer that an invalidate frees on the same edge. A fourth confirmed that the stale flag must be set by
+the invalidate on the bus, not by the loader's write. ``make model`` runs both models.

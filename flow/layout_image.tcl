@@ -14,5 +14,10 @@ foreach block $block_masters {
 }
 set die [[ord::get_db_block] getDieArea]
 set aspect [expr {double([$die dy]) / [$die dx]}]
-exec klayout -zz -rd def_file=$def -rd lefs=[join $lefs] -rd layers=[list OUTLINE PLACEMENT_BLK TopMetal1 TopMetal2] \
+# Cells and macros only by default; IMAGE_LAYERS adds the grid's top metals when asked for.
+set layers [list OUTLINE PLACEMENT_BLK]
+if {[info exists ::env(IMAGE_LAYERS)]} {
+  set layers $::env(IMAGE_LAYERS)
+}
+exec klayout -zz -rd def_file=$def -rd lefs=[join $lefs] -rd layers=$layers \
   -rd out_file=$build/$level.png -rd width=1000 -rd aspect=$aspect -r $::env(FLOW_DIR)/layout_image.py
