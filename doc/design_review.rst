@@ -32,7 +32,7 @@ First review
      - high
      - Stale flag per site in the top, flush at ``start``. The gate opens for register access, BIST and ``start``, and
        ``busy`` holds it open until the compare pipeline drains.
-     - ``stale``, bus protocol model
+     - ``armed_site``, bus protocol model
    * - R3
      - In shift, a 0 passing the register behind a site's ``rst_n`` clears the site, and a 1 in the isolation register
        clamps every site chain.
@@ -65,7 +65,7 @@ First review
        rewriting.
      - medium
      - Port B never reads a line whose valid bit is clear or a vector not yet written; the loop top stalls.
-     - ``rewrite_loop``, port-collision assertion, refill pipeline model
+     - ``match_rewrite``, port-collision assertion, refill pipeline model
    * - R9
      - The plan gave the SRAM address path 5 ns of slack; the 3.1 mm route leaves about 2.5 ns for the arbiter.
      - low
@@ -76,13 +76,13 @@ First review
        miss; a credit is lost or a running site's clock stops.
      - low
      - Any low on the pin is held as a power loss until software clears it.
-     - ``glitch``
+     - ``power_glitch``
    * - R11
      - An invalidate arrives after the buffer handed the line to port A but before the tag is valid, so the old line
        becomes valid after its invalidate passed.
      - medium
      - The way is marked filling from the first write, and a matching invalidate cancels the fill.
-     - ``fill_inv``, refill pipeline model
+     - ``fill_race``, refill pipeline model
    * - R12
      - 8.576 ns is 1.8 ps longer than an eighth of 933 MHz.
      - low
@@ -119,16 +119,57 @@ Second review
      - high
      - Each entry has a 4-bit number carried with its match vectors; the flag takes only answers of the current
        entry.
-     - ``match_late``
+     - ``late_returns``
    * - S4
      - An invalidate is still in the bus pipeline when a site's gate closes; the site never sees it and no stale flag
        is set.
      - high
      - The stale flag is set when an invalidate is on the bus in a cycle where the site's registered gate enable is
        low.
-     - ``stale`` (one-line patch as the site finishes), bus protocol model
+     - ``armed_site`` (one-line patch as the site finishes), bus protocol model
    * - S5
      - A site's BIST overwrites both data macros but the tags still mark the lines valid; a replay plays march data.
      - high
      - Starting the BIST flushes the cache.
-     - ``stale`` (play, BIST, replay)
+     - ``armed_site`` (play, BIST, replay)
+
+Protocol models
+===============
+
+The Murphi models found these cases in the plan as it stood before the RTL was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - A site registers its request on the edge that launches the line. It captures the line, but its queue entry
+       arrives after the line has left E4 and is read again, a wasted bus slot.
+     - medium
+     - The merge window includes the line on the bus when the request arrives.
+     - bus protocol model; ``broadcast`` (one read per line)
+   * - M2
+     - An entry in the merge window that is still a candidate is granted, and its line is read twice.
+     - medium
+     - Entries in the merge window are never candidates; the window is checked as the request arrives.
+     - bus protocol model
+   * - M3
+     - With four ways, port A's first write goes to the way whose vector 0 port B reads on the same edge.
+     - high
+     - The victim skips the way that port B reads; with no victim left the fill waits a cycle.
+     - refill pipeline model, port-collision assertion
+   * - M4
+     - An invalidate frees a full buffer on the edge where port A starts its fill; the old line becomes valid.
+     - high
+     - Port A does not start a fill from a buffer that an invalidate frees on the same edge.
+     - refill pipeline model
+   * - M5
+     - A stale flag set at the loader's write misses an invalidate still in the pipeline when the gate closes.
+     - high
+     - None needed: the specification already sets the flag from the invalidate on the bus (case S4).
+     - bus protocol model
