@@ -437,14 +437,20 @@ centre, and the loader at its west end; strip A with bank 0 (four macros, pins d
 the register port, power control, BIST and the clock entry. The gaps between the strip B macros carry each column's
 64 bus bits down to the bus channel.
 
+The trial placement uses a site 950 um wide, so the die is 4,040 by 2,525 um and a site 1,813 um tall. At 890 um, the
+first estimate, the site was already at 54.5% utilisation after placement, before the clock tree and repair. The
+outline is fixed from the first full pass's final area (see the outline rule below).
+
 Inside a site, from north to south: bus capture, lookahead buffers, tags and request logic; the upper data macro (R0,
 pins down), a 70 um spine with both macros' address, write and read registers, and the lower macro (MX, pins up),
 centred with about 100 um columns on each side for the wires that pass them; then the sequencer, vector pipeline,
 compare unit, registers and BIST. The site's pins on its south edge are in formatter order, so the top's routes to the
 south pins run straight down.
 
-Partitions route signals on Metal1 to Metal5. Their grid is Metal1 rails, Metal5 straps (also across the macros'
-Metal4 supply pins) and TopMetal1 straps, which are the partition's supply pins. The top routes up to TopMetal2.
+Partitions route signals on Metal1 to Metal5. Their grid is Metal1 rails, Metal5 stripes across the macros' Metal4
+supply pins, and TopMetal1 straps (10 um wide at a 74.4 um pitch), which are the partition's supply pins. Metal5
+straps over the standard-cell rows are left out, because the grid generator stops (PDN-0179) where Metal5 runs beside
+the rails. This is a departure from the plan to be resolved in the first full pass. The top routes up to TopMetal2.
 ``VDD`` enters at four taps on the north edge. ``VDD_SITE`` enters at six taps on the south edge, and ``VSS`` has three
 taps on each of those edges. The top carries ``VDD_SITE`` and ``VSS`` along the south strip on TopMetal2 and
 connects each site only along its south edge, so a site's current flows north in its own TopMetal1 straps.
@@ -458,7 +464,9 @@ Cover budget
 With all four sites streaming and the bus full, a lookahead line needs 1 cycle to be picked, 6 of refill, up to 4 of
 round-robin wait (three sites ahead and one demand miss), 1 to write vector 0 and 1 for the port B address. That is 13
 cycles, or 14 with one more bus register. A site plays a line in 4 cycles, so ``N`` lines cover ``4N`` cycles. Three
-lines cover 12 and would stall every line, so ``LOOKAHEAD_LINES`` is chosen among 4, 5 and 6. A site that falls
+lines cover 12 and would stall every line, so ``LOOKAHEAD_LINES`` is chosen among 4, 5 and 6. The first synthesis
+gave 18,624 logic cells a site at four lines, 19,457 at five and 19,634 at six, all above the planned 17,000, so the
+build keeps four. A site that falls
 behind cannot catch up while the bus is full, so the budget has no room for a lost slot.
 
 Refill count

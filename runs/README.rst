@@ -70,3 +70,13 @@ routing. Area is the standard-cell area after placement, macros left out.
      -
      -
      - ``r03_placed_timing.rst``
+   * - r04
+     - donghae_seq
+     - detailed placement
+     - -0.34
+     - -23.54
+     - -0.61
+     -
+     -
+     - 212,428
+     - ``r04_top_after_merge_fix.rst``

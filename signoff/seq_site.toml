@@ -10,6 +10,10 @@ gds = "build/seq_site/6_final.gds"
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
+# The site is tested where it stands, in the top's bench, which holds the pattern memory macros.
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
 # Modes
 [[mode]]
 name = "func"
