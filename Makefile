@@ -163,13 +163,14 @@ check-floorplan-fails: $(BUILD_DIR)/6_dplace.odb
 # Continuous integration: bench, site flow to placement, early sign-off, floorplan check
 #############################################################################
 
-CI_CHECKS ?= lock,design,bench
+CI_CHECKS ?= lock,design,bench,mutants
+CI_JOBS ?= 8
 
 .PHONY: ci
 
 ci:
 	scripts/ci_steps.sh \
-	  "function=signoff run signoff/donghae_seq.toml --only $(CI_CHECKS) --out build/ci/function" \
+	  "function=signoff run signoff/donghae_seq.toml --only $(CI_CHECKS) -j $(CI_JOBS) --out build/ci/function" \
 	  "site_place=$(MAKE) LEVEL=seq_site place" \
 	  "site_early=signoff run signoff/seq_site.toml --early build/seq_site/6_dplace.odb --out build/ci/early_seq_site" \
 	  "top_synth=$(MAKE) LEVEL=donghae_seq synth" \

@@ -56,8 +56,12 @@ module donghae_seq_tb;
   // then needs the bus pipeline.
   localparam int GRACE = 48;
   localparam realtime REG_SKEW = 4.0;
+  localparam realtime REG_PERIOD = 40.0;
+  localparam realtime REG_OUTPUT_BUDGET = 16.0;
   localparam int REG_LIMIT = 64;
   localparam int MAX_ERRORS = 10;
+  localparam int LOOKAHEAD_LINES = 4;
+  localparam int REFILL_ALONE = 6;
 
   // clocks and resets
   real period_ns;
@@ -149,6 +153,10 @@ module donghae_seq_tb;
   int errors;
   int edge_count;
   int accesses;
+  int vectors_checked;
+  int exits_checked;
+  int log_entries_checked;
+  int runs_checked;
   bit monitor_on;
   bit reg_monitor_on;
   bit reg_fast;
@@ -217,14 +225,28 @@ module donghae_seq_tb;
   // ------------------------------------------------------------------
   // reporting
 
+  // Failures are queued and printed by one reporter process, which keeps each call small.
+  string fail_what [$];
+  int fail_cycle [$];
+  realtime fail_time [$];
+
   function automatic void fail(string what);
     errors++;
-    $display("BENCH FAIL: %s (cycle %0d, %0.3f ns)", what, edge_count, $realtime);
-    if (errors >= MAX_ERRORS) begin
-      $display("BENCH FAIL: stopped after %0d errors", errors);
-      $finish;
-    end
+    fail_what.push_back(what);
+    fail_cycle.push_back(edge_count);
+    fail_time.push_back($realtime);
   endfunction
+
+  initial begin
+    forever begin
+      wait (fail_what.size() > 0);
+      $display("BENCH FAIL: %s (cycle %0d, %0.3f ns)", fail_what.pop_front(), fail_cycle.pop_front(), fail_time.pop_front());
+      if (errors >= MAX_ERRORS && fail_what.size() == 0) begin
+        $display("BENCH FAIL: stopped after %0d errors", errors);
+        $finish;
+      end
+    end
+  end
 
   function automatic void check_equal(string what, logic [31:0] seen, logic [31:0] expected);
     if (seen !== expected)
@@ -254,9 +276,9 @@ module donghae_seq_tb;
     #7.3;
     forever begin
       clk_reg = 1;
-      #20.0;
+      #(REG_PERIOD / 2.0);
       clk_reg = 0;
-      #20.0;
+      #(REG_PERIOD / 2.0);
     end
   end
 
@@ -284,29 +306,61 @@ module donghae_seq_tb;
     ok = reg_ack === level;
   endtask
 
-  task automatic reg_access(input bit we, input logic [11:0] address, input logic [31:0] value,
-                            output logic [31:0] result);
+  // One host process carries out every access, so the handshake code stands once in the bench.
+  bit host_we [$];
+  logic [11:0] host_address [$];
+  logic [31:0] host_value [$];
+  int host_posted;
+  int host_served;
+  logic [31:0] host_result;
+
+  initial begin
+    bit we;
     bit ok;
-    if (!reg_fast) begin
+    logic [11:0] address;
+    logic [31:0] value;
+    host_posted = 0;
+    host_served = 0;
+    host_result = 0;
+    forever begin
+      wait (host_served < host_posted);
+      we = host_we.pop_front();
+      address = host_address.pop_front();
+      value = host_value.pop_front();
+      if (!reg_fast) begin
+        @(posedge clk_reg);
+        #(REG_SKEW);
+      end
+      reg_raise(we, address, value);
       @(posedge clk_reg);
       #(REG_SKEW);
+      reg_wait_ack(1, REG_LIMIT, ok);
+      if (!ok)
+        fail($sformatf("%s of register 0x%03x: no reg_ack", we ? "write" : "read", address));
+      host_result = reg_rdata;
+      if (we && reg_rdata !== 32'h0)
+        fail($sformatf("write of register 0x%03x returned data 0x%08x", address, reg_rdata));
+      reg_req = 0;
+      @(posedge clk_reg);
+      #(REG_SKEW);
+      reg_wait_ack(0, REG_LIMIT, ok);
+      if (!ok)
+        fail($sformatf("register 0x%03x: reg_ack stays high after reg_req fell", address));
+      accesses++;
+      host_served++;
     end
-    reg_raise(we, address, value);
-    @(posedge clk_reg);
-    #(REG_SKEW);
-    reg_wait_ack(1, REG_LIMIT, ok);
-    if (!ok)
-      fail($sformatf("%s of register 0x%03x: no reg_ack", we ? "write" : "read", address));
-    result = reg_rdata;
-    if (we && result !== 32'h0)
-      fail($sformatf("write of register 0x%03x returned data 0x%08x", address, result));
-    reg_req = 0;
-    @(posedge clk_reg);
-    #(REG_SKEW);
-    reg_wait_ack(0, REG_LIMIT, ok);
-    if (!ok)
-      fail($sformatf("register 0x%03x: reg_ack stays high after reg_req fell", address));
-    accesses++;
+  end
+
+  task automatic reg_access(input bit we, input logic [11:0] address, input logic [31:0] value,
+                            output logic [31:0] result);
+    int ticket;
+    host_we.push_back(we);
+    host_address.push_back(address);
+    host_value.push_back(value);
+    host_posted++;
+    ticket = host_posted;
+    wait (host_served >= ticket);
+    result = host_result;
   endtask
 
   task automatic reg_write(input logic [11:0] address, input logic [31:0] value);
@@ -351,6 +405,22 @@ module donghae_seq_tb;
       req_before = reg_req === 1'b1;
       reg_reset_seen = rst_reg_n !== 1'b1;
     end
+  end
+
+  // reg_ack and reg_rdata come from clk_reg registers, so they settle within the output budget of each rising edge
+  logic [32:0] reg_out_settled;
+  bit reg_reset_in_cycle;
+
+  always @(negedge rst_reg_n)
+    reg_reset_in_cycle = 1;
+
+  always @(posedge clk_reg) begin
+    reg_reset_in_cycle = rst_reg_n !== 1'b1;
+    #(REG_OUTPUT_BUDGET);
+    reg_out_settled = {reg_ack, reg_rdata};
+    #(REG_PERIOD - REG_OUTPUT_BUDGET - 1.0);
+    if (reg_monitor_on && !reg_reset_in_cycle && rst_reg_n === 1'b1 && {reg_ack, reg_rdata} !== reg_out_settled)
+      fail($sformatf("reg_ack or reg_rdata changed more than %0.1f ns after a rising clk_reg edge", REG_OUTPUT_BUDGET));
   end
 
   // ------------------------------------------------------------------
@@ -483,6 +553,7 @@ module donghae_seq_tb;
       end
     end else begin
       check_content(k, value, at);
+      vectors_checked++;
       last_address[k] = address_of(value);
       if (!run_active[k]) begin
         fail($sformatf("site %0d played vector %0d with no run started", k, address_of(value)));
@@ -761,8 +832,31 @@ module donghae_seq_tb;
       fail($sformatf("%s: STATUS bit %0d stays %0d", what, bit_index, status[bit_index]));
   endtask
 
-  // Registers of a finished run against the model and the ports.
+  // One checker process reads back every finished run, for the same reason.
+  int check_sites [$];
+  int check_posted;
+  int check_served;
+
+  initial begin
+    check_posted = 0;
+    check_served = 0;
+    forever begin
+      wait (check_served < check_posted);
+      check_run_now(check_sites.pop_front());
+      check_served++;
+    end
+  end
+
   task automatic check_run(int k);
+    int ticket;
+    check_sites.push_back(k);
+    check_posted++;
+    ticket = check_posted;
+    wait (check_served >= ticket);
+  endtask
+
+  // Registers of a finished run against the model and the ports.
+  task automatic check_run_now(int k);
     logic [31:0] value;
     logic [31:0] status;
     int base;
@@ -795,6 +889,8 @@ module donghae_seq_tb;
     check_equal($sformatf("site %0d run %0d STALL_COUNT against the ports", k, run_number[k]), value, stalls[k]);
 
     entries = word(base + 13);
+    log_entries_checked += entries;
+    runs_checked++;
     first_cycle = -1;
     for (int i = 0; i < entries; i++) begin
       index = word(base + 17 + 3 * i);
@@ -842,6 +938,8 @@ module donghae_seq_tb;
       int leave;
       answer = word(word(base + 9) + 2 * i);
       leave = word(word(base + 9) + 2 * i + 1);
+      if (leave < played[k])
+        exits_checked++;
       if (leave < played[k] && played_edge[k][leave] - played_edge[k][answer] != rt + 5)
         fail($sformatf("site %0d run %0d match exit: answer at vector %0d (cycle %0d), exit vector at cycle %0d, expected %0d",
                        k, run_number[k], answer, played_edge[k][answer], played_edge[k][leave],
@@ -1244,6 +1342,12 @@ module donghae_seq_tb;
       fail($sformatf("four sites on one program made %0d pattern reads for %0d lines", together, lines));
     if (merges == 0)
       fail("four sites on one program merged no request");
+
+    // Four flushed sites started on one edge request every line together: one read, three merges.
+    if (int'(single) < lines || int'(single) > lines + LOOKAHEAD_LINES + 1)
+      fail($sformatf("one site on a program of %0d lines made %0d pattern reads", lines, single));
+    check_equal("pattern reads of four sites together against one site alone", together, single);
+    check_equal("BUS_MERGES of four sites on one program, three per read", merges, 3 * together);
     for (int k = 1; k < 4; k++) begin
       if (cycle_offset[k] != cycle_offset[0])
         fail($sformatf("site %0d cycle count is %0d off site 0: the sites did not start on one edge",
@@ -1270,6 +1374,25 @@ module donghae_seq_tb;
     wait_runs(4'h7, 4000);
     wait_idle(4'h7, 60);
     check_runs(4'h7);
+
+    // a loop that plays from way 1 while the loader writes other lines of its sets
+    load_job(6, 1);
+    start_runs(4'h1, 1);
+    wait_until_played(0, param(4), 4000);
+    load_job(7, 0);
+    wait_runs(4'h1, 4000);
+    wait_idle(4'h1, 60);
+    check_run(0);
+
+    // a straight run while the loader rewrites the lines behind it
+    load_job(8, 1);
+    start_runs(4'h4, 1);
+    wait_until_played(2, param(5), 2000);
+    load_job(9, 0);
+    wait_runs(4'h4, 2000);
+    wait_jobs(jobs_done + job_queue.size() + int'(job_active));
+    wait_idle(4'h4, 60);
+    check_run(2);
   endtask
 
   // ------------------------------------------------------------------
@@ -1369,6 +1492,7 @@ module donghae_seq_tb;
       fail($sformatf("in standby STATUS is 0x%08x", status));
     reg_write(TOP_CONTROL, 0);
     wait_top_status(IN_STANDBY, 0, 20, "power-up");
+    check_reset_values();
     run_and_check(4'hF, 2000);
 
     // standby requested while the sites run
@@ -1534,12 +1658,19 @@ module donghae_seq_tb;
     load_job(0, 1);
     load_job(1, 1);
     run_and_check(4'hC, 2000);
+
+    // fails around a SETC and right after a LOOP are counted and logged
+    load_job(2, 1);
+    run_and_check(4'h4, 2000);
   endtask
 
   // ------------------------------------------------------------------
   // credits: round trip 2, halts right after a line entry, sites a few cycles apart
 
   task automatic test_credits();
+    logic [31:0] reads;
+    logic [31:0] merges;
+    int lines;
     power_up();
     load_job(0, 1);
     start_runs(4'hC, 1);
@@ -1568,7 +1699,17 @@ module donghae_seq_tb;
     grace_before_start = 1;
 
     run_and_check(4'hF, 2000);
+
+    // the last runs start together on one program: every read merges the other three requests
+    reg_write(TOP_BUS_READS, 0);
+    reg_write(TOP_BUS_MERGES, 0);
     run_and_check(4'hF, 2000);
+    reg_read(TOP_BUS_READS, reads);
+    reg_read(TOP_BUS_MERGES, merges);
+    lines = word(record(0, run_number[0]) + 12);
+    if (int'(reads) < lines || int'(reads) > lines + LOOKAHEAD_LINES + 1)
+      fail($sformatf("four sites on a program of %0d lines made %0d pattern reads", lines, reads));
+    check_equal("BUS_MERGES of four sites started together, three per read", merges, 3 * reads);
   endtask
 
   // ------------------------------------------------------------------
@@ -1576,6 +1717,7 @@ module donghae_seq_tb;
 
   task automatic test_late_returns();
     logic [31:0] value;
+    logic [3:0] waits;
     power_up();
     load_job(0, 1);
     load_job(1, 1);
@@ -1586,7 +1728,31 @@ module donghae_seq_tb;
     $display("FIGURE refill_max_cycles %0d", value);
     if (value < 1 || value > 8)
       fail($sformatf("REFILL_MAX is %0d cycles for a site alone, at most 8 expected", value));
+    check_equal("site 2 REFILL_MAX, alone from a flushed cache", value, REFILL_ALONE);
     run_and_check(4'hB, 3000);
+
+    // cold sites alone
+    for (int k = 0; k < 4; k += 3) begin
+      reg_write(site_reg(k, FLUSH), 1);
+      run_and_check(4'(1 << k), 2000);
+      reg_expect(site_reg(k, REFILL_MAX), REFILL_ALONE, $sformatf("site %0d REFILL_MAX, alone from a flushed cache", k));
+    end
+
+    // Four cold sites start on one edge, each on its own line. The arbiter serves one demand a cycle, so the
+    // refills take six to nine edges, one length per site.
+    load_job(3, 1);
+    for (int k = 0; k < 4; k++)
+      reg_write(site_reg(k, FLUSH), 1);
+    run_and_check(4'hF, 2000);
+    waits = 0;
+    for (int k = 0; k < 4; k++) begin
+      reg_read(site_reg(k, REFILL_MAX), value);
+      if (int'(value) < REFILL_ALONE || int'(value) > REFILL_ALONE + 3 || waits[int'(value) - REFILL_ALONE])
+        fail($sformatf("site %0d REFILL_MAX %0d with four demands on one edge, one each of %0d to %0d expected",
+                       k, value, REFILL_ALONE, REFILL_ALONE + 3));
+      else
+        waits[int'(value) - REFILL_ALONE] = 1;
+    end
   endtask
 
   // ------------------------------------------------------------------
@@ -1594,8 +1760,13 @@ module donghae_seq_tb;
   initial begin
     int watchdog_us;
     errors = 0;
+    flow_done = 0;
     edge_count = 0;
     accesses = 0;
+    vectors_checked = 0;
+    exits_checked = 0;
+    log_entries_checked = 0;
+    runs_checked = 0;
     monitor_on = 0;
     reg_monitor_on = 0;
     reg_fast = 0;
@@ -1678,6 +1849,11 @@ module donghae_seq_tb;
       $display("BENCH FAIL: no case data for test %s", test);
       $finish;
     end
+    if (!(test inside {"workload", "resets", "armed_site", "broadcast", "match_rewrite", "fill_race",
+                       "power_glitch", "standby", "bist", "register_port", "credits", "late_returns"})) begin
+      $display("BENCH FAIL: unknown test %s", test);
+      $finish;
+    end
     watchdog_us = test == "workload" ? 400 : 300;
     fork
       begin
@@ -1688,43 +1864,132 @@ module donghae_seq_tb;
     join_none
 
     // judge nothing before both resets have acted
-    #30.0;
+    #95.0;
     monitor_on = 1;
     reg_monitor_on = 1;
-    #71.3;
+    #6.3;
     rst_reg_n = 1;
     #22.4;
     rst_vec_n = 1;
     release_check = 2;
     repeat (4) @(posedge clk_reg);
 
-    case (test)
-      "workload": test_workload();
-      "resets": test_resets();
-      "armed_site": test_armed_site();
-      "broadcast": test_broadcast();
-      "match_rewrite": test_match_rewrite();
-      "fill_race": test_fill_race();
-      "power_glitch": test_power_glitch();
-      "standby": test_standby();
-      "bist": test_bist();
-      "register_port": test_register_port();
-      "credits": test_credits();
-      "late_returns": test_late_returns();
-      default: fail($sformatf("unknown test %s", test));
-    endcase
+    -> flow_start;
+    wait (flow_done);
 
     wait_cycles(40);
     for (int k = 0; k < 4; k++) begin
       if (run_active[k])
         fail($sformatf("site %0d run %0d left unfinished", k, run_number[k]));
     end
-    $display("test %s: %0d register accesses, %0d cycles, %0.1f us", test, accesses, edge_count, $realtime / 1000.0);
+    $display("test %s: %0d cycles, %0d register accesses, %0d vectors, %0d runs, %0d match exits and %0d fail log entries checked",
+             test, edge_count, accesses, vectors_checked, runs_checked, exits_checked, log_entries_checked);
+    wait (fail_what.size() == 0);
     if (errors == 0)
       $display("BENCH PASS");
     else
       $display("BENCH FAIL: %0d errors", errors);
     $finish;
+  end
+
+  // Each flow is its own process, so each compiles as a function of moderate size.
+  event flow_start;
+  bit flow_done;
+
+  initial begin
+    @(flow_start);
+    if (test == "workload") begin
+      test_workload();
+      flow_done = 1;
+    end
+  end
+
+  initial begin
+    @(flow_start);
+    if (test == "resets") begin
+      test_resets();
+      flow_done = 1;
+    end
+  end
+
+  initial begin
+    @(flow_start);
+    if (test == "armed_site") begin
+      test_armed_site();
+      flow_done = 1;
+    end
+  end
+
+  initial begin
+    @(flow_start);
+    if (test == "broadcast") begin
+      test_broadcast();
+      flow_done = 1;
+    end
+  end
+
+  initial begin
+    @(flow_start);
+    if (test == "match_rewrite") begin
+      test_match_rewrite();
+      flow_done = 1;
+    end
+  end
+
+  initial begin
+    @(flow_start);
+    if (test == "fill_race") begin
+      test_fill_race();
+      flow_done = 1;
+    end
+  end
+
+  initial begin
+    @(flow_start);
+    if (test == "power_glitch") begin
+      test_power_glitch();
+      flow_done = 1;
+    end
+  end
+
+  initial begin
+    @(flow_start);
+    if (test == "standby") begin
+      test_standby();
+      flow_done = 1;
+    end
+  end
+
+  initial begin
+    @(flow_start);
+    if (test == "bist") begin
+      test_bist();
+      flow_done = 1;
+    end
+  end
+
+  initial begin
+    @(flow_start);
+    if (test == "register_port") begin
+      test_register_port();
+      flow_done = 1;
+    end
+  end
+
+  initial begin
+    @(flow_start);
+    if (test == "credits") begin
+      test_credits();
+      flow_done = 1;
+    end
+  end
+
+  initial begin
+    @(flow_start);
+    if (test == "late_returns") begin
+      test_late_returns();
+      flow_done = 1;
+    end
   end
 
 endmodule
