@@ -30,7 +30,7 @@ clock trees, routing, GDS and the full `signoff run` are the next pass. Figures 
 | Utilisation in partitions, final layout | 52% | 46.5% at placement (site, 950 um wide); final not yet measured | r03 |
 | Outline | 1.6:1 | 4,040 x 2,525 um die from a 950 um site | r03 |
 | Protocol models | no error or deadlock | bus 1.72 M states, refill 59 k states, both pass | `make model` |
-| Mutants | 26 of 30, 14 of 20 control | 24 of 30 (open), 14 of 20 | `signoff run --only mutants` on `e7b6786` |
+| Mutants | 26 of 30, 14 of 20 control | 24 of 30 (open), 18 of 20 | `signoff run --only mutants` on `e7b6786` |
 | Idle ratio | at most 15% | not measured yet | |
 | Static IR drop | 1.0% site, 0.6% top | not measured yet | |
 | Scan | eight balanced chains a partition | flops replaced by scan flops; chains not stitched yet | r03 |
