@@ -9,7 +9,7 @@ SHELL := /bin/bash
 .PHONY: FORCE all
 FORCE:
 
-all: place-top
+all: top
 
 #############################################################################
 # Flow from synthesis to detailed placement, one level at a time
@@ -23,6 +23,7 @@ SITE_SDC ?= constraints/seq_site.func.sdc
 TOP_SDC ?= constraints/donghae_seq.func.sdc
 
 BUILD_DIR := build/$(LEVEL)
+MACRO_MASTERS := $(if $(filter seq_site,$(LEVEL)),RM_IHPSG13_2P_512x32_c2_bm_bist,RM_IHPSG13_1P_512x64_c2_bm_bist)
 SITE_VIEWS := build/seq_site/abstract
 SDC_FILE := $(if $(filter seq_site,$(LEVEL)),$(SITE_SDC),$(TOP_SDC))
 SDC_INPUTS := $(sort $(SDC_FILE) $(wildcard $(dir $(SDC_FILE))$(LEVEL).*.sdc))
@@ -57,6 +58,7 @@ endef
 
 SETTINGS := flow/kit.tcl flow/$(LEVEL).tcl
 LAYOUT_INPUTS := $(SETTINGS) flow/setup.tcl
+ROUTE_INPUTS = $(LAYOUT_INPUTS) flow/$(LEVEL)_route.tcl
 ifeq ($(LEVEL),donghae_seq)
 LAYOUT_INPUTS += $(SITE_VIEWS)/seq_site.lef $(SITE_VIEWS)/seq_site_slow.lib
 endif
@@ -103,9 +105,68 @@ $(BUILD_DIR)/6_dplace.stamp: $(BUILD_DIR)/5_gplace.odb flow/detail_place.tcl $(S
 $(BUILD_DIR)/6_dplace.odb: $(BUILD_DIR)/6_dplace.stamp
 	$(call run_stage,6_dplace,$(OPENROAD) flow/detail_place.tcl)
 
+# Stages after the clock tree time both corners: setup at the slow one, hold at the fast one.
+ROUTE_THREADS ?= 8
+export ROUTE_THREADS
+TWO_CORNERS := CORNERS="slow fast"
+
+# Clock tree
+$(BUILD_DIR)/7_cts.stamp: $(BUILD_DIR)/6_dplace.odb flow/clock_tree.tcl $(SDC_INPUTS) $(ROUTE_INPUTS) FORCE
+	$(call content_stamp,$^)
+
+$(BUILD_DIR)/7_cts.odb: $(BUILD_DIR)/7_cts.stamp
+	$(call run_stage,7_cts,$(TWO_CORNERS) $(OPENROAD) flow/clock_tree.tcl)
+
+# Global route, repair and antennas
+$(BUILD_DIR)/8_groute.stamp: $(BUILD_DIR)/7_cts.odb flow/global_route.tcl $(SDC_INPUTS) $(ROUTE_INPUTS) FORCE
+	$(call content_stamp,$^)
+
+$(BUILD_DIR)/8_groute.odb: $(BUILD_DIR)/8_groute.stamp
+	$(call run_stage,8_groute,$(TWO_CORNERS) $(OPENROAD) flow/global_route.tcl)
+
+# Detailed route, with a fixed thread count so that runs repeat
+$(BUILD_DIR)/9_route.stamp: $(BUILD_DIR)/8_groute.odb flow/detail_route.tcl $(ROUTE_INPUTS) FORCE
+	$(call content_stamp,$^,ROUTE_THREADS=$(ROUTE_THREADS))
+
+$(BUILD_DIR)/9_route.odb: $(BUILD_DIR)/9_route.stamp
+	$(call run_stage,9_route,$(OPENROAD) flow/detail_route.tcl)
+
+# Timing ECO against extracted parasitics, rerouting only what it touched
+$(BUILD_DIR)/9_eco.stamp: $(BUILD_DIR)/9_route.odb flow/eco.tcl $(SDC_INPUTS) $(ROUTE_INPUTS) FORCE
+	$(call content_stamp,$^,ROUTE_THREADS=$(ROUTE_THREADS))
+
+$(BUILD_DIR)/9_eco.odb: $(BUILD_DIR)/9_eco.stamp
+	$(call run_stage,9_eco,$(TWO_CORNERS) $(OPENROAD) flow/eco.tcl)
+
+# Fill, final database, netlist and parasitics
+$(BUILD_DIR)/10_final.stamp: $(BUILD_DIR)/9_eco.odb flow/final.tcl $(SDC_INPUTS) $(ROUTE_INPUTS) FORCE
+	$(call content_stamp,$^)
+
+FINAL_FILES := $(addprefix $(BUILD_DIR)/10_final.,odb def v spef)
+$(FINAL_FILES) &: $(BUILD_DIR)/10_final.stamp
+	$(call run_stage,10_final,$(TWO_CORNERS) $(OPENROAD) flow/final.tcl)
+
+# GDS
+KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+GDS_LEFS := $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+  $(foreach macro,$(MACRO_MASTERS),$(KIT_REF)/sg13g2_sram/lef/$(macro).lef)
+GDS_INPUTS := $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+  $(foreach macro,$(MACRO_MASTERS),$(KIT_REF)/sg13g2_sram/gds/$(macro).gds)
+ifeq ($(LEVEL),donghae_seq)
+GDS_LEFS += $(SITE_VIEWS)/seq_site.lef
+GDS_INPUTS += build/seq_site/10_final.gds
+endif
+
+$(BUILD_DIR)/10_final.gds: $(BUILD_DIR)/10_final.def flow/stream_gds.py $(GDS_INPUTS)
+	$(call run_stage,gds,klayout -zz -r flow/stream_gds.py -rd def_file=$(BUILD_DIR)/10_final.def -rd top=$(LEVEL) \
+	  -rd lef_files="$(abspath $(GDS_LEFS))" -rd gds_files="$(GDS_INPUTS)" \
+	  -rd map_file=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map -rd out_file=$@)
+
 # Site abstract for the top, one session for each corner
+# With several corners loaded, the fast view would get the slow corner's clock to output and hide hold misses
+# at the top, so each corner's Liberty is written in a run of its own.
 ifeq ($(LEVEL),seq_site)
-$(SITE_VIEWS)/abstract.stamp: $(BUILD_DIR)/6_dplace.odb flow/abstract.tcl $(SDC_INPUTS) $(LAYOUT_INPUTS) FORCE
+$(SITE_VIEWS)/abstract.stamp: $(BUILD_DIR)/10_final.odb $(BUILD_DIR)/10_final.spef flow/abstract.tcl $(SDC_INPUTS) $(ROUTE_INPUTS) FORCE
 	$(call content_stamp,$^)
 
 SITE_VIEW_FILES := $(SITE_VIEWS)/seq_site.lef $(foreach corner,slow typ fast,$(SITE_VIEWS)/seq_site_$(corner).lib)
@@ -116,13 +177,15 @@ $(SITE_VIEW_FILES) &: $(SITE_VIEWS)/abstract.stamp
 else
 $(SITE_VIEWS)/%:
 	$(MAKE) LEVEL=seq_site abstract
+build/seq_site/10_final.gds:
+	$(MAKE) LEVEL=seq_site gds
 endif
 
 # Picture of the placed layout
 $(BUILD_DIR)/$(LEVEL).png: $(BUILD_DIR)/6_dplace.odb flow/layout_image.tcl flow/layout_image.py
 	$(call run_stage,image,$(OPENROAD) flow/layout_image.tcl)
 
-.PHONY: synth floorplan scan pdn gplace place abstract place-top image flow-clean
+.PHONY: synth floorplan scan pdn gplace place cts groute route eco final gds abstract place-top top flow-clean
 
 synth: $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
@@ -130,6 +193,12 @@ scan: $(BUILD_DIR)/3_scan.odb
 pdn: $(BUILD_DIR)/4_pdn.odb
 gplace: $(BUILD_DIR)/5_gplace.odb
 place: $(BUILD_DIR)/6_dplace.odb
+cts: $(BUILD_DIR)/7_cts.odb
+groute: $(BUILD_DIR)/8_groute.odb
+route: $(BUILD_DIR)/9_route.odb
+eco: $(BUILD_DIR)/9_eco.odb
+final: $(BUILD_DIR)/10_final.odb
+gds: $(BUILD_DIR)/10_final.gds
 image: $(BUILD_DIR)/$(LEVEL).png
 
 abstract:
@@ -137,6 +206,9 @@ abstract:
 
 place-top: abstract
 	$(MAKE) LEVEL=donghae_seq place
+
+top: abstract
+	$(MAKE) LEVEL=donghae_seq gds
 
 flow-clean:
 	rm -rf $(BUILD_DIR)
@@ -183,3 +255,117 @@ ci:
 #############################################################################
 
 include protocol/model.mk
+
+#############################################################################
+# Power intent check of the top, on its placed database
+#############################################################################
+
+UPF_FILE ?= upf/donghae_seq.upf
+UPF_CHECK_DB ?= build/donghae_seq/6_dplace.odb
+UPF_CHECK_DIR ?= build/upf_check
+
+.PHONY: upf-check upf-check-fails
+
+upf-check:
+	@mkdir -p $(UPF_CHECK_DIR)
+	CHECK_DB=$(UPF_CHECK_DB) UPF_FILE=$(UPF_FILE) UPF_OUT=$(UPF_CHECK_DIR)/read.upf \
+	  $(OPENROAD) scripts/upf_check.tcl
+
+# The check must fail on a copy whose clamp list has two ports of every site swapped.
+upf-check-fails:
+	@mkdir -p $(UPF_CHECK_DIR)
+	sed 's/^set clamp_order {req_valid req_demand}/set clamp_order {req_demand req_valid}/' $(UPF_FILE) \
+	  > $(UPF_CHECK_DIR)/swapped.upf
+	! cmp -s $(UPF_FILE) $(UPF_CHECK_DIR)/swapped.upf
+	if CHECK_DB=$(UPF_CHECK_DB) UPF_FILE=$(UPF_CHECK_DIR)/swapped.upf $(OPENROAD) scripts/upf_check.tcl \
+	  > $(UPF_CHECK_DIR)/swapped.txt; then \
+	  echo "upf_check passed a swapped clamp list"; exit 1; \
+	fi
+	grep "^FAIL  clamp u_clamp_site0/g_bit\[0\].u_and does not take u_site0/req_demand" $(UPF_CHECK_DIR)/swapped.txt
+	echo "upf_check failed on the swapped clamp list, as it must"
+
+#############################################################################
+# Own checks on the final design: flat timing, clock report, idle ratio
+#############################################################################
+
+TOP_FINAL ?= build/donghae_seq/10_final
+SITE_FINAL ?= build/seq_site/10_final
+TOP_NETLIST ?= $(TOP_FINAL).v
+SITE_NETLIST ?= $(SITE_FINAL).v
+TOP_DB ?= $(TOP_FINAL).odb
+SITE_DB ?= $(SITE_FINAL).odb
+# The final stage extracts once, so both corners read the same parasitics unless told otherwise.
+TOP_SPEF_slow ?= $(TOP_FINAL).spef
+TOP_SPEF_fast ?= $(TOP_FINAL).spef
+SITE_SPEF_slow ?= $(SITE_FINAL).spef
+SITE_SPEF_fast ?= $(SITE_FINAL).spef
+SITE_LIB ?= $(SITE_VIEWS)/seq_site_CORNER.lib
+CHECKS_DIR ?= build/checks
+FLAT_TIMING_DIR := $(CHECKS_DIR)/flat_timing
+CLOCK_REPORT_DIR := $(CHECKS_DIR)/clock_report
+IDLE_RATIO_DIR := $(CHECKS_DIR)/idle_ratio
+STA := sta -no_init -threads 4 -exit
+
+# One session for each mode and corner
+# A name in a constraint that matches nothing is only a warning in sta, so the log is searched for it.
+define flat_timing_session
+	@echo "flat timing: $(1) $(2)"
+	@MODE=$(1) CORNER=$(2) OUT_DIR=$(FLAT_TIMING_DIR) TOP_NETLIST=$(TOP_NETLIST) SITE_NETLIST=$(SITE_NETLIST) \
+	  TOP_SPEF=$(TOP_SPEF_$(2)) SITE_SPEF=$(SITE_SPEF_$(2)) \
+	  $(STA) scripts/flat_timing.tcl > $(FLAT_TIMING_DIR)/$(1).$(2).log 2>&1 || { tail -5 $(FLAT_TIMING_DIR)/$(1).$(2).log; exit 1; }
+	@if grep -E "^Warning.* not found" $(FLAT_TIMING_DIR)/$(1).$(2).log; then exit 1; fi
+
+endef
+
+# The summary fails on a negative worst slack, after all sessions have run.
+flat-timing:
+	rm -rf $(FLAT_TIMING_DIR)
+	mkdir -p $(FLAT_TIMING_DIR)
+	$(foreach corner,slow fast,$(foreach mode,func standby shift,$(call flat_timing_session,$(mode),$(corner))))
+	{ printf "%-8s %-5s %9s %9s %9s %9s %10s %10s\n" mode corner setup hold port_setup port_hold setup_tns hold_tns; \
+	  cat $(foreach corner,slow fast,$(foreach mode,func standby shift,$(FLAT_TIMING_DIR)/$(mode).$(corner).row)); \
+	} > $(FLAT_TIMING_DIR)/summary.txt
+	cat $(FLAT_TIMING_DIR)/summary.txt
+	awk 'NR > 1 && (($$3 != "none" && $$3 < 0) || ($$4 != "none" && $$4 < 0)) { bad = 1 } END { exit bad }' \
+	  $(FLAT_TIMING_DIR)/summary.txt || { echo "FLAT TIMING FAIL: negative slack"; exit 1; }
+	echo "FLAT TIMING PASS"
+
+# One session for each level and corner, in the functional mode
+define clock_report_session
+	@echo "clock report: $(1) $(2)"
+	@LEVEL=$(1) CORNER=$(2) OUT_DIR=$(CLOCK_REPORT_DIR) DB=$(3) SPEF=$(4) SDC=constraints/$(1).func.sdc BLOCK_LIBS="$(5)" \
+	  $(OPENROAD) -threads 4 scripts/clock_report.tcl > $(CLOCK_REPORT_DIR)/$(1).$(2).log 2>&1 \
+	  || { tail -5 $(CLOCK_REPORT_DIR)/$(1).$(2).log; exit 1; }
+
+endef
+
+clock-report:
+	rm -rf $(CLOCK_REPORT_DIR)
+	mkdir -p $(CLOCK_REPORT_DIR)
+	$(foreach corner,slow fast,$(call clock_report_session,seq_site,$(corner),$(SITE_DB),$(SITE_SPEF_$(corner)),))
+	$(foreach corner,slow fast,$(call clock_report_session,donghae_seq,$(corner),$(TOP_DB),$(TOP_SPEF_$(corner)),$(SITE_LIB)))
+	{ printf "%-12s %-5s %-8s %6s %9s %9s %9s %9s %9s\n" level corner clock flops earliest latest skew off_mean slew; \
+	  cat $(foreach level,seq_site donghae_seq,$(foreach corner,slow fast,$(CLOCK_REPORT_DIR)/$(level).$(corner).row)); \
+	} > $(CLOCK_REPORT_DIR)/summary.txt
+	cat $(CLOCK_REPORT_DIR)/summary.txt
+
+# Standard-cell power of the idle window against full load, at most 15%
+idle-ratio:
+	scripts/idle_ratio.sh $(TOP_NETLIST) $(SITE_NETLIST) $(TOP_SPEF_slow) $(SITE_SPEF_slow) $(IDLE_RATIO_DIR)
+
+.PHONY: flat-timing clock-report idle-ratio
+
+#############################################################################
+# Scan shift simulation of the final netlists (outside CI)
+#############################################################################
+
+SCAN_TOP_NETLIST ?= build/donghae_seq/10_final.v
+SCAN_SITE_NETLIST ?= build/seq_site/10_final.v
+SCAN_TOP_CHAINS ?= build/donghae_seq/scan_chains.txt
+SCAN_SITE_CHAINS ?= build/seq_site/scan_chains.txt
+SCAN_SIM_DIR ?= build/scan_shift
+
+.PHONY: scan-sim
+
+scan-sim:
+	scripts/scan_shift.sh $(SCAN_TOP_NETLIST) $(SCAN_SITE_NETLIST) $(SCAN_TOP_CHAINS) $(SCAN_SITE_CHAINS) $(SCAN_SIM_DIR)

@@ -8,6 +8,7 @@
     "rtl/sync_2ff.sv",
     "rtl/reset_sync.sv",
     "rtl/iso_clamp.sv",
+    "rtl/iso_enable.sv",
     "rtl/march_bist.sv",
     "rtl/site_cache.sv",
     "rtl/site_lookahead.sv",

@@ -33,6 +33,7 @@
       "rtl/clock_mux.sv",
       "rtl/reset_sync.sv",
       "rtl/iso_clamp.sv",
+      "rtl/iso_enable.sv",
       "rtl/top_root_gate.sv",
       "rtl/top_regport.sv",
       "rtl/top_regs.sv",

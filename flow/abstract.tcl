@@ -1,6 +1,6 @@
-# Abstract of a placed partition for its parent, as LEF and as the Liberty view of one corner
+# Abstract of a routed partition for its parent, as LEF and as the Liberty view of one corner
 source $::env(FLOW_DIR)/setup.tcl
-read_db $build/6_dplace.odb
+read_db $build/10_final.odb
 design_setup
 
 # Constraints without the driving cells
@@ -30,8 +30,9 @@ foreach file [glob [file dirname $::env(SDC_FILE)]/*.sdc] {
   close $sink
 }
 set sdc $copies/[file tail $::env(SDC_FILE)]
+set ::clock_tree_built 1
 read_sdc $sdc
-estimate_parasitics -placement
+read_spef $build/10_final.spef
 
 # The parent applies its own derates to the block's arcs, so the views are written without them.
 set_timing_derate -early 1.0

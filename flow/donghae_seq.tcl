@@ -3,6 +3,7 @@
 # synthesis
 set synth_blackboxes {seq_site}
 set synth_parameters {}
+set synth_kept_copies {iso_enable}
 set clock_gate_min_registers 8
 set abc_clock_period_ps 8574
 
@@ -33,7 +34,7 @@ set top_routing_layer TopMetal2
 
 # scan
 set scan_chains 8
-set scan_stitch_script ""
+set scan_stitch_script flow/scan_stitch.tcl
 
 # placement
 set place_density 0.60

@@ -82,3 +82,37 @@ foreach port $west_pins {
   lappend west {*}[port_bits $port]
 }
 edge_pins $west west $west_pin_layer $strip_b_y [expr {$strip_a_y + $sram_height}]
+
+# Root clock gates
+# Each site's gate stands in the bus channel just above the site's clock pin, with its enable register beside it,
+# so that the register and the gate take the clock at one point of the tree. Both are fixed before placement.
+set block [ord::get_db_block]
+set clock_box [[$site_master findMTerm clk_vec] getBBox]
+set gate_row [expr {int(($site_y + $site_height + $site_halo_edge - $core_y) / 3.78) + 2}]
+set gate_y [expr {$core_y + $gate_row * 3.78}]
+set gate_rows [lsort -command {apply {{a b} {
+  expr {round(abs([lindex [$a getOrigin] 1] - $::gate_y * 1000) - abs([lindex [$b getOrigin] 1] - $::gate_y * 1000))}
+}}} [$block getRows]]
+set gate_y [expr {[lindex [[lindex $gate_rows 0] getOrigin] 1] / 1000.0}]
+set gate_orientation [[lindex $gate_rows 0] getOrient]
+foreach inst [macros_of seq_site] {
+  regexp {u_site(\d)} [$inst getName] -> k
+  # Synthesis keeps the hierarchy in the names, with an escaped separator.
+  set gate [$block findInst "u_gate_site$k\\/u_gate\\/u_cell"]
+  set x [snap [expr {([lindex [$inst getOrigin] 0] + [$clock_box xCenter]) / 1000.0}] 0.48]
+  place_inst -name [$gate getName] -location [list $x $gate_y] -orientation $gate_orientation -status FIRM
+  # The register holds the enable inverted where its reset value is 1, so an inverter may stand between.
+  set x [expr {$x + [[$gate getMaster] getWidth] / 1000.0 + 0.96}]
+  set driver [[[[$gate findITerm GATE] getNet] getFirstOutput] getInst]
+  while {[string match "sg13g2_inv_*" [[$driver getMaster] getName]]} {
+    place_inst -name [$driver getName] -location [list [snap $x 0.48] $gate_y] -orientation $gate_orientation \
+      -status FIRM
+    set x [expr {$x + [[$driver getMaster] getWidth] / 1000.0 + 0.96}]
+    set driver [[[[$driver findITerm A] getNet] getFirstOutput] getInst]
+  }
+  if {![string match "sg13g2_*df*" [[$driver getMaster] getName]]} {
+    error "root gate u_gate_site$k: its enable is not driven by a register"
+  }
+  place_inst -name [$driver getName] -location [list [snap $x 0.48] $gate_y] -orientation $gate_orientation \
+    -status FIRM
+}

@@ -3,6 +3,7 @@
 set level $::env(LEVEL)
 set build $::env(BUILD_DIR)
 source $::env(FLOW_DIR)/$level.tcl
+source $::env(FLOW_DIR)/${level}_route.tcl
 source $::env(FLOW_DIR)/kit.tcl
 set_thread_count 4
 
@@ -16,17 +17,32 @@ foreach block $block_masters {
   read_lef $::env(BLOCK_VIEWS)/$block.lef
 }
 
-# Timing views of one corner
-set corner slow
+# Timing views
+# Stages after the clock tree repair hold at the fast corner and setup at the slow one, so they load both
+# (CORNERS). The abstract writes each corner's view in a session of its own (CORNER).
+set corners slow
+if {[info exists ::env(CORNERS)]} {
+  set corners $::env(CORNERS)
+}
 if {[info exists ::env(CORNER)]} {
-  set corner $::env(CORNER)
+  set corners $::env(CORNER)
 }
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_[dict get $cell_corners $corner].lib
-foreach macro $macro_masters {
-  read_liberty $kit/sg13g2_sram/lib/${macro}_[dict get $macro_corners $corner].lib
+set corner [lindex $corners 0]
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
 }
-foreach block $block_masters {
-  read_liberty $::env(BLOCK_VIEWS)/${block}_$corner.lib
+foreach timing_corner $corners {
+  set corner_option {}
+  if {[llength $corners] > 1} {
+    set corner_option [list -corner $timing_corner]
+  }
+  read_liberty {*}$corner_option $kit/sg13g2_stdcell/lib/sg13g2_stdcell_[dict get $cell_corners $timing_corner].lib
+  foreach macro $macro_masters {
+    read_liberty {*}$corner_option $kit/sg13g2_sram/lib/${macro}_[dict get $macro_corners $timing_corner].lib
+  }
+  foreach block $block_masters {
+    read_liberty {*}$corner_option $::env(BLOCK_VIEWS)/${block}_$timing_corner.lib
+  }
 }
 
 # Cell choices and wire models, set once a design is linked

@@ -26,6 +26,12 @@ read_slang {*}$slang_args {*}$::env(RTL_FILES)
 setattr -unset init
 hierarchy -check -top $level
 
+# Register copies that stand apart for timing, such as the clamp enable beside each site's south clamps, would
+# be merged into one flop by the generic optimisation, so they are kept.
+foreach module $synth_kept_copies {
+  setattr -set keep 1 $module*/t:*dff*
+}
+
 # Generic synthesis
 scratchpad -set flatten.separator /
 synth -flatten -top $level -noabc

@@ -189,6 +189,8 @@ module donghae_seq (
 
   // power control and gate enables
   logic       iso_en;
+  logic       isolate_next;
+  logic       loss_set_n;
   logic       site_held;
   logic       bus_inv_valid;
   logic [3:0] site_gate;
@@ -211,6 +213,8 @@ module donghae_seq (
     .power_loss       (power_loss),
     .site_power_good  (site_power_good),
     .iso_en           (iso_en),
+    .isolate_next     (isolate_next),
+    .loss_set_n       (loss_set_n),
     .site_rst_n       (site_rst_n),
     .site_held        (site_held),
     .site_busy        (site_busy),
@@ -550,44 +554,116 @@ module donghae_seq (
   );
 
   // output clamps
+  // The vector outputs leave on the south edge, far from power control, so their clamps take a local copy of the
+  // enable. The other outputs stay inside the top and are clamped on iso_en itself.
+  logic [3:0] code_iso_en;
+
+  iso_enable u_iso_code0 (
+    .clk          (clk_vec),
+    .rst_n        (rst_vec_sync_n),
+    .test_mode    (test_mode),
+    .loss_set_n   (loss_set_n),
+    .loss_clear   (power_loss_clear),
+    .isolate_next (isolate_next),
+    .iso_en       (code_iso_en[0])
+  );
+
   iso_clamp #(
-    .WIDTH (102)
+    .WIDTH (49)
+  ) u_clamp_site0_code (
+    .iso_en   (code_iso_en[0]),
+    .data_in  ({raw_code_valid[0], raw_code[0]}),
+    .data_out ({site0_code_valid, site0_code})
+  );
+
+  iso_clamp #(
+    .WIDTH (53)
   ) u_clamp_site0 (
     .iso_en   (iso_en),
-    .data_in  ({raw_scan_out[0], raw_code_valid[0], raw_code[0], raw_busy[0], raw_cfg_rdata[0], raw_req_line[0],
-                raw_req_demand[0], raw_req_valid[0]}),
-    .data_out ({scan_out[15:8], site0_code_valid, site0_code, site_busy[0], cfg_rdata[0], req_line[0],
-                req_demand[0], req_valid[0]})
+    .data_in  ({raw_scan_out[0], raw_busy[0], raw_cfg_rdata[0], raw_req_line[0], raw_req_demand[0],
+                raw_req_valid[0]}),
+    .data_out ({scan_out[15:8], site_busy[0], cfg_rdata[0], req_line[0], req_demand[0], req_valid[0]})
+  );
+
+  iso_enable u_iso_code1 (
+    .clk          (clk_vec),
+    .rst_n        (rst_vec_sync_n),
+    .test_mode    (test_mode),
+    .loss_set_n   (loss_set_n),
+    .loss_clear   (power_loss_clear),
+    .isolate_next (isolate_next),
+    .iso_en       (code_iso_en[1])
   );
 
   iso_clamp #(
-    .WIDTH (102)
+    .WIDTH (49)
+  ) u_clamp_site1_code (
+    .iso_en   (code_iso_en[1]),
+    .data_in  ({raw_code_valid[1], raw_code[1]}),
+    .data_out ({site1_code_valid, site1_code})
+  );
+
+  iso_clamp #(
+    .WIDTH (53)
   ) u_clamp_site1 (
     .iso_en   (iso_en),
-    .data_in  ({raw_scan_out[1], raw_code_valid[1], raw_code[1], raw_busy[1], raw_cfg_rdata[1], raw_req_line[1],
-                raw_req_demand[1], raw_req_valid[1]}),
-    .data_out ({scan_out[23:16], site1_code_valid, site1_code, site_busy[1], cfg_rdata[1], req_line[1],
-                req_demand[1], req_valid[1]})
+    .data_in  ({raw_scan_out[1], raw_busy[1], raw_cfg_rdata[1], raw_req_line[1], raw_req_demand[1],
+                raw_req_valid[1]}),
+    .data_out ({scan_out[23:16], site_busy[1], cfg_rdata[1], req_line[1], req_demand[1], req_valid[1]})
+  );
+
+  iso_enable u_iso_code2 (
+    .clk          (clk_vec),
+    .rst_n        (rst_vec_sync_n),
+    .test_mode    (test_mode),
+    .loss_set_n   (loss_set_n),
+    .loss_clear   (power_loss_clear),
+    .isolate_next (isolate_next),
+    .iso_en       (code_iso_en[2])
   );
 
   iso_clamp #(
-    .WIDTH (102)
+    .WIDTH (49)
+  ) u_clamp_site2_code (
+    .iso_en   (code_iso_en[2]),
+    .data_in  ({raw_code_valid[2], raw_code[2]}),
+    .data_out ({site2_code_valid, site2_code})
+  );
+
+  iso_clamp #(
+    .WIDTH (53)
   ) u_clamp_site2 (
     .iso_en   (iso_en),
-    .data_in  ({raw_scan_out[2], raw_code_valid[2], raw_code[2], raw_busy[2], raw_cfg_rdata[2], raw_req_line[2],
-                raw_req_demand[2], raw_req_valid[2]}),
-    .data_out ({scan_out[31:24], site2_code_valid, site2_code, site_busy[2], cfg_rdata[2], req_line[2],
-                req_demand[2], req_valid[2]})
+    .data_in  ({raw_scan_out[2], raw_busy[2], raw_cfg_rdata[2], raw_req_line[2], raw_req_demand[2],
+                raw_req_valid[2]}),
+    .data_out ({scan_out[31:24], site_busy[2], cfg_rdata[2], req_line[2], req_demand[2], req_valid[2]})
+  );
+
+  iso_enable u_iso_code3 (
+    .clk          (clk_vec),
+    .rst_n        (rst_vec_sync_n),
+    .test_mode    (test_mode),
+    .loss_set_n   (loss_set_n),
+    .loss_clear   (power_loss_clear),
+    .isolate_next (isolate_next),
+    .iso_en       (code_iso_en[3])
   );
 
   iso_clamp #(
-    .WIDTH (102)
+    .WIDTH (49)
+  ) u_clamp_site3_code (
+    .iso_en   (code_iso_en[3]),
+    .data_in  ({raw_code_valid[3], raw_code[3]}),
+    .data_out ({site3_code_valid, site3_code})
+  );
+
+  iso_clamp #(
+    .WIDTH (53)
   ) u_clamp_site3 (
     .iso_en   (iso_en),
-    .data_in  ({raw_scan_out[3], raw_code_valid[3], raw_code[3], raw_busy[3], raw_cfg_rdata[3], raw_req_line[3],
-                raw_req_demand[3], raw_req_valid[3]}),
-    .data_out ({scan_out[39:32], site3_code_valid, site3_code, site_busy[3], cfg_rdata[3], req_line[3],
-                req_demand[3], req_valid[3]})
+    .data_in  ({raw_scan_out[3], raw_busy[3], raw_cfg_rdata[3], raw_req_line[3], raw_req_demand[3],
+                raw_req_valid[3]}),
+    .data_out ({scan_out[39:32], site_busy[3], cfg_rdata[3], req_line[3], req_demand[3], req_valid[3]})
   );
 
   // The top's own chains are stitched by the scan stage of the flow.

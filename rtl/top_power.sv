@@ -22,6 +22,8 @@ module top_power (
 
   // sites
   output logic       iso_en,
+  output logic       isolate_next,
+  output logic       loss_set_n,
   output logic       site_rst_n,
   output logic       site_held,
   input  logic [3:0] site_busy,
@@ -44,7 +46,6 @@ module top_power (
 
   // Power loss: any low on the pin sets the flop asynchronously. Test mode keeps the set off, so that shifting
   // never depends on the site supply.
-  logic loss_set_n;
   logic loss;
 
   assign loss_set_n = vdd_site_good || test_mode;
@@ -97,6 +98,8 @@ module top_power (
       isolate <= 1'b1;
       site_reset <= 1'b1;
     end else begin
+      isolate <= isolate_next;
+
       case (state)
         OFF: begin
           count <= '0;
@@ -119,7 +122,6 @@ module top_power (
 
             if (count == 3'd6) begin
               state <= ON;
-              isolate <= 1'b0;
             end
           end
         end
@@ -128,7 +130,6 @@ module top_power (
           count <= '0;
           if (!power_wanted) begin
             state <= ENTRY;
-            isolate <= 1'b1;
           end
         end
 
@@ -144,6 +145,18 @@ module top_power (
           end
         end
       endcase
+    end
+  end
+
+  // Clamp enable
+  // The copies beside the south clamps register the same next value, so every clamp opens and closes together.
+  always_comb begin
+    isolate_next = isolate;
+    if (state == POWER_UP && power_wanted && count == 3'd6) begin
+      isolate_next = 1'b0;
+    end
+    if (state == ON && !power_wanted) begin
+      isolate_next = 1'b1;
     end
   end
 

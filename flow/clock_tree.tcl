@@ -1,0 +1,35 @@
+# Clock tree, then setup and hold repair against the propagated clocks
+source $::env(FLOW_DIR)/setup.tcl
+read_db $build/6_dplace.odb
+design_setup
+read_constraints
+
+# Tree
+# The kit's fanout limit of 8 binds the tree too, so leaf clusters hold at most 8 sinks.
+repair_clock_inverters
+clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
+  -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
+  -sink_clustering_max_diameter $cts_cluster_diameter \
+  -distance_between_buffers $cts_buffer_distance -repair_clock_nets
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+detailed_placement
+
+# Port budgets follow the tree
+# The SDC places its port delays at the mean clock arrival, so it is read again once the tree is built.
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+report_clock_skew > $build/reports/7_cts_skew.txt
+report_clock_latency >> $build/reports/7_cts_skew.txt
+
+# Repair
+repair_timing -setup -setup_margin $setup_repair_margin -skip_last_gasp
+repair_timing -hold -hold_margin $hold_repair_margin
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+write_timing_reports 7_cts
+report_design_area
+write_db $build/7_cts.odb

@@ -1,0 +1,87 @@
+# Antenna protection at the partition edge, global route, repair against routed wires, antenna repair
+source $::env(FLOW_DIR)/setup.tcl
+read_db $build/7_cts.odb
+design_setup
+set ::clock_tree_built 1
+read_constraints
+
+# Diodes at the partition edge
+# The abstract of a hardened site carries no antenna values, so a net that crosses its edge can break the rule
+# in the merged layout while check_antennas passes at either level. The site puts a diode beside each of its
+# inputs, and the top one beside each gate that a site output drives.
+set block [ord::get_db_block]
+set diode_master [[ord::get_db] findMaster $antenna_diode]
+set diodes 0
+proc add_diode {net x y} {
+  set name edge_diode_$::diodes
+  set inst [odb::dbInst_create $::block $::diode_master $name]
+  $inst setLocation [expr {$x - 720}] $y
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $net
+  incr ::diodes
+}
+if {$edge_diodes eq "inputs"} {
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [[$bterm getNet] getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set box [$bterm getBBox]
+    set x [expr {min(max([$box xCenter], 2000), [[$block getCoreArea] xMax] - 2000)}]
+    set y [expr {min(max([$box yCenter], [[$block getCoreArea] yMin]), [[$block getCoreArea] yMax] - 4000)}]
+    add_diode [$bterm getNet] $x $y
+  }
+} elseif {$edge_diodes eq "block_loads"} {
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $block_masters} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$iterm getIoType] ne "OUTPUT" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal] && [[$load getInst] getMaster] ne [$inst getMaster]} {
+          set box [[$load getInst] getBBox]
+          add_diode $net [$box xMin] [$box yMin]
+        }
+      }
+    }
+  }
+}
+puts "Edge diodes: $diodes"
+global_connect
+detailed_placement
+
+# Global route
+# Metal2 carries the cells' pin access, so more of its capacity is held back there than on the upper layers.
+set_routing_layers -signal Metal2-$top_routing_layer -clock Metal2-$top_routing_layer
+foreach {layer adjustment} $route_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+file mkdir $build/reports
+global_route -congestion_iterations 100 -congestion_report_file $build/reports/8_congestion.rpt -verbose
+estimate_parasitics -global_routing
+write_timing_reports 8_groute_before_repair
+
+# Repair against the routed estimate
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/8_congestion_repair_design.rpt
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $route_setup_margin -skip_last_gasp
+repair_timing -hold -hold_margin $hold_repair_margin
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/8_congestion_repair_timing.rpt
+
+# Antennas
+repair_antennas $antenna_diode -iterations 5 -ratio_margin 30
+check_placement -verbose
+check_antennas -report_file $build/reports/8_antennas.txt
+estimate_parasitics -global_routing
+
+write_timing_reports 8_groute
+report_design_area
+write_db $build/8_groute.odb
