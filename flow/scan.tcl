@@ -23,7 +23,7 @@ foreach inst [$block getInsts] {
     $sce connect $test_mode
     incr gates
     set net [[$tie findITerm L_LO] getNet]
-    if {[llength [$net getITerms]] == 1} {
+    if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
       odb::dbInst_destroy $tie
       odb::dbNet_destroy $net
     }

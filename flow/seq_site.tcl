@@ -3,6 +3,7 @@
 # synthesis
 set synth_blackboxes {}
 set synth_parameters [list LOOKAHEAD_LINES $::env(LOOKAHEAD_LINES)]
+set synth_kept_copies {}
 set clock_gate_min_registers 8
 set abc_clock_period_ps 8574
 
@@ -29,7 +30,7 @@ set top_routing_layer Metal5
 
 # scan
 set scan_chains 8
-set scan_stitch_script ""
+set scan_stitch_script flow/scan_stitch.tcl
 
 # placement
 set place_density 0.60

@@ -5,8 +5,8 @@ source $::env(FLOW_DIR)/$level.tcl
 read_db $::env(CHECK_DB)
 
 set targets {
-  seq_site {top_layer Metal5 supply_layer TopMetal1 chains 8 utilisation_pct 52}
-  donghae_seq {top_layer TopMetal2 supply_layer TopMetal2 chains 8
+  seq_site {top_layer Metal5 supply_layer TopMetal1 chains 8 synchronisers 0 utilisation_pct 52}
+  donghae_seq {top_layer TopMetal2 supply_layer TopMetal2 chains 8 synchronisers 6
     taps {VDD {north 4 south 0} VDD_SITE {north 0 south 6} VSS {north 3 south 3}}}
 }
 set target [dict get $targets $level]
@@ -275,9 +275,118 @@ foreach inst $cells {
 }
 judge [expr {[llength $plain] == 0}] "no plain flop that has a scan twin ([llength $plain] left)"
 judge [expr {$scan_chains == [dict get $target chains]}] "scan chain setting $scan_chains"
-set dft [$block getDft]
-set chains [llength [$dft getScanChains]]
-judge [expr {$chains == 0 || $chains == [dict get $target chains]}] "stitched chains: $chains"
+
+# Chains, traced from each scan_out port back to its scan_in port
+# Repair may put buffers and delay cells on a chain. A synchroniser's first stage is known by its instance or
+# output net name, and the count of them found must match the level's, so that a change of names cannot hide one.
+proc first_stage {inst} {
+  set q [[$inst findITerm Q] getNet]
+  set names [list [$inst getName] [expr {$q eq "NULL" ? "" : [$q getName]}]]
+  return [expr {[lsearch -regexp $names {_sync\\?/stage1$}] >= 0}]
+}
+
+proc source_of {net} {
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [list port [$bterm getName]]
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    if {![regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
+      return [list pin $driver "[$inst getName]/[[$driver getMTerm] getName]"]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return {none {} nothing}
+}
+
+set scan_flops {}
+set first_stages 0
+foreach inst $cells {
+  set master [$inst getMaster]
+  if {[$master findMTerm SCD] ne "NULL" && [$master findMTerm SCE] ne "NULL"} {
+    lappend scan_flops $inst
+    incr first_stages [first_stage $inst]
+  }
+}
+judge [expr {$first_stages == [dict get $target synchronisers]}] \
+  "synchroniser first stages found by name: $first_stages, [dict get $target synchronisers] in the design"
+
+set lengths {}
+set on_chains 0
+for {set chain 0} {$chain < [dict get $target chains]} {incr chain} {
+  set scan_out [$block findBTerm scan_out\[$chain\]]
+  set scan_in [$block findBTerm scan_in\[$chain\]]
+  if {$scan_out eq "NULL" || $scan_in eq "NULL"} {
+    judge 0 "scan chain $chain has its ports"
+    continue
+  }
+  set length 0
+  set last ""
+  set source [source_of [$scan_out getNet]]
+  while {[lindex $source 0] eq "pin" && $length <= [llength $scan_flops]} {
+    set driver [lindex $source 1]
+    set inst [$driver getInst]
+    if {[[$driver getMTerm] getName] ne "Q" || [[$inst getMaster] findMTerm SCD] eq "NULL"} {
+      break
+    }
+    if {$last eq ""} {
+      set last $inst
+    }
+    incr length
+    set source [source_of [[$inst findITerm SCD] getNet]]
+  }
+  set reached [expr {$source eq [list port scan_in\[$chain\]] && $length > 0}]
+  judge $reached \
+    "scan chain $chain: $length flops from scan_in\[$chain\] to scan_out\[$chain\] (trace ends at [lindex $source end])"
+  if {$reached} {
+    judge [expr {![first_stage $last]}] "scan chain $chain ends on [$last getName], no synchroniser first stage"
+  }
+  lappend lengths $length
+  incr on_chains $length
+}
+set lengths [lsort -integer $lengths]
+judge [expr {[llength $lengths] > 0 && [lindex $lengths end] - [lindex $lengths 0] <= 1}] \
+  "scan chains balanced: $lengths"
+judge [expr {$on_chains == [llength $scan_flops]}] "[llength $scan_flops] scan flops, $on_chains on chains"
+set enabled 0
+foreach inst $scan_flops {
+  if {[source_of [[$inst findITerm SCE] getNet]] eq {port scan_en}} {
+    incr enabled
+  }
+}
+judge [expr {$enabled == [llength $scan_flops]}] "$enabled scan flops enabled by scan_en"
+
+# Site chains through the top
+# Chain 8k+8+n enters site k at scan_in[n] and leaves it at scan_out[n], through the site's output clamp.
+if {$level eq "donghae_seq"} {
+  set passed 0
+  for {set chain 8} {$chain < 40} {incr chain} {
+    set site [$block findInst u_site[expr {($chain - 8) / 8}]]
+    set pin [expr {$chain % 8}]
+    if {$site eq "NULL"} {
+      continue
+    }
+    set source [source_of [[$block findBTerm scan_out\[$chain\]] getNet]]
+    if {[lindex $source 0] eq "pin" && [regexp {^sg13g2_and2_} [[[[lindex $source 1] getInst] getMaster] getName]]} {
+      set source [source_of [[[[lindex $source 1] getInst] findITerm A] getNet]]
+    }
+    set out_ok [expr {[lindex $source end] eq "[$site getName]/scan_out\[$pin\]"}]
+    set in_ok [expr {[source_of [[$site findITerm scan_in\[$pin\]] getNet]] eq [list port scan_in\[$chain\]]}]
+    if {$out_ok && $in_ok} {
+      incr passed
+    } else {
+      puts "      scan chain $chain: [$site getName] pin $pin not between scan_in\[$chain\] and scan_out\[$chain\]"
+    }
+  }
+  judge [expr {$passed == 32}] "site scan chains through the top: $passed of 32"
+}
+
 set tied 0
 foreach inst $cells {
   if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
