@@ -1353,6 +1353,24 @@ module donghae_seq_tb;
         fail($sformatf("site %0d cycle count is %0d off site 0: the sites did not start on one edge",
                        k, cycle_offset[k] - cycle_offset[0]));
     end
+
+    // Site 0 a few vectors ahead of site 1: a request that arrives while its line is on the bus merges.
+    if (param(0) < 1)
+      fail("broadcast case has no runs with site 0 ahead of site 1");
+    load_job(1, 1);
+    reg_write(site_reg(1, FLUSH), 1);
+    reg_write(TOP_BUS_READS, 0);
+    run_and_check(4'h2, 2000);
+    reg_read(TOP_BUS_READS, single);
+    for (int i = 0; i < param(0); i++) begin
+      reg_write(site_reg(0, FLUSH), 1);
+      reg_write(site_reg(1, FLUSH), 1);
+      reg_write(TOP_BUS_READS, 0);
+      run_and_check(4'h3, 2000);
+      reg_read(TOP_BUS_READS, together);
+      check_equal($sformatf("pattern reads with site 0 started %0d vectors ahead of site 1, against site 1 alone",
+                            word(record(0, run_number[0])) - word(record(1, run_number[1]))), together, single);
+    end
   endtask
 
   // ------------------------------------------------------------------
@@ -1393,6 +1411,24 @@ module donghae_seq_tb;
     wait_jobs(jobs_done + job_queue.size() + int'(job_active));
     wait_idle(4'h4, 60);
     check_run(2);
+
+    // A loop top read on the edge where a fill into its set finds the pointer at its way, once for each way. The
+    // victim must skip that way, or the loop stalls on its own top line.
+    if (param(6) < 1)
+      fail("match_rewrite case has no loop-top runs");
+    load_job(10, 1);
+    for (int i = 0; i < param(6); i++) begin
+      reg_write(site_reg(2, FLUSH), 1);
+      reg_write(TOP_LOAD_LINE, word(JOB_TABLE + 4 * (11 + i)));
+      load_line = word(JOB_TABLE + 4 * (11 + i));
+      start_runs(4'h4, 1);
+      wait_until_played(2, param('h20 + i), 4000);
+      load_job_here(11 + i, 0);
+      wait_runs(4'h4, 4000);
+      wait_jobs(jobs_done + job_queue.size() + int'(job_active));
+      wait_idle(4'h4, 60);
+      check_run(2);
+    end
   endtask
 
   // ------------------------------------------------------------------
@@ -1436,6 +1472,32 @@ module donghae_seq_tb;
     wait_runs(4'h3, 8000);
     wait_idle(4'h3, 60);
     check_runs(4'h3);
+
+    // Rewrites that meet a fill as it would start, one cycle later in each trial
+    if (param(1) < 1)
+      fail("fill_race case has no late trials");
+    load_job(1 + param(0), 1);
+    for (int j = 0; j < param(1); j++) begin
+      reg_write(site_reg(0, FLUSH), 1);
+      reg_write(TOP_LOAD_LINE, word(JOB_TABLE + 4 * (2 + param(0) + j)));
+      load_line = word(JOB_TABLE + 4 * (2 + param(0) + j));
+      hold_second = 1;
+      release_edge = 32'h7FFF_FFFF;
+      trigger_site = 0;
+      trigger_address = param('h40 + j);
+      trigger_armed = 1;
+      load_job_here(2 + param(0) + j, 0);
+      start_runs(4'h1, 1);
+      wait_runs(4'h1, 2000);
+      if (trigger_armed) begin
+        fail($sformatf("late trial %0d: site 0 never played address %0d", j, trigger_address));
+        trigger_armed = 0;
+        release_edge = edge_count;
+      end
+      wait_jobs(jobs_done + job_queue.size() + int'(job_active));
+      hold_second = 0;
+      wait_idle(4'h1, 60);
+    end
   endtask
 
   // ------------------------------------------------------------------

@@ -448,6 +448,19 @@ def broadcast():
     case.run(0, 1600, round_trips[0], fails=same_fails)
     for site in range(4):
         case.run(site, 1600, round_trips[site], fails=same_fails)
+
+    # Site 0 starts three to six vectors ahead of site 1 on one straight program, so that one of its requests
+    # reaches the top while site 1's read of that line is on the bus.
+    ahead = case.asm(4 * 900)
+    ahead.data(4 * 24)
+    ahead.halt()
+    case.load(900, 26)
+    case.run(1, 4 * 900, 5)
+    offsets = [3, 4, 5, 6]
+    for offset in offsets:
+        case.run(1, 4 * 900, 5)
+        case.run(0, 4 * 900 + offset, 9)
+    case.params[0] = len(offsets)
     return case
 
 
@@ -516,6 +529,27 @@ def match_rewrite():
     case.run(2, 4 * 800, 2, fails=lambda run: case.capture_fails(run, 2), nostall_from=40)
     case.load(730, 60, bump=True)
     case.params[5] = 24
+
+    # A loop top read while a fill into its set has the victim pointer at its way. From a flushed cache, straight
+    # lines from 100, 132, 164 or 196 put line 324 into way 3, 2, 1 or 0 of set 4. Rewriting line 292, the line
+    # filled into that set just before it, frees the way below, so that line 356 fills it and leaves the pointer
+    # at line 324's way. The loop's LOOP sits in vector 1 of line 324, so the line is first read inside the loop
+    # on the first return to the top, and the loop ends in vector 2 of line 387, so that the fill of line 388,
+    # the first line after the loop, starts on that same edge.
+    top = case.asm(4 * 100)
+    top.data(4 * 224 - 1)
+    top.setc(2)
+    top.data(1)
+    top.loop(LOOP, lambda: top.data(4 * 63 + 1))
+    top.data(32)
+    top.halt()
+    case.load(100, (top.pc + 3) // 4 - 100)
+    firsts = [100, 132, 164, 196]
+    for i, first in enumerate(firsts):
+        case.load(292, 1, bump=True)
+        case.run(2, 4 * first, 5, nostall_from=0)
+        case.params[0x20 + i] = case.runs[2][2 + i].stream.index(4 * 324) + 4
+    case.params[6] = len(firsts)
     return case
 
 
@@ -542,6 +576,29 @@ def fill_race():
         case.load(target, 1, bump=True)
         case.params[0x10 + j] = 4 * target - ahead
     case.params[0] = trials
+
+    # The third line after a short loop is fetched while port A still writes the two before it. Its rewrite is
+    # released one cycle later in each trial, so that in one trial its invalidate reaches the site in the cycle
+    # in which port A would start its fill. Each trial has its own lines, so that a fill that went on with another
+    # buffer's line would leave a vector of an earlier trial in the cache.
+    late = 16
+    blocks = []
+    for j in range(late):
+        asm = case.asm(4 * (100 + 16 * j))
+        asm.data(6)
+        asm.setc(12)
+        asm.data(1)
+        top = asm.pc + 1
+        asm.loop(LOOP, lambda: asm.data(10))
+        blocks.append((top, (asm.pc - 1) >> 2))
+        asm.data(32)
+        asm.halt()
+    case.load(100, 16 * late)
+    for j, (top, end) in enumerate(blocks):
+        case.load(end + 3, 1, bump=True)
+        case.run(0, 4 * (100 + 16 * j), 7)
+        case.params[0x40 + j] = top + 2 + j
+    case.params[1] = late
     return case
 
 
