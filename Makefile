@@ -132,6 +132,7 @@ $(BUILD_DIR)/9_route.odb: $(BUILD_DIR)/9_route.stamp
 	$(call run_stage,9_route,$(OPENROAD) flow/detail_route.tcl)
 
 # Timing ECO against extracted parasitics, rerouting only what it touched
+# Outside the chain for now: the router stops with DRT-1010 on wires that the extraction left behind (run r05).
 $(BUILD_DIR)/9_eco.stamp: $(BUILD_DIR)/9_route.odb flow/eco.tcl $(SDC_INPUTS) $(ROUTE_INPUTS) FORCE
 	$(call content_stamp,$^,ROUTE_THREADS=$(ROUTE_THREADS))
 
@@ -139,7 +140,7 @@ $(BUILD_DIR)/9_eco.odb: $(BUILD_DIR)/9_eco.stamp
 	$(call run_stage,9_eco,$(TWO_CORNERS) $(OPENROAD) flow/eco.tcl)
 
 # Fill, final database, netlist and parasitics
-$(BUILD_DIR)/10_final.stamp: $(BUILD_DIR)/9_eco.odb flow/final.tcl $(SDC_INPUTS) $(ROUTE_INPUTS) FORCE
+$(BUILD_DIR)/10_final.stamp: $(BUILD_DIR)/9_route.odb flow/final.tcl $(SDC_INPUTS) $(ROUTE_INPUTS) FORCE
 	$(call content_stamp,$^)
 
 FINAL_FILES := $(addprefix $(BUILD_DIR)/10_final.,odb def v spef)
@@ -235,7 +236,7 @@ check-floorplan-fails: $(BUILD_DIR)/6_dplace.odb
 # Continuous integration: bench, site flow to placement, early sign-off, floorplan check
 #############################################################################
 
-CI_CHECKS ?= lock,design,bench,mutants
+CI_CHECKS ?= lock,design,bench,coverage,mutants
 CI_JOBS ?= 8
 
 .PHONY: ci
@@ -251,17 +252,40 @@ ci:
 	  "site_floorplan_fails=$(MAKE) LEVEL=seq_site check-floorplan-fails"
 
 #############################################################################
+# Full build and sign-off of both levels, with the own checks (outside CI, hours)
+#############################################################################
+
+.PHONY: signoff standby-sim
+
+standby-sim:
+	scripts/standby_sim.sh $(TOP_NETLIST) $(SITE_NETLIST) build/standby_sim
+
+# Every step runs, and the summary counts the failed ones.
+signoff: top
+	scripts/ci_steps.sh \
+	  "signoff_seq_site=signoff run signoff/seq_site.toml" \
+	  "signoff_donghae_seq=signoff run signoff/donghae_seq.toml" \
+	  "scan_sim=$(MAKE) scan-sim" \
+	  "standby_sim=$(MAKE) standby-sim" \
+	  "flat_timing=$(MAKE) flat-timing" \
+	  "clock_report=$(MAKE) clock-report" \
+	  "idle_ratio=$(MAKE) idle-ratio" \
+	  "upf_check=$(MAKE) upf-check" \
+	  "utilisation=$(MAKE) utilisation" \
+	  "ir_maps=$(MAKE) ir-maps"
+
+#############################################################################
 # Protocol models (outside CI)
 #############################################################################
 
 include protocol/model.mk
 
 #############################################################################
-# Power intent check of the top, on its placed database
+# Power intent check of the top, on its final database
 #############################################################################
 
 UPF_FILE ?= upf/donghae_seq.upf
-UPF_CHECK_DB ?= build/donghae_seq/6_dplace.odb
+UPF_CHECK_DB ?= build/donghae_seq/10_final.odb
 UPF_CHECK_DIR ?= build/upf_check
 
 .PHONY: upf-check upf-check-fails
@@ -344,7 +368,7 @@ clock-report:
 	mkdir -p $(CLOCK_REPORT_DIR)
 	$(foreach corner,slow fast,$(call clock_report_session,seq_site,$(corner),$(SITE_DB),$(SITE_SPEF_$(corner)),))
 	$(foreach corner,slow fast,$(call clock_report_session,donghae_seq,$(corner),$(TOP_DB),$(TOP_SPEF_$(corner)),$(SITE_LIB)))
-	{ printf "%-12s %-5s %-8s %6s %9s %9s %9s %9s %9s\n" level corner clock flops earliest latest skew off_mean slew; \
+	{ printf "%-12s %-5s %-8s %9s %9s %9s %9s %9s %9s\n" level corner clock registers earliest latest skew off_mean slew; \
 	  cat $(foreach level,seq_site donghae_seq,$(foreach corner,slow fast,$(CLOCK_REPORT_DIR)/$(level).$(corner).row)); \
 	} > $(CLOCK_REPORT_DIR)/summary.txt
 	cat $(CLOCK_REPORT_DIR)/summary.txt
@@ -369,3 +393,37 @@ SCAN_SIM_DIR ?= build/scan_shift
 
 scan-sim:
 	scripts/scan_shift.sh $(SCAN_TOP_NETLIST) $(SCAN_SITE_NETLIST) $(SCAN_TOP_CHAINS) $(SCAN_SITE_CHAINS) $(SCAN_SIM_DIR)
+
+#############################################################################
+# Utilisation, outline derivation and IR maps of the final layouts (outside CI)
+#############################################################################
+
+UTILISATION_DIR ?= build/utilisation
+IR_RUN_DIR ?= build/irmaps
+
+.PHONY: utilisation outline ir-maps
+
+utilisation:
+	rm -f $(UTILISATION_DIR)/seq_site.txt $(UTILISATION_DIR)/donghae_seq.txt
+	DB=build/seq_site/10_final.odb OUT_DIR=$(UTILISATION_DIR) $(OPENROAD) -threads 4 scripts/utilisation.tcl
+	DB=build/donghae_seq/10_final.odb OUT_DIR=$(UTILISATION_DIR) $(OPENROAD) -threads 4 scripts/utilisation.tcl
+
+outline: utilisation
+	python3 scripts/outline.py $(UTILISATION_DIR)/seq_site.txt $(UTILISATION_DIR)/donghae_seq.txt \
+	  > $(UTILISATION_DIR)/outline.txt
+	cat $(UTILISATION_DIR)/outline.txt
+
+# An IR run is made again only when its final database is newer. The databases are named by absolute path,
+# so that this section never starts the flow's own rules. The top's run reads the site's database too.
+IR_SITE_DB := $(abspath build/seq_site/10_final.odb)
+IR_TOP_DB := $(abspath build/donghae_seq/10_final.odb)
+
+$(IR_RUN_DIR)/seq_site/ir/VSS.voltage.csv: $(IR_SITE_DB) signoff/seq_site.toml
+	signoff run signoff/seq_site.toml --only ir -j 4 --out $(IR_RUN_DIR)/seq_site
+
+$(IR_RUN_DIR)/donghae_seq/ir/VSS.voltage.csv: $(IR_TOP_DB) $(IR_SITE_DB) signoff/donghae_seq.toml
+	signoff run signoff/donghae_seq.toml --only ir -j 4 --out $(IR_RUN_DIR)/donghae_seq
+
+ir-maps: $(IR_RUN_DIR)/seq_site/ir/VSS.voltage.csv $(IR_RUN_DIR)/donghae_seq/ir/VSS.voltage.csv
+	python3 scripts/ir_map.py seq_site $(IR_RUN_DIR)/seq_site/ir doc/images VDD VSS
+	python3 scripts/ir_map.py donghae_seq $(IR_RUN_DIR)/donghae_seq/ir doc/images VDD VDD_SITE VSS

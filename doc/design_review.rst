@@ -152,7 +152,8 @@ The Murphi models found these cases in the plan as it stood before the RTL was w
        arrives after the line has left E4 and is read again, a wasted bus slot.
      - medium
      - The merge window includes the line on the bus when the request arrives.
-     - bus protocol model; ``broadcast`` (one read per line)
+     - bus protocol model; ``broadcast`` (one read per line, and site 0 started three to six vectors ahead of
+       site 1 with the reads equal to site 1's alone)
    * - M2
      - An entry in the merge window that is still a candidate is granted, and its line is read twice.
      - medium
@@ -162,12 +163,13 @@ The Murphi models found these cases in the plan as it stood before the RTL was w
      - With four ways, port A's first write goes to the way whose vector 0 port B reads on the same edge.
      - high
      - The victim skips the way that port B reads; with no victim left the fill waits a cycle.
-     - refill pipeline model, port-collision assertion
+     - refill pipeline model, port-collision assertion; ``match_rewrite`` (a loop top read on the edge where a
+       fill finds the victim pointer at its way, once for each way)
    * - M4
      - An invalidate frees a full buffer on the edge where port A starts its fill; the old line becomes valid.
      - high
      - Port A does not start a fill from a buffer that an invalidate frees on the same edge.
-     - refill pipeline model
+     - refill pipeline model; ``fill_race`` (16 late trials, one with the invalidate on the fill's first edge)
    * - M5
      - A stale flag set at the loader's write misses an invalidate still in the pipeline when the gate closes.
      - high

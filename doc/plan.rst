@@ -378,6 +378,12 @@ waiting for its synchroniser, so the clamps act on a power loss that software di
 however short, is taken as a power loss. The top then puts the sites in standby, sets ``POWER_LOSS`` and holds it
 until software clears it. A glitch can stop a run, but it never leaves a lost request, a leaked credit or a hung site.
 
+The vector outputs leave on the south edge, about 2 mm from power control, so each site's south clamps take a
+local copy of the clamp enable. The copy is a pair of flip-flops beside the clamps: one registers the same next value
+as power control's isolation flop, and the other is a second power-loss flop set by the same pin condition. The copy
+and ``iso_en`` therefore always agree, and the clamp enable's timing starts beside the clamps. The site's other
+outputs stay inside the top and are clamped on ``iso_en`` itself.
+
 To power up, software clears ``CONTROL.STANDBY`` (and ``POWER_LOSS`` where set). Once the synchronised
 ``vdd_site_good`` is high, the top starts the site clocks, releases the site resets one edge later, and releases
 ``iso_en`` four edges after that. The sites start with cold caches and reach full rate once their lookahead fills.

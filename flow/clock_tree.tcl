@@ -13,7 +13,7 @@ clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
   -distance_between_buffers $cts_buffer_distance -repair_clock_nets
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-detailed_placement
+detailed_placement {*}$detail_place_args
 
 # Port budgets follow the tree
 # The SDC places its port delays at the mean clock arrival, so it is read again once the tree is built.
@@ -26,7 +26,8 @@ report_clock_latency >> $build/reports/7_cts_skew.txt
 # Repair
 repair_timing -setup -setup_margin $setup_repair_margin -skip_last_gasp
 repair_timing -hold -hold_margin $hold_repair_margin
-detailed_placement
+strip_block_output_buffers
+detailed_placement {*}$detail_place_args
 check_placement -verbose
 estimate_parasitics -placement
 

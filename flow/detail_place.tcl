@@ -4,14 +4,15 @@ read_db $build/5_gplace.odb
 design_setup
 read_constraints
 
-detailed_placement
+detailed_placement {*}$detail_place_args
 estimate_parasitics -placement
 
 # Setup repair
 # Paths are repaired to a margin that leaves room for the clock tree's skew and the routed wires. Hold is left
 # to the stages after the tree, where the clock arrivals are known.
 repair_timing -setup -setup_margin $setup_repair_margin
-detailed_placement
+strip_block_output_buffers
+detailed_placement {*}$detail_place_args
 optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement

@@ -39,3 +39,5 @@ set scan_stitch_script flow/scan_stitch.tcl
 # placement
 set place_density 0.60
 set setup_repair_margin 0.2
+# Buffers that repair drops on a net crossing a site have no row nearer than the strips above and below it.
+set detail_place_args {-max_displacement {300 1000}}

@@ -116,3 +116,51 @@ foreach inst [macros_of seq_site] {
   place_inst -name [$driver getName] -location [list [snap $x 0.48] $gate_y] -orientation $gate_orientation \
     -status FIRM
 }
+
+# South clamp enables
+# Each site's copy of the clamp enable stands in the south strip below the middle of the site, so that its
+# 49 clamps are reached without crossing the site. The gate that forms the enable and its two registers are fixed.
+proc nearest_row {y} {
+  set rows [lsort -command {apply {{a b} {
+    expr {round(abs([lindex [$a getOrigin] 1] - $::row_target) - abs([lindex [$b getOrigin] 1] - $::row_target))}
+  }}} [[ord::get_db_block] getRows]]
+  return [lindex $rows 0]
+}
+set ::row_target [expr {round(($core_y + 5 * 3.78) * 1000)}]
+set enable_row [nearest_row $::row_target]
+set enable_y [expr {[lindex [$enable_row getOrigin] 1] / 1000.0}]
+set enable_orientation [$enable_row getOrient]
+foreach inst [macros_of seq_site] {
+  regexp {u_site(\d)} [$inst getName] -> k
+  set clamp [$block findInst "u_clamp_site${k}_code\\/g_bit\\\[0\\\].u_and"]
+  set enable_gate [[[[$clamp findITerm B] getNet] getFirstOutput] getInst]
+  set x [expr {[lindex [$inst getOrigin] 0] / 1000.0 + $site_width / 2}]
+  set cells {}
+  set pending [list $enable_gate]
+  while {[llength $pending] > 0} {
+    set cell [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {$cell in $cells} {
+      continue
+    }
+    lappend cells $cell
+    if {[string match "sg13g2_*df*" [[$cell getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [$cell getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isInputSignal] && $net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+        lappend pending [[$net getFirstOutput] getInst]
+      }
+    }
+  }
+  set registers [lsearch -all -inline -glob [lmap cell $cells {[$cell getMaster] getName}] "sg13g2_*df*"]
+  if {[llength $registers] != 2 || [llength $cells] > 8} {
+    error "south clamp enable of site $k: [llength $registers] registers in [llength $cells] cells, 2 expected"
+  }
+  foreach cell $cells {
+    place_inst -name [$cell getName] -location [list [snap $x 0.48] $enable_y] -orientation $enable_orientation \
+      -status FIRM
+    set x [expr {$x + 40.0}]
+  }
+}

@@ -22,5 +22,6 @@ estimate_parasitics -placement
 unset_case_analysis [all_inputs]
 buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
 repair_design
+strip_block_output_buffers
 
 write_db $build/5_gplace.odb

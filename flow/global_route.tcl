@@ -51,14 +51,11 @@ if {$edge_diodes eq "inputs"} {
 }
 puts "Edge diodes: $diodes"
 global_connect
-detailed_placement
+detailed_placement {*}$detail_place_args
 
 # Global route
 # Metal2 carries the cells' pin access, so more of its capacity is held back there than on the upper layers.
-set_routing_layers -signal Metal2-$top_routing_layer -clock Metal2-$top_routing_layer
-foreach {layer adjustment} $route_layer_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
+routing_setup
 file mkdir $build/reports
 global_route -congestion_iterations 100 -congestion_report_file $build/reports/8_congestion.rpt -verbose
 estimate_parasitics -global_routing
@@ -66,14 +63,16 @@ write_timing_reports 8_groute_before_repair
 
 # Repair against the routed estimate
 repair_design
+strip_block_output_buffers
 global_route -start_incremental
-detailed_placement
+detailed_placement {*}$detail_place_args
 global_route -end_incremental -congestion_report_file $build/reports/8_congestion_repair_design.rpt
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $route_setup_margin -skip_last_gasp
 repair_timing -hold -hold_margin $hold_repair_margin
+strip_block_output_buffers
 global_route -start_incremental
-detailed_placement
+detailed_placement {*}$detail_place_args
 global_route -end_incremental -congestion_report_file $build/reports/8_congestion_repair_timing.rpt
 
 # Antennas

@@ -35,3 +35,4 @@ set scan_stitch_script flow/scan_stitch.tcl
 # placement
 set place_density 0.60
 set setup_repair_margin 0.2
+set detail_place_args {}

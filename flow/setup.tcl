@@ -86,3 +86,39 @@ proc write_timing_reports {stage} {
     -format full_clock_expanded > $reports/${stage}_paths.txt
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${stage}_electrical.txt
 }
+
+# Routing layers and capacity, for every stage that routes
+proc routing_setup {} {
+  set_routing_layers -signal Metal2-$::top_routing_layer -clock Metal2-$::top_routing_layer
+  foreach {layer adjustment} $::route_layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+}
+
+# Partition outputs
+# A site output may float while VDD_SITE is off, so nothing but its clamp may load it. Repair would put a buffer on
+# the top's supply between the site pin and the clamp, so every such buffer is taken out again after each repair.
+# (A don't-touch on these nets stops the resizer with ODB-0373 instead.)
+proc strip_block_output_buffers {} {
+  set buffers {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ni $::block_masters} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$iterm getIoType] ne "OUTPUT"} {
+        continue
+      }
+      foreach load [$net getITerms] {
+        if {[regexp {^sg13g2_(buf|dlygate)} [[[$load getInst] getMaster] getName]]} {
+          lappend buffers [[$load getInst] getName]
+        }
+      }
+    }
+  }
+  puts "Buffers on partition outputs taken out: [llength $buffers]"
+  if {[llength $buffers] > 0} {
+    remove_buffers {*}$buffers
+  }
+}

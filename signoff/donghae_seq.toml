@@ -5,8 +5,8 @@ patience = 3
 
 [files]
 synth = "build/donghae_seq/1_synth.v"
-odb = "build/donghae_seq/6_final.odb"
-gds = "build/donghae_seq/6_final.gds"
+odb = "build/donghae_seq/10_final.odb"
+gds = "build/donghae_seq/10_final.gds"
 
 # Macros and the hardened site
 [[macro]]
@@ -18,7 +18,7 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 [[macro]]
 name = "seq_site"
 lef = "build/seq_site/abstract/seq_site.lef"
-gds = "build/seq_site/6_final.gds"
+gds = "build/seq_site/10_final.gds"
 lib = { slow = "build/seq_site/abstract/seq_site_slow.lib", typical = "build/seq_site/abstract/seq_site_typ.lib", fast = "build/seq_site/abstract/seq_site_fast.lib" }
 
 # Modes

@@ -4,8 +4,8 @@ design = "designs/seq_site.json"
 
 [files]
 synth = "build/seq_site/1_synth.v"
-odb = "build/seq_site/6_final.odb"
-gds = "build/seq_site/6_final.gds"
+odb = "build/seq_site/10_final.odb"
+gds = "build/seq_site/10_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
