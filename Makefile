@@ -415,14 +415,15 @@ outline: utilisation
 
 # An IR run is made again only when its final database is newer. The databases are named by absolute path,
 # so that this section never starts the flow's own rules. The top's run reads the site's database too.
+# The maps are drawn whatever the verdict, since a run that writes no voltages still fails at the map.
 IR_SITE_DB := $(abspath build/seq_site/10_final.odb)
 IR_TOP_DB := $(abspath build/donghae_seq/10_final.odb)
 
 $(IR_RUN_DIR)/seq_site/ir/VSS.voltage.csv: $(IR_SITE_DB) signoff/seq_site.toml
-	signoff run signoff/seq_site.toml --only ir -j 4 --out $(IR_RUN_DIR)/seq_site
+	-signoff run signoff/seq_site.toml --only ir -j 4 --out $(IR_RUN_DIR)/seq_site
 
 $(IR_RUN_DIR)/donghae_seq/ir/VSS.voltage.csv: $(IR_TOP_DB) $(IR_SITE_DB) signoff/donghae_seq.toml
-	signoff run signoff/donghae_seq.toml --only ir -j 4 --out $(IR_RUN_DIR)/donghae_seq
+	-signoff run signoff/donghae_seq.toml --only ir -j 4 --out $(IR_RUN_DIR)/donghae_seq
 
 ir-maps: $(IR_RUN_DIR)/seq_site/ir/VSS.voltage.csv $(IR_RUN_DIR)/donghae_seq/ir/VSS.voltage.csv
 	python3 scripts/ir_map.py seq_site $(IR_RUN_DIR)/seq_site/ir doc/images VDD VSS

@@ -38,6 +38,9 @@ set scan_stitch_script flow/scan_stitch.tcl
 
 # placement
 set place_density 0.60
+# The sites' abstracts block Metal1 to TopMetal1 over four fifths of the core, so the placer's routability estimate
+# overflows there, where no top cell can stand, and its inflation loop never settles. The top places for timing only.
+set global_place_args {-timing_driven}
 set setup_repair_margin 0.2
 # Buffers that repair drops on a net crossing a site have no row nearer than the strips above and below it.
 set detail_place_args {-max_displacement {300 1000}}

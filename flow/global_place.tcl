@@ -8,7 +8,7 @@ read_constraints
 repair_tie_fanout sg13g2_tielo/L_LO
 repair_tie_fanout sg13g2_tiehi/L_HI
 
-global_placement -timing_driven -routability_driven -density $place_density
+global_placement {*}$global_place_args -density $place_density
 
 # Chains are stitched by location once the cells are placed, by the script the settings name.
 if {$scan_stitch_script ne ""} {

@@ -34,5 +34,6 @@ set scan_stitch_script flow/scan_stitch.tcl
 
 # placement
 set place_density 0.60
+set global_place_args {-timing_driven -routability_driven}
 set setup_repair_margin 0.2
 set detail_place_args {}
