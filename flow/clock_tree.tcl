@@ -23,6 +23,30 @@ estimate_parasitics -placement
 report_clock_skew > $build/reports/7_cts_skew.txt
 report_clock_latency >> $build/reports/7_cts_skew.txt
 
+# Clock gate enables
+# A gate stands among its registers, often far from the logic that forms its enable, and that logic ends in a small
+# cell of one size only, so setup repair leaves the long enable wire on it (a22oi_1 with 1.8 ns slew in run r05).
+# Each enable gets a strong buffer beside its driver.
+set enable_buffers 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
+    continue
+  }
+  set net [[$inst findITerm GATE] getNet]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [string match "sg13g2_*df*" [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set location [[$driver getInst] getLocation]
+  insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_8 -buffer_name gate_enable_$enable_buffers \
+    -net_name gate_enable_net_$enable_buffers -location [list [expr {[lindex $location 0] / 1000.0}] \
+    [expr {[lindex $location 1] / 1000.0}]]
+  incr enable_buffers
+}
+puts "Clock gate enables buffered: $enable_buffers"
+detailed_placement {*}$detail_place_args
+estimate_parasitics -placement
+
 # Repair
 repair_timing -setup -setup_margin $setup_repair_margin -skip_last_gasp
 repair_timing -hold -hold_margin $hold_repair_margin

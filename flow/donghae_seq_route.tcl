@@ -14,3 +14,7 @@ set edge_diodes block_loads
 set route_layer_adjustments {Metal2 0.4 Metal3 0.3 Metal4 0.1 Metal5 0.1 TopMetal1 0.1}
 set route_setup_margin 0.05
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+# The bus channel keeps a few tiles over capacity by one or two tracks (4,304 in all over 2 million), which the
+# global router's extra iterations clear only at about a minute each. The detailed router takes them instead.
+set global_route_args {-congestion_iterations 10 -allow_congestion}
+set global_route_incremental_args {-allow_congestion}

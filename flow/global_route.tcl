@@ -57,7 +57,7 @@ detailed_placement {*}$detail_place_args
 # Metal2 carries the cells' pin access, so more of its capacity is held back there than on the upper layers.
 routing_setup
 file mkdir $build/reports
-global_route -congestion_iterations 100 -congestion_report_file $build/reports/8_congestion.rpt -verbose
+global_route {*}$global_route_args -congestion_report_file $build/reports/8_congestion.rpt -verbose
 estimate_parasitics -global_routing
 write_timing_reports 8_groute_before_repair
 
@@ -66,14 +66,14 @@ repair_design
 strip_block_output_buffers
 global_route -start_incremental
 detailed_placement {*}$detail_place_args
-global_route -end_incremental -congestion_report_file $build/reports/8_congestion_repair_design.rpt
+global_route -end_incremental {*}$global_route_incremental_args -congestion_report_file $build/reports/8_congestion_repair_design.rpt
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $route_setup_margin -skip_last_gasp
 repair_timing -hold -hold_margin $hold_repair_margin
 strip_block_output_buffers
 global_route -start_incremental
 detailed_placement {*}$detail_place_args
-global_route -end_incremental -congestion_report_file $build/reports/8_congestion_repair_timing.rpt
+global_route -end_incremental {*}$global_route_incremental_args -congestion_report_file $build/reports/8_congestion_repair_timing.rpt
 
 # Antennas
 repair_antennas $antenna_diode -iterations 5 -ratio_margin 30

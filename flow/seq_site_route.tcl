@@ -14,3 +14,5 @@ set route_layer_adjustments {Metal2 0.4 Metal3 0.3 Metal4 0.1 Metal5 0.1}
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set edge_diodes inputs
 set route_setup_margin 0.05
+set global_route_args {-congestion_iterations 100}
+set global_route_incremental_args {}

@@ -97,10 +97,11 @@ proc routing_setup {} {
 
 # Partition outputs
 # A site output may float while VDD_SITE is off, so nothing but its clamp may load it. Repair would put a buffer on
-# the top's supply between the site pin and the clamp, so every such buffer is taken out again after each repair.
-# (A don't-touch on these nets stops the resizer with ODB-0373 instead.)
+# the top's supply between the site pin and the clamp, so every such buffer is taken out again after each repair:
+# its loads go back to the site's net. (A don't-touch on these nets stops the resizer with ODB-0373 instead, and
+# remove_buffers given names that it does not match strips every buffer in the design.)
 proc strip_block_output_buffers {} {
-  set buffers {}
+  set removed 0
   foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] getName] ni $::block_masters} {
       continue
@@ -110,15 +111,33 @@ proc strip_block_output_buffers {} {
       if {$net eq "NULL" || [$iterm getIoType] ne "OUTPUT"} {
         continue
       }
-      foreach load [$net getITerms] {
-        if {[regexp {^sg13g2_(buf|dlygate)} [[[$load getInst] getMaster] getName]]} {
-          lappend buffers [[$load getInst] getName]
+      set pending [list $net]
+      while {[llength $pending] > 0} {
+        set site_net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach load [$site_net getITerms] {
+          set buffer [$load getInst]
+          if {![regexp {^sg13g2_(buf|dlygate)} [[$buffer getMaster] getName]]} {
+            continue
+          }
+          set output [[$buffer findITerm X] getNet]
+          if {[llength [$output getBTerms]] > 0} {
+            error "buffer [$buffer getName] on a partition output drives a port"
+          }
+          foreach moved [$output getITerms] {
+            if {[$moved getInst] ne $buffer} {
+              $moved disconnect
+              $moved connect $site_net
+            }
+          }
+          odb::dbInst_destroy $buffer
+          odb::dbNet_destroy $output
+          incr removed
+          lappend pending $site_net
+          break
         }
       }
     }
   }
-  puts "Buffers on partition outputs taken out: [llength $buffers]"
-  if {[llength $buffers] > 0} {
-    remove_buffers {*}$buffers
-  }
+  puts "Buffers on partition outputs taken out: $removed"
 }
