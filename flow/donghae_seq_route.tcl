@@ -16,5 +16,5 @@ set route_setup_margin 0.05
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 # The bus channel keeps a few tiles over capacity by one or two tracks (4,304 in all over 2 million), which the
 # global router's extra iterations clear only at about a minute each. The detailed router takes them instead.
-set global_route_args {-congestion_iterations 10 -allow_congestion}
-set global_route_incremental_args {-allow_congestion}
+set global_route_args {-congestion_iterations 3 -allow_congestion}
+set global_route_incremental_args {-allow_congestion -congestion_iterations 2}

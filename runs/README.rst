@@ -2,10 +2,12 @@
 Runs
 ====
 
-One row per run that decided something, newest last. Timing is at the slow corner (1.08 V, 125 C) with 5% OCV,
-0.26 ns setup uncertainty, ideal clocks and estimated wires, since no run has reached the clock tree yet. Hold is
-the worst hold slack before any hold repair. Overflow and DRC are empty until a run reaches global and detailed
-routing. Area is the standard-cell area after placement, macros left out.
+One row per run that decided something, newest last. Timing is at the slow corner (1.08 V, 125 C) with 5% OCV and
+0.26 ns setup uncertainty. Up to r04 it is from placement with ideal clocks and estimated wires, and hold is the worst
+hold slack before any hold repair. From r05 on, a routed row gives the sign-off run's figures with extracted
+parasitics (hold at the worse of the two corners), and other rows the flow's own report at the stage named. Overflow
+is the global router's total after its iterations, and DRC the detailed router's count (the sign-off deck's where
+given). Area is the standard-cell area, macros left out.
 
 .. list-table::
    :header-rows: 1
@@ -80,3 +82,23 @@ routing. Area is the standard-cell area after placement, macros left out.
      -
      - 212,428
      - ``r04_top_after_merge_fix.rst``
+   * - r05
+     - seq_site
+     - detailed route, GDS, sign-off
+     - -2.26
+     - -31.16
+     - -0.039
+     - 0
+     - 0 (deck clean)
+     - 587,466
+     - ``r05_site_first_route.rst``
+   * - r06
+     - donghae_seq
+     - clock tree
+     - -0.48
+     - -6.88
+     - -0.85
+     -
+     -
+     -
+     - ``r06_top_first_pass.rst``

@@ -15,40 +15,46 @@ sites are abstracts here; one site placed in run r03 is in [doc/images/seq_site_
 
 ## Status
 
-The design is not signed off. It has been taken through detailed placement at both levels (the trial netlist);
-clock trees, routing, GDS and the full `signoff run` are the next pass. Figures below come from commit
-`e7b6786` (its RTL and flow are those of `a25f88c`), on the runs named.
+The design is not signed off. This is the first pass to GDS. The site partition `seq_site` has been routed, written
+to GDS with its LEF and per-corner Liberty views, and run through the whole `signoff run` (run r05). The top
+`donghae_seq` had reached global routing on the routed site's views when this pass ended; its routing, GDS and sign-off
+run are still to come, so its rows below are from placement. RTL freeze has not been declared. Site figures come from
+commit `814613b`, whose site database was built by the flow as it stood before the clock-gate enable buffers were
+added (run r05 lists what differs).
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
-| Vector clock, slow corner with 5% OCV and 0.26 ns uncertainty | 8.574 ns | placed WNS +0.18 ns (site), -0.34 ns (top), ideal clocks | r03, r04 |
-| Placed WNS for the trial netlist | no worse than -0.43 ns | met at both levels | r03, r04 |
-| Sustained vector rate (`bench_vector_rate_pct`) | 100% | 100% | bench, `+test=workload` |
+| Vector clock, slow corner, 5% OCV, 0.26 ns uncertainty, extracted | 8.574 ns, no negative slack | site: setup -2.26 ns on a clock gate's enable (114 endpoints), hold -0.039 ns (9 endpoints, fast corner); top: not routed yet | r05, `signoff run` |
+| Placed WNS, top, ideal clocks | no worse than -0.43 ns | +0.22 ns with the local south-clamp enable (was -0.34 ns) | r06 |
+| DRC and LVS (site) | clean, no waiver | clean (`signoff run`: drc, lvs) | r05 |
+| Static IR drop | 1.0% site, 0.6% top | site VDD 0.101%, VSS 0.095% at 7.37 mW; top not run | r05 |
+| Utilisation in partitions, final layout | 52% | site 52.5% (cells with tree, repair and hold buffers and diodes, and macros, over the core) | r05, `make utilisation` |
+| Outline for 52% | 1.6:1, 40 um channels | site 954.24 x 1,823.64 um, die 4,057 x 2,536 um (from the site's final area; the top's from placement) | r05, `make outline` |
+| Port registers from the mean clock arrival | 0.5 ns with macros | site 0.553 ns (40 of 1,844 over) | r05 |
+| Clock-pin slew at typical | 150 ps | site 249 ps (84 of 4,676 pins over) | r05 |
+| Sustained vector rate (`bench_vector_rate_pct`) | 100% | 100%, RTL and synthesised netlists | bench, `+test=workload` |
 | Refill, miss to buffered line, no contention | at most 8 cycles | 6 (`REFILL_MAX`) | bench |
-| Planned cells (logic, no buffers) | 17,000 a site, 14,000 top | 18,624 site, 6,044 top | r01 |
-| `LOOKAHEAD_LINES` | 4 to 6, nearest the planned size | 4 (18,624; 5 gives 19,457, 6 gives 19,634) | r01 |
-| Utilisation in partitions, final layout | 52% | 46.5% at placement (site, 950 um wide); final not yet measured | r03 |
-| Outline | 1.6:1 | 4,040 x 2,525 um die from a 950 um site | r03 |
+| Planned cells (logic, no buffers) | 17,000 a site, 14,000 top | 18,624 site, 6,142 top | r01, synthesis |
+| Mutants | 85% over all, control 70% | top draw 26 of 30 (87%); site draw 22 of 30 (73%, open) | `signoff run --only mutants` |
+| Coverage, lines and branches | 90% | 98.4% lines, 98.0% branches | CI, `e7b6786` and later |
+| Idle ratio | at most 15% | not measured on the final top; 15.3% on the final site with a trial top (fails) | `make idle-ratio` |
+| Scan | eight balanced chains a partition, 40 in all | stitched: 8 x 584/585 flops a site, 8 x 237/238 in the top; shift simulation passes 40 of 40 on placed netlists | `make scan-sim` |
+| Four-state standby simulation | no unknown top output or register; full rate after power-up | passes on synthesised and placed netlists; not run on the final top | `make standby-sim` |
 | Protocol models | no error or deadlock | bus 1.72 M states, refill 59 k states, both pass | `make model` |
-| Mutants | 26 of 30, 14 of 20 control | 24 of 30 (open), 18 of 20 | `signoff run --only mutants` on `e7b6786` |
-| Idle ratio | at most 15% | not measured yet | |
-| Static IR drop | 1.0% site, 0.6% top | not measured yet | |
-| Scan | eight balanced chains a partition | flops replaced by scan flops; chains not stitched yet | r03 |
-| March BIST of all 16 macros | passes | passes on RTL | bench, `+test=bist` |
-| Coverage, lines and branches | 90% | passes (`signoff run --only coverage`; not yet in CI) | `e7b6786` |
-| Bench on netlists (`gatesim`) | passes | passes on the synthesised netlist; no final netlist yet | `e7b6786` |
 
 ## Closed and open
 
-Closed in this pass: the specification and interface, the review table, both protocol models, the full RTL of both
-levels, the reference model and the twelve-run bench, constraints for the three modes at both levels, and the flow
-from synthesis through detailed placement at both levels with early sign-off passing on each.
+Closed in this pass: the flow from the clock tree through detailed routing, fill, GDS and per-corner timing views;
+scan stitching by location with its chain check in CI; the local clamp enable that fixed the top's placed timing;
+UPF for both domains with its own check; the scan shift, standby, flat-timing, clock, idle-ratio, utilisation,
+outline and IR-map scripts; coverage in CI; directed bench tests for the protocol models' counterexamples M1, M3
+and M4; the whole `signoff run` of the site, with DRC, LVS, IR, equivalence, gate-level bench and power passing.
 
-Open, and listed with figures in [signoff/pending](signoff/pending) where `signoff`
-judges them: the mutant bar over all modules (24 of 30 caught, six survivors with their reasons in signoff/pending); clock trees, routing and GDS; the full `signoff run` at both levels; scan stitching and the scan shift
-simulation; the idle ratio, IR drop, standby simulation and UPF; the outline at RTL freeze. Weaknesses seen so far:
-the site's `cfg_addr` to `cfg_rdata` path depends on where the placer puts the read-data flops (r03), and the top's
-`iso_en` net reaches the south clamps late (r04).
+Open, with figures in [signoff/pending](signoff/pending) where `signoff` judges them: the site's setup on clock-gate
+enables, its antenna, slew and capacitance misses after routing, its port-register skew and clock-pin slew, and its
+own mutant draw; the top's routing, GDS and full sign-off run; the own checks on the final top (flat timing, idle
+ratio, standby and scan-shift simulation on final netlists, top IR maps); the ECO stage, which stops in the router
+(DRT-1010, run r05); RTL freeze and the outline joining the limits.
 
 ## Using it
 
@@ -58,10 +64,14 @@ Tools needed: `signoff` (the sign-off command on the machine; only SIGNOFF PASS 
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: function checks (`signoff run --only lock,design,bench,mutants`), the site through detailed placement, `signoff run --early` at both levels, and the floorplan check with its failing case |
-| `make place LEVEL=seq_site` | site flow from synthesis to detailed placement, in build/seq_site |
-| `make place-top` | site abstract, then the top through detailed placement |
-| `make check-floorplan LEVEL=...` | floorplan and scan targets on the placed database |
+| `make ci` | the test command: function checks (`signoff run --only lock,design,bench,coverage,mutants`), the site through detailed placement with scan chains, `signoff run --early` at both levels, and the floorplan and chain check with its failing case |
+| `make gds LEVEL=seq_site` | site flow from synthesis to GDS, in build/seq_site; `make abstract` writes its LEF and Liberty views |
+| `make top` | the site's views, then the top to GDS |
+| `make signoff` | everything above, `signoff run` at both levels and the own checks below (hours, outside CI) |
+| `make scan-sim`, `make standby-sim` | 40-chain shift simulation and four-state standby simulation on the final netlists |
+| `make flat-timing`, `make clock-report`, `make idle-ratio` | flat timing across the hierarchy, skew and slew at port registers, idle against full-load power |
+| `make utilisation`, `make outline`, `make ir-maps`, `make upf-check` | final utilisation, outline derivation, IR pictures, power-intent check |
+| `make check-floorplan LEVEL=...` | floorplan, scan-chain and layer targets on the placed database |
 | `make model` | both Murphi models (outside CI) |
 | `python3 tests/cases/generate.py` | regenerates the bench's inputs and expected results |
 
@@ -72,9 +82,10 @@ Each flow stage saves a database under build/LEVEL and reruns only when the cont
 | rtl/ | SystemVerilog, one module per file |
 | tb/, model/, tests/cases/ | bench, reference model, generated cases with their generator |
 | constraints/ | SDC by level and mode |
-| flow/, Makefile | Yosys and OpenROAD scripts, one per stage |
+| flow/, Makefile | Yosys and OpenROAD scripts, one per stage, and their settings by level |
+| upf/ | power intent of both domains |
 | protocol/ | Murphi models |
 | signoff/, design.json, designs/ | sign-off configurations and design files |
-| scripts/ | own checks and the CI step runner |
+| scripts/ | own checks (scan shift, standby, flat timing, clock report, idle ratio, utilisation, outline, IR maps, UPF) and the CI step runner |
 | doc/ | specification, interface, review, protocol models |
 | runs/ | table of runs and a record of each run that decided something |
