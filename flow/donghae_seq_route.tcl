@@ -18,3 +18,5 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 # global router's extra iterations clear only at about a minute each. The detailed router takes them instead.
 set global_route_args {-congestion_iterations 3 -allow_congestion}
 set global_route_incremental_args {-allow_congestion -congestion_iterations 2}
+# Antenna repair reroutes with the same overflow left in the bus channel, and without this it iterates on it.
+set antenna_repair_args {-allow_congestion}

@@ -76,7 +76,7 @@ detailed_placement {*}$detail_place_args
 global_route -end_incremental {*}$global_route_incremental_args -congestion_report_file $build/reports/8_congestion_repair_timing.rpt
 
 # Antennas
-repair_antennas $antenna_diode -iterations 5 -ratio_margin 30
+repair_antennas $antenna_diode -iterations 5 -ratio_margin 30 {*}$antenna_repair_args
 check_placement -verbose
 check_antennas -report_file $build/reports/8_antennas.txt
 estimate_parasitics -global_routing

@@ -16,3 +16,4 @@ set edge_diodes inputs
 set route_setup_margin 0.05
 set global_route_args {-congestion_iterations 100}
 set global_route_incremental_args {}
+set antenna_repair_args {}

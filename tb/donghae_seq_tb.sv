@@ -407,7 +407,8 @@ module donghae_seq_tb;
     end
   end
 
-  // reg_ack and reg_rdata come from clk_reg registers, so they settle within the output budget of each rising edge
+  // reg_ack and reg_rdata come from clk_reg registers, so they settle within the output budget of each rising edge.
+  // In test mode those registers take clk_vec, so the check is off.
   logic [32:0] reg_out_settled;
   bit reg_reset_in_cycle;
 
@@ -419,7 +420,8 @@ module donghae_seq_tb;
     #(REG_OUTPUT_BUDGET);
     reg_out_settled = {reg_ack, reg_rdata};
     #(REG_PERIOD - REG_OUTPUT_BUDGET - 1.0);
-    if (reg_monitor_on && !reg_reset_in_cycle && rst_reg_n === 1'b1 && {reg_ack, reg_rdata} !== reg_out_settled)
+    if (reg_monitor_on && !reg_reset_in_cycle && rst_reg_n === 1'b1 && test_mode !== 1'b1 &&
+        {reg_ack, reg_rdata} !== reg_out_settled)
       fail($sformatf("reg_ack or reg_rdata changed more than %0.1f ns after a rising clk_reg edge", REG_OUTPUT_BUDGET));
   end
 
@@ -984,9 +986,23 @@ module donghae_seq_tb;
     wait_top_status(IN_STANDBY, 1, 20, "standby entry");
   endtask
 
-  task automatic check_reset_values();
-    for (int k = 0; k < 4; k++)
-      reg_expect(site_reg(k, ROUND_TRIP), 2, $sformatf("site %0d ROUND_TRIP after reset", k));
+  // A site reset in mid-run leaves no compare behind it, so the counters and the log read zero until the next start.
+  // With entries set, a round trip of 31 is written first, so that the following accesses read every buffer entry
+  // left by the reset one cycle before it is written again.
+  task automatic check_reset_values(bit entries);
+    for (int k = 0; k < 4; k++) begin
+      if (entries)
+        reg_write(site_reg(k, ROUND_TRIP), 31);
+      else
+        reg_expect(site_reg(k, ROUND_TRIP), 2, $sformatf("site %0d ROUND_TRIP after reset", k));
+      reg_expect(site_reg(k, VECTOR_COUNT), 0, $sformatf("site %0d VECTOR_COUNT after reset", k));
+      for (int i = 0; i < 8; i++)
+        reg_expect(site_reg(k, FAIL_ADDR + i), 0, $sformatf("site %0d FAIL_ADDR[%0d] after reset", k, i));
+      reg_expect(site_reg(k, FAIL_BITS), 0, $sformatf("site %0d FAIL_BITS[0] after reset", k));
+      reg_expect(site_reg(k, FAIL_COUNT), 0, $sformatf("site %0d FAIL_COUNT after reset", k));
+      if (entries)
+        reg_write(site_reg(k, ROUND_TRIP), 2);
+    end
   endtask
 
   task automatic vec_reset_pulse(int cycles);
@@ -1228,11 +1244,42 @@ module donghae_seq_tb;
 
     // the kept pattern plays after power-up
     power_up();
-    check_reset_values();
+    check_reset_values(1);
     read_status(status);
     if (status[7:4] != 4'hF)
       fail($sformatf("stale flags 0x%0h after rst_vec_n, all set until each site starts", status[7:4]));
+
+    // four sites in step from the reset: their logged fails cover every compare buffer entry
+    load_job(5, 1);
     run_and_check(4'hF, 4000);
+    run_and_check(4'hF, 4000);
+
+    // test mode: the site resets follow rst_vec_n, and iso_en stays low
+    // A site reset in mid-run must drop code_valid at once, not at the next clock edge. Test mode is entered in
+    // the high phase of the clock, so no clock gate passes a partial pulse, and only for the reset.
+    next_run[0] = 0;
+    start_runs(4'h1, 1);
+    wait_until_played(0, 60, 4000);
+    @(posedge clk_vec);
+    #1.0;
+    test_mode = 1;
+    #0.5;
+    rst_vec_n = 0;
+    abort_runs(4'hF);
+    #0.5;
+    if (site0_code_valid !== 1'b0 || site0_code !== 48'h0)
+      fail("site 0 code_valid or code not low at once with rst_vec_n in test mode");
+    wait_cycles(4);
+    rst_reg_n = 0;
+    #20.0;
+    test_mode = 0;
+    #20.0;
+    rst_reg_n = 1;
+    #3.0;
+    rst_vec_n = 1;
+    release_check = 2;
+    power_up();
+    check_reset_values(0);
   endtask
 
   // ------------------------------------------------------------------
@@ -1312,6 +1359,13 @@ module donghae_seq_tb;
     reg_read(TOP_BUS_READS, value);
     if (int'(value) < word(record(2, 1) + 12))
       fail($sformatf("site 2 replay after BIST made %0d pattern reads, it plays %0d lines", value, word(record(2, 1) + 12)));
+
+    // the four ways of one set filled in turn, then the line in the last way rewritten while the site is armed
+    load_job(14, 1);
+    for (int r = 0; r < 4; r++)
+      run_and_check(4'h8, 2000);
+    load_job(15, 1);
+    run_and_check(4'h8, 2000);
   endtask
 
   // ------------------------------------------------------------------
@@ -1429,6 +1483,16 @@ module donghae_seq_tb;
       wait_idle(4'h4, 60);
       check_run(2);
     end
+
+    // a line ahead of the walk rewritten during the first pass of a long loop
+    load_job(15, 1);
+    start_runs(4'h8, 1);
+    wait_until_played(3, param(7), 2000);
+    load_job(16, 0);
+    wait_runs(4'h8, 4000);
+    wait_jobs(jobs_done + job_queue.size() + int'(job_active));
+    wait_idle(4'h8, 60);
+    check_run(3);
   endtask
 
   // ------------------------------------------------------------------
@@ -1533,7 +1597,7 @@ module donghae_seq_tb;
     read_status(status);
     if (status[POWER_LOSS] || status[SITE_REFUSED])
       fail($sformatf("STATUS 0x%08x after CLEAR", status));
-    check_reset_values();
+    check_reset_values(0);
     run_and_check(4'hF, 6000);
   endtask
 
@@ -1554,7 +1618,7 @@ module donghae_seq_tb;
       fail($sformatf("in standby STATUS is 0x%08x", status));
     reg_write(TOP_CONTROL, 0);
     wait_top_status(IN_STANDBY, 0, 20, "power-up");
-    check_reset_values();
+    check_reset_values(0);
     run_and_check(4'hF, 2000);
 
     // standby requested while the sites run
@@ -1597,7 +1661,7 @@ module donghae_seq_tb;
       fail($sformatf("STANDBY cleared with POWER_LOSS set: STATUS 0x%08x, still in standby expected", status));
     reg_write(TOP_CLEAR, 32'h0000_0200);
     wait_top_status(IN_STANDBY, 0, 20, "power-up after the supply returned");
-    check_reset_values();
+    check_reset_values(0);
     read_status(status);
     if (status[7:4] != 4'hF)
       fail($sformatf("stale flags 0x%0h after power-up, still set until start expected", status[7:4]));
@@ -1724,6 +1788,10 @@ module donghae_seq_tb;
     // fails around a SETC and right after a LOOP are counted and logged
     load_job(2, 1);
     run_and_check(4'h4, 2000);
+
+    // four nested loops whose outer loop returns from the last stack entry
+    load_job(3, 1);
+    run_and_check(4'h3, 2000);
   endtask
 
   // ------------------------------------------------------------------
@@ -1815,6 +1883,9 @@ module donghae_seq_tb;
       else
         waits[int'(value) - REFILL_ALONE] = 1;
     end
+
+    // match loops answered at the first poll
+    run_and_check(4'h2, 2000);
   endtask
 
   // ------------------------------------------------------------------

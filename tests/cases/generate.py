@@ -332,12 +332,13 @@ def resets():
     short.halt(tf=0xF)
     long_starts = []
     for site in range(4):
+        # Every vector compares, so every compare buffer entry is in use when a reset arrives.
         asm = case.asm(4 * (100 + 40 * site))
         long_starts.append(asm.pc)
-        asm.data(8, tf=0.5)
+        asm.data(8, tf=1.0)
         asm.setc(500)
-        asm.data(1)
-        asm.loop(LOOP, lambda a=asm: a.data(12, tf=0.5))
+        asm.data(1, tf=1.0)
+        asm.loop(LOOP, lambda a=asm: a.data(12, tf=1.0))
         asm.data(8)
         asm.halt()
     spare = case.asm(4 * 341)
@@ -350,6 +351,27 @@ def resets():
     case.load(5, 1, bump=True, applied=False)
     case.load(341, 1, bump=True)
     case.load(0, 2, bump=True)
+
+    # Every site plays one 8-vector loop body whose addresses have bit 3 clear, all started on one edge after a
+    # reset, so their compare buffers are written in step. The logged fails of the four sites then take 32 vectors
+    # in a row, one in each buffer entry.
+    ring = Asm(case.pattern, 4 * 400 + 13, 400)
+    ring.setc(8)
+    ring.data(1, tf=1.0)
+    ring.loop(LOOP, lambda: ring.data(8, tf=1.0))
+    ring.data(4)
+    ring.halt()
+    case.load(400, 8)
+
+    def ring_fails(site):
+        def pick(run):
+            first = run.stream.index(4 * 400 + 16) + 8
+            return {i: compare_mask(run.codes[i]) & TF_PINS for i in range(first + 8 * site, first + 8 * site + 8)}
+        return pick
+
+    for site in range(4):
+        case.run(site, 4 * 400 + 13, 4, fails=ring_fails(site),
+                 nostall_from=lambda run: run.stream.index(4 * 400 + 16) + 8)
     for site in range(4):
         case.run(site, 0, round_trips[3 - site], fails=lambda run: case.capture_fails(run, 3))
     case.params[0] = 341
@@ -405,6 +427,20 @@ def armed_site():
 
     case.run(2, 1200, 12, fails=lambda run: case.capture_fails(run, 2))
     case.run(2, 1200, 12, fails=lambda run: case.capture_fails(run, 2))
+
+    # Site 3 fills ways 0 to 3 of set 0 from a flushed cache with lines 416, 448, 480 and 512, one short run each.
+    # Line 512 is then rewritten while the site is armed, so its start flushes the cache, and the old line keeps
+    # its tag in way 3 without its valid bit.
+    ways = [416, 448, 480, 512]
+    for line in ways:
+        asm = Asm(case.pattern, 4 * line, line)
+        asm.data(1)
+        asm.halt()
+    case.load(416, 101)
+    for line in ways:
+        case.run(3, 4 * line, 5)
+    case.load(512, 1, bump=True)
+    case.run(3, 4 * 512, 5)
     return case
 
 
@@ -550,6 +586,20 @@ def match_rewrite():
         case.run(2, 4 * first, 5, nostall_from=0)
         case.params[0x20 + i] = case.runs[2][2 + i].stream.index(4 * 324) + 4
     case.params[6] = len(firsts)
+
+    # A long loop body fetched ahead on its first pass, while the loader rewrites a line near its end, ahead of
+    # the walk. The walk goes on from where it is, so no line before the rewritten one is missed.
+    far = Asm(case.pattern, 4 * 900, 900)
+    far.data(8)
+    far.setc(2)
+    far.data(1)
+    far.loop(LOOP, lambda: far.data(4 * 48))
+    far.data(8)
+    far.halt()
+    case.load(900, (far.pc + 3) // 4 - 900 + 1)
+    case.run(3, 4 * 900, 6, nostall_from=4)
+    case.load((far.pc >> 2) - 4, 1, bump=True)
+    case.params[7] = 16
     return case
 
 
@@ -729,6 +779,33 @@ def register_port():
                 for i, address in enumerate(run.stream) if address in targets}
 
     case.run(2, 4 * 120, 4, fails=around_loop)
+
+    # Four loops nested with the outer one repeated, so that the outer level returns from the last stack entry.
+    # Two inner bodies one vector apart give the outer level two different times in that entry.
+    for n, inner in enumerate((4, 5)):
+        deep = case.asm(4 * (200 + 40 * n))
+        deep.data(8)
+
+        def nest(depth, a=deep, length=inner):
+            a.setc(2 if depth == 1 else 1)
+            a.data(1)
+
+            def body():
+                a.data(2)
+                if depth < 4:
+                    nest(depth + 1)
+                else:
+                    a.data(length)
+                a.data(3)
+
+            a.loop(LOOP, body)
+
+        nest(1)
+        deep.data(4)
+        deep.halt()
+    case.load(200, 60)
+    case.run(0, 4 * 200, 6)
+    case.run(1, 4 * 240, 7)
     return case
 
 
@@ -826,6 +903,10 @@ def late_returns():
     case.load(300, 40)
     for site in range(4):
         case.run(site, firsts[site], 2 + 3 * site)
+
+    # Match loops that the device answers at the first poll, which is one of the two vectors marked at the entry.
+    # Three entries in one run take both parities of the entry number.
+    case.run(1, 200, 9, thresholds([1]))
     return case
 
 
