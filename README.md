@@ -19,7 +19,7 @@ The design is not signed off. This is the first pass to GDS. The site partition 
 to GDS with its LEF and per-corner Liberty views, and run through the whole `signoff run` (run r05). The top
 `donghae_seq` had reached global routing on the routed site's views when this pass ended; its routing, GDS and sign-off
 run are still to come, so its rows below are from placement. RTL freeze has not been declared. Site figures come from
-commit `814613b`, whose site database was built by the flow as it stood before the clock-gate enable buffers were
+commit `814613b` (mutants from `b647b54`), whose site database was built by the flow as it stood before the clock-gate enable buffers were
 added (run r05 lists what differs).
 
 | Target | Goal | Measured | Run |
@@ -35,7 +35,7 @@ added (run r05 lists what differs).
 | Sustained vector rate (`bench_vector_rate_pct`) | 100% | 100%, RTL and synthesised netlists | bench, `+test=workload` |
 | Refill, miss to buffered line, no contention | at most 8 cycles | 6 (`REFILL_MAX`) | bench |
 | Planned cells (logic, no buffers) | 17,000 a site, 14,000 top | 18,624 site, 6,142 top | r01, synthesis |
-| Mutants | 85% over all, control 70% | top draw 26 of 30 (87%); site draw 22 of 30 (73%, open) | `signoff run --only mutants` |
+| Mutants | 85% over all, control 70% | top draw 26 of 30, control 18 of 20; site draw 29 of 30, control 15 of 20 | `signoff run --only mutants` |
 | Coverage, lines and branches | 90% | 98.4% lines, 98.0% branches | CI, `e7b6786` and later |
 | Idle ratio | at most 15% | not measured on the final top; 15.3% on the final site with a trial top (fails) | `make idle-ratio` |
 | Scan | eight balanced chains a partition, 40 in all | stitched: 8 x 584/585 flops a site, 8 x 237/238 in the top; shift simulation passes 40 of 40 on placed netlists | `make scan-sim` |
@@ -48,11 +48,10 @@ Closed in this pass: the flow from the clock tree through detailed routing, fill
 scan stitching by location with its chain check in CI; the local clamp enable that fixed the top's placed timing;
 UPF for both domains with its own check; the scan shift, standby, flat-timing, clock, idle-ratio, utilisation,
 outline and IR-map scripts; coverage in CI; directed bench tests for the protocol models' counterexamples M1, M3
-and M4; the whole `signoff run` of the site, with DRC, LVS, IR, equivalence, gate-level bench and power passing.
+and M4; bench checks that bring the site's own mutant draw to 29 of 30; the whole `signoff run` of the site, with DRC, LVS, IR, equivalence, gate-level bench and power passing.
 
 Open, with figures in [signoff/pending](signoff/pending) where `signoff` judges them: the site's setup on clock-gate
-enables, its antenna, slew and capacitance misses after routing, its port-register skew and clock-pin slew, and its
-own mutant draw; the top's routing, GDS and full sign-off run; the own checks on the final top (flat timing, idle
+enables, its antenna, slew and capacitance misses after routing, its port-register skew and clock-pin slew; the top's routing, GDS and full sign-off run; the own checks on the final top (flat timing, idle
 ratio, standby and scan-shift simulation on final netlists, top IR maps); the ECO stage, which stops in the router
 (DRT-1010, run r05); RTL freeze and the outline joining the limits.
 
