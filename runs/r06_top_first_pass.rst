@@ -38,9 +38,12 @@ Flow faults
   placement's routability mode ran 4,430 iterations at an overflow of 0.70 without settling. The top now places for
   timing only; the same netlist placed in under three minutes.
 - **Global route.** The bus channel keeps tiles over capacity by one or two tracks (4,304 in all, at most 13 on any
-  layer), and each extra iteration of the global router took about a minute; 45 iterations had not cleared them. The
-  top now stops after ten iterations and leaves the rest to the detailed router. Lowering the capacity reduction to
-  0.2, 0.1 and 0.05 did not clear them either.
+  layer), and each extra iteration of the global router took about a minute; 45 iterations had not cleared them, and
+  lowering the capacity reduction to 0.2, 0.1 and 0.05 did not clear them either. With ten iterations allowed, the
+  repair reached -0.17 ns setup and -0.48 ns hold (one scan-data pin) at global route, and antenna repair (319
+  violations, then 90, and 161 diodes) then went on rerouting into the same overflow for over 25 minutes. The top now
+  stops the first route after three iterations, each incremental route after two, and lets antenna repair accept
+  the overflow; the detailed router takes the rest. That setting had not finished a run when this pass ended.
 
 Clock tree
 ==========
