@@ -102,3 +102,13 @@ given). Area is the standard-cell area, macros left out.
      -
      -
      - ``r06_top_first_pass.rst``
+   * - r06
+     - donghae_seq
+     - global route
+     - -0.16
+     - -1.70
+     - -0.46
+     - 4,297
+     -
+     -
+     - ``r06_top_first_pass.rst``

@@ -2,7 +2,7 @@
 r06: the top's first pass on the routed site
 ==========================================
 
-This run took ``donghae_seq`` from synthesis to global routing on the views of the routed site from r05. It carries
+This run took ``donghae_seq`` from synthesis to detailed routing on the views of the routed site from r05. It carries
 the RTL change for the south clamps, fixes the root clock gates in the floorplan, and met four flow faults on the
 way.
 
@@ -43,7 +43,12 @@ Flow faults
   repair reached -0.17 ns setup and -0.48 ns hold (one scan-data pin) at global route, and antenna repair (319
   violations, then 90, and 161 diodes) then went on rerouting into the same overflow for over 25 minutes. The top now
   stops the first route after three iterations, each incremental route after two, and lets antenna repair accept
-  the overflow; the detailed router takes the rest. That setting had not finished a run when this pass ended.
+  the overflow; the detailed router takes the rest. With that setting the stage ended in 21 minutes:
+
+  .. code-block:: text
+
+     8_groute  wns -0.16  tns -1.70  worst hold -0.46 (both corners, global-route wires)
+               overflow left to the detailed router: 4,297 (at most 14 on any layer); 0 antenna violations
 
 Clock tree
 ==========
@@ -63,5 +68,6 @@ along the spine, or the gate split by column) before hold can close.
 Not reached in this run
 =======================
 
-Detailed routing, GDS, the top's sign-off run, flat timing, the idle ratio and the standby and scan-shift
-simulations on the final top netlist.
+The top's detailed route started from this global route and had reached half of its first iteration (5,903
+violations) when the pass ended. GDS, the top's sign-off run, flat timing, the idle ratio and the standby and
+scan-shift simulations on the final top netlist are still to run.

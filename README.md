@@ -17,8 +17,9 @@ sites are abstracts here; one site placed in run r03 is in [doc/images/seq_site_
 
 The design is not signed off. This is the first pass to GDS. The site partition `seq_site` has been routed, written
 to GDS with its LEF and per-corner Liberty views, and run through the whole `signoff run` (run r05). The top
-`donghae_seq` had reached global routing on the routed site's views when this pass ended; its routing, GDS and sign-off
-run are still to come, so its rows below are from placement. RTL freeze has not been declared. Site figures come from
+`donghae_seq` has been taken through global routing on the routed site's views (-0.16 ns setup, -0.46 ns hold,
+run r06); its detailed route was running when this pass ended, and its GDS and sign-off run are still to come, so its
+rows below are from placement and global routing. RTL freeze has not been declared. Site figures come from
 commit `814613b` (mutants from `b647b54`), whose site database was built by the flow as it stood before the clock-gate enable buffers were
 added (run r05 lists what differs).
 
