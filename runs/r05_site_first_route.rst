@@ -66,6 +66,24 @@ macro's hold time is 0.99 ns there and its clock arrives 0.6 ns after the launch
 estimate puts 0.16 pF on a net that extraction finds short. The sign-off run's figures, not these, are the ones
 recorded in the README.
 
+Sign-off run
+============
+
+The whole ``signoff run signoff/seq_site.toml`` on this database passed DRC, LVS, IR, equivalence, the gate-level
+bench, power, routing, placement, the grid and the macros. Its misses are in ``signoff/pending``:
+
+.. code-block:: text
+
+   setup/func/slow_1p08V_125C: -2.2646 ns, _36181_/Q to _31447_/GATE; 114 of 9626 endpoints miss, by 31.16 ns in all
+   hold/func/fast_1p32V_m40C: -0.038974 ns, _35474_/Q to u_cache/u_data_hi/u_macro/A_DIN[28]; 9 of 9626 endpoints
+   port_skew/func/slow_1p08V_125C/clk_vec: 0.55255 ns (at most 0.5), 40 of 1844 port registers over
+   nets: 22 nets break an antenna rule: _00007_ on Metal3 at _31936_/D (ratio 249.51, at most 200.00)
+   figures: cell_area_um2=5.8747e+05 wire_length_um=2.0207e+06 power_mw=7.3688
+
+The IR run (``signoff run --only ir`` on the same database) dropped 1.215 mV on VDD and 1.14 mV on VSS, fed at the 12
+south ends of the TopMetal1 straps; ``scripts/ir_map.py`` drew ``doc/images/ir_seq_site_VDD.png`` and
+``doc/images/ir_seq_site_VSS.png`` from it.
+
 ECO
 ===
 
