@@ -65,6 +65,23 @@ spread along the spine. Hold repair cannot add 0.85 ns on paths whose setup is h
 same register, so it inserted two buffers. The tree of that gate has to be built with the spine in mind (a trunk
 along the spine, or the gate split by column) before hold can close.
 
+Simulations on the routed site
+==============================
+
+With the final site netlist (``build/seq_site/10_final.v``) and the top's netlist written from its global-route
+database:
+
+.. code-block:: text
+
+   scripts/scan_shift.sh   chains: 40 passed, 0 failed   (713 cycles at 40 ns, 238 s)
+   scripts/standby_sim.sh  BENCH FAIL: scan_out unknown: ...xxxx00xx (cycle 8, 68.592 ns), 20 errors, STANDBY SIM FAIL
+
+The standby bench checks every top output from reset on. Now that the top's chains are stitched, ``scan_out[7:0]``
+carry the last register of each top chain, and those registers have no reset, so the ports are unknown until a
+value is shifted or captured into them. The site chains already had this, and the bench checks them only while the
+clamps hold them. Ending each top chain on a register with a reset would make the ports known after reset; the
+bench's rule was not changed.
+
 Not reached in this run
 =======================
 

@@ -39,8 +39,8 @@ added (run r05 lists what differs).
 | Mutants | 85% over all, control 70% | top draw 26 of 30, control 18 of 20; site draw 29 of 30, control 15 of 20 | `signoff run --only mutants` |
 | Coverage, lines and branches | 90% | 98.4% lines, 98.0% branches | CI, `e7b6786` and later |
 | Idle ratio | at most 15% | not measured on the final top; 15.3% on the final site with a trial top (fails) | `make idle-ratio` |
-| Scan | eight balanced chains a partition, 40 in all | stitched: 8 x 584/585 flops a site, 8 x 237/238 in the top; shift simulation passes 40 of 40 on placed netlists | `make scan-sim` |
-| Four-state standby simulation | no unknown top output or register; full rate after power-up | passes on synthesised and placed netlists; not run on the final top | `make standby-sim` |
+| Scan | eight balanced chains a partition, 40 in all | stitched: 8 x 584/585 flops a site, 8 x 237/238 in the top; shift simulation passes 40 of 40 on the final site netlist with the top's global-route netlist | `scripts/scan_shift.sh`, r06 |
+| Four-state standby simulation | no unknown top output or register; full rate after power-up | passes on synthesised and placed netlists; fails on the final site netlist with the top's global-route netlist: the top's own `scan_out[7:0]` are unknown from reset, because each of its chains now ends on a register without a reset | `scripts/standby_sim.sh`, r06 |
 | Protocol models | no error or deadlock | bus 1.72 M states, refill 59 k states, both pass | `make model` |
 
 ## Closed and open
