@@ -318,11 +318,13 @@ TOP_NETLIST ?= $(TOP_FINAL).v
 SITE_NETLIST ?= $(SITE_FINAL).v
 TOP_DB ?= $(TOP_FINAL).odb
 SITE_DB ?= $(SITE_FINAL).odb
-# The final stage extracts once, so both corners read the same parasitics unless told otherwise.
-TOP_SPEF_slow ?= $(TOP_FINAL).spef
-TOP_SPEF_fast ?= $(TOP_FINAL).spef
-SITE_SPEF_slow ?= $(SITE_FINAL).spef
-SITE_SPEF_fast ?= $(SITE_FINAL).spef
+# Parasitics are sign-off's, one file a corner, from each level's sign-off run. The flow's own extraction read
+# a hold at the data macros' A_DIN 0.9 ns worse than sign-off's (run r05).
+SIGNOFF_DIR ?= build/signoff
+TOP_SPEF_slow ?= $(SIGNOFF_DIR)/donghae_seq/parasitics/slow_1p08V_125C.spef
+TOP_SPEF_fast ?= $(SIGNOFF_DIR)/donghae_seq/parasitics/fast_1p32V_m40C.spef
+SITE_SPEF_slow ?= $(SIGNOFF_DIR)/seq_site/parasitics/slow_1p08V_125C.spef
+SITE_SPEF_fast ?= $(SIGNOFF_DIR)/seq_site/parasitics/fast_1p32V_m40C.spef
 SITE_LIB ?= $(SITE_VIEWS)/seq_site_CORNER.lib
 CHECKS_DIR ?= build/checks
 FLAT_TIMING_DIR := $(CHECKS_DIR)/flat_timing

@@ -11,9 +11,57 @@ clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
   -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
   -sink_clustering_max_diameter $cts_cluster_diameter \
   -distance_between_buffers $cts_buffer_distance -repair_clock_nets
+
+# Leaf buffers beside their sinks
+# Where a cluster's centre falls on a macro, its buffer is legalised to the nearest free row, which can lie across
+# the macro from the registers that it drives (640 um and 249 ps of clock-pin slew in run r05). A buffer that drives
+# only sinks is moved to their centre, with the dummy loads that the tree builder hung beside it.
+set block [ord::get_db_block]
+set moved_buffers 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} {
+    continue
+  }
+  set sinks {}
+  set dummies {}
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    set load [$iterm getInst]
+    if {[$iterm isOutputSignal]} {
+      continue
+    } elseif {[string match clkbuf_* [$load getName]]} {
+      set sinks {}
+      break
+    } elseif {[string match clkload* [$load getName]]} {
+      lappend dummies $load
+    } else {
+      lappend sinks $load
+    }
+  }
+  if {[llength $sinks] == 0} {
+    continue
+  }
+  set x 0
+  set y 0
+  foreach sink $sinks {
+    set box [$sink getBBox]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2}]
+  }
+  set x [expr {$x / [llength $sinks]}]
+  set y [expr {$y / [llength $sinks]}]
+  set box [$inst getBBox]
+  if {abs($x - ([$box xMin] + [$box xMax]) / 2) + abs($y - ([$box yMin] + [$box yMax]) / 2) < $clock_leaf_reach * 1000} {
+    continue
+  }
+  foreach cell [concat [list $inst] $dummies] {
+    $cell setLocation [expr {$x - [[$cell getMaster] getWidth] / 2}] $y
+  }
+  incr moved_buffers
+}
+puts "Leaf clock buffers moved to their sinks: $moved_buffers"
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
 detailed_placement {*}$detail_place_args
+estimate_parasitics -placement
 
 # Port budgets follow the tree
 # The SDC places its port delays at the mean clock arrival, so it is read again once the tree is built.

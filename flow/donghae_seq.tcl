@@ -42,5 +42,7 @@ set place_density 0.60
 # overflows there, where no top cell can stand, and its inflation loop never settles. The top places for timing only.
 set global_place_args {-timing_driven}
 set setup_repair_margin 0.2
+set clock_gate_cell sg13g2_slgcp_1
+set clock_gate_span 600
 # Buffers that repair drops on a net crossing a site have no row nearer than the strips above and below it.
 set detail_place_args {-max_displacement {300 1000}}

@@ -7,12 +7,14 @@ set cts_cluster_size 8
 set cts_cluster_diameter 60
 set cts_buffer_distance 100
 set hold_repair_margin 0.1
+set clock_leaf_reach 100
 
 # routing
 set antenna_diode sg13g2_antennanp
 set edge_diodes block_loads
 set route_layer_adjustments {Metal2 0.4 Metal3 0.3 Metal4 0.1 Metal5 0.1 TopMetal1 0.1}
 set route_setup_margin 0.05
+set route_electrical_margin 40
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 # The bus channel keeps a few tiles over capacity by one or two tracks (4,304 in all over 2 million), which the
 # global router's extra iterations clear only at about a minute each. The detailed router takes them instead.

@@ -62,7 +62,9 @@ estimate_parasitics -global_routing
 write_timing_reports 8_groute_before_repair
 
 # Repair against the routed estimate
-repair_design
+# Extracted wires read up to a third more capacitance than this estimate (403 fF on a 300 fF limit in run r05), so
+# repair aims below the limits.
+repair_design -slew_margin $route_electrical_margin -cap_margin $route_electrical_margin
 strip_block_output_buffers
 global_route -start_incremental
 detailed_placement {*}$detail_place_args

@@ -73,6 +73,21 @@ proc first_stage {inst} {
   return [expr {[lsearch -regexp $names {_sync\\?/stage1$}] >= 0}]
 }
 
+# Chain ends
+# The last flop drives scan_out, which must be known from reset on, so it has a reset and is no synchroniser's
+# first stage. A flop without a reset has its RESET_B on a tie cell.
+proc chain_end {inst} {
+  if {[first_stage $inst]} {
+    return 0
+  }
+  set reset [$inst findITerm RESET_B]
+  if {$reset eq "NULL" || [$reset getNet] eq "NULL"} {
+    return 0
+  }
+  set driver [[$reset getNet] getFirstOutput]
+  return [expr {$driver eq "NULL" || ![string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]}]
+}
+
 # Stripes of equal count, west to east
 # Each stripe becomes one chain, walked in an even number of columns so that it starts and ends on the side of
 # its scan pins.
@@ -154,10 +169,10 @@ for {set stripe 0} {$stripe < $scan_chains} {incr stripe} {
     lappend order {*}[lsort -integer -index 1 [expr {$descending ? "-decreasing" : "-increasing"}] $part]
   }
   set order [lmap member $order {lindex $member 2}]
-  for {set last [expr {$length - 1}]} {$last > 0 && [first_stage [lindex $order $last]]} {incr last -1} {}
+  for {set last [expr {$length - 1}]} {$last > 0 && ![chain_end [lindex $order $last]]} {incr last -1} {}
   set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
-  if {[first_stage [lindex $order end]]} {
-    error "scan stitch: chain $chain holds only synchroniser first stages"
+  if {![chain_end [lindex $order end]]} {
+    error "scan stitch: chain $chain has no flop with a reset outside the synchronisers' first stages"
   }
 
   # Connections

@@ -36,4 +36,6 @@ set scan_stitch_script flow/scan_stitch.tcl
 set place_density 0.60
 set global_place_args {-timing_driven -routability_driven}
 set setup_repair_margin 0.2
+set clock_gate_cell sg13g2_slgcp_1
+set clock_gate_span 500
 set detail_place_args {}

@@ -285,6 +285,16 @@ proc first_stage {inst} {
   return [expr {[lsearch -regexp $names {_sync\\?/stage1$}] >= 0}]
 }
 
+# A flop without a reset has its RESET_B on a tie cell.
+proc has_reset {inst} {
+  set reset [$inst findITerm RESET_B]
+  if {$reset eq "NULL" || [$reset getNet] eq "NULL"} {
+    return 0
+  }
+  set driver [[$reset getNet] getFirstOutput]
+  return [expr {$driver eq "NULL" || ![string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]}]
+}
+
 proc source_of {net} {
   while {$net ne "NULL"} {
     foreach bterm [$net getBTerms] {
@@ -346,6 +356,7 @@ for {set chain 0} {$chain < [dict get $target chains]} {incr chain} {
     "scan chain $chain: $length flops from scan_in\[$chain\] to scan_out\[$chain\] (trace ends at [lindex $source end])"
   if {$reached} {
     judge [expr {![first_stage $last]}] "scan chain $chain ends on [$last getName], no synchroniser first stage"
+    judge [has_reset $last] "scan chain $chain ends on [$last getName], a flop with a reset (scan_out known from reset)"
   }
   lappend lengths $length
   incr on_chains $length
