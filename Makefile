@@ -106,7 +106,10 @@ $(BUILD_DIR)/6_dplace.odb: $(BUILD_DIR)/6_dplace.stamp
 	$(call run_stage,6_dplace,$(OPENROAD) flow/detail_place.tcl)
 
 # Stages after the clock tree time both corners: setup at the slow one, hold at the fast one.
-ROUTE_THREADS ?= 8
+# The top's detailed route runs alone once the site is built, on more threads.
+SITE_ROUTE_THREADS ?= 8
+TOP_ROUTE_THREADS ?= 10
+ROUTE_THREADS := $(if $(filter donghae_seq,$(LEVEL)),$(TOP_ROUTE_THREADS),$(SITE_ROUTE_THREADS))
 export ROUTE_THREADS
 TWO_CORNERS := CORNERS="slow fast"
 
@@ -186,7 +189,13 @@ endif
 $(BUILD_DIR)/$(LEVEL).png: $(BUILD_DIR)/6_dplace.odb flow/layout_image.tcl flow/layout_image.py
 	$(call run_stage,image,$(OPENROAD) flow/layout_image.tcl)
 
-.PHONY: synth floorplan scan pdn gplace place cts groute route eco final gds abstract place-top top flow-clean
+# Picture of the final layout, Metal2 to TopMetal2, from the GDS
+$(BUILD_DIR)/$(LEVEL)_final.png: $(BUILD_DIR)/10_final.gds flow/gds_image.py
+	$(call run_stage,image_final,klayout -zz -rd gds_file=$< \
+	  -rd layer_props=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp -rd out_file=$@ -rd image_width=1000 \
+	  -r flow/gds_image.py)
+
+.PHONY: synth floorplan scan pdn gplace place cts groute route eco final gds image image-final abstract place-top top flow-clean
 
 synth: $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
@@ -201,6 +210,7 @@ eco: $(BUILD_DIR)/9_eco.odb
 final: $(BUILD_DIR)/10_final.odb
 gds: $(BUILD_DIR)/10_final.gds
 image: $(BUILD_DIR)/$(LEVEL).png
+image-final: $(BUILD_DIR)/$(LEVEL)_final.png
 
 abstract:
 	$(MAKE) LEVEL=seq_site $(SITE_VIEWS)/seq_site.lef
@@ -401,7 +411,6 @@ scan-sim:
 #############################################################################
 
 UTILISATION_DIR ?= build/utilisation
-IR_RUN_DIR ?= build/irmaps
 
 .PHONY: utilisation outline ir-maps
 
@@ -415,18 +424,8 @@ outline: utilisation
 	  > $(UTILISATION_DIR)/outline.txt
 	cat $(UTILISATION_DIR)/outline.txt
 
-# An IR run is made again only when its final database is newer. The databases are named by absolute path,
-# so that this section never starts the flow's own rules. The top's run reads the site's database too.
-# The maps are drawn whatever the verdict, since a run that writes no voltages still fails at the map.
-IR_SITE_DB := $(abspath build/seq_site/10_final.odb)
-IR_TOP_DB := $(abspath build/donghae_seq/10_final.odb)
-
-$(IR_RUN_DIR)/seq_site/ir/VSS.voltage.csv: $(IR_SITE_DB) signoff/seq_site.toml
-	-signoff run signoff/seq_site.toml --only ir -j 4 --out $(IR_RUN_DIR)/seq_site
-
-$(IR_RUN_DIR)/donghae_seq/ir/VSS.voltage.csv: $(IR_TOP_DB) $(IR_SITE_DB) signoff/donghae_seq.toml
-	-signoff run signoff/donghae_seq.toml --only ir -j 4 --out $(IR_RUN_DIR)/donghae_seq
-
-ir-maps: $(IR_RUN_DIR)/seq_site/ir/VSS.voltage.csv $(IR_RUN_DIR)/donghae_seq/ir/VSS.voltage.csv
-	python3 scripts/ir_map.py seq_site $(IR_RUN_DIR)/seq_site/ir doc/images VDD VSS
-	python3 scripts/ir_map.py donghae_seq $(IR_RUN_DIR)/donghae_seq/ir doc/images VDD VDD_SITE VSS
+# The maps are drawn from each level's sign-off run, whatever its verdict: a run that wrote no voltages still
+# fails at the map.
+ir-maps:
+	python3 scripts/ir_map.py seq_site $(SIGNOFF_DIR)/seq_site/ir doc/images VDD VSS
+	python3 scripts/ir_map.py donghae_seq $(SIGNOFF_DIR)/donghae_seq/ir doc/images VDD VDD_SITE VSS

@@ -16,7 +16,7 @@ set site_margin 60
 set site_channel 40
 set bus_channel 110
 set macro_spine 90
-set macro_gap 130
+set macro_gap 200
 set macro_halo 20
 set macro_halo_pin_side 10
 set site_halo_side 2

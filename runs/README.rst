@@ -112,3 +112,23 @@ given). Area is the standard-cell area, macros left out.
      -
      -
      - ``r06_top_first_pass.rst``
+   * - r07
+     - seq_site
+     - global route
+     - -0.72
+     - -22.55
+     - +0.04
+     - 0
+     -
+     -
+     - ``r07_site_rebuild.rst``
+   * - r07
+     - seq_site
+     - detailed route, GDS, sign-off
+     - -0.852
+     - -22.63
+     - -0.015
+     - 0
+     - 0 (deck clean)
+     - 586,764
+     - ``r07_site_rebuild.rst``
