@@ -5,6 +5,88 @@ design_setup
 set ::clock_tree_built 1
 read_constraints
 
+# Nets across the sites
+# The sites' abstracts block every layer up to TopMetal1, and the channels between them hold no cells. The global
+# router does not take a net from the bus channel to the south strip round a site: seven such nets (four scan
+# links, a scan enable, a clock and one logic net) crossed the sites through 1,920 tiles of no capacity in run r08.
+# Each gets a buffer at either end of the channel nearest to its far pins, so that the wire between them runs down
+# the channel.
+set block [ord::get_db_block]
+set site_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $block_masters} {
+    set box [$inst getBBox]
+    lappend site_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set crossing_nets 0
+if {[llength $site_boxes] > 1} {
+  set site_boxes [lsort -integer -index 0 $site_boxes]
+  set site_bottom [tcl::mathfunc::min {*}[lmap box $site_boxes {lindex $box 1}]]
+  set site_top [tcl::mathfunc::max {*}[lmap box $site_boxes {lindex $box 3}]]
+  set channels {}
+  foreach west [lrange $site_boxes 0 end-1] east [lrange $site_boxes 1 end] {
+    lappend channels [expr {([lindex $west 2] + [lindex $east 0]) / 2}]
+  }
+  set crossing {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK} || [$net isSpecial]} {
+      continue
+    }
+    set north {}
+    set south {}
+    foreach iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      if {$y > $site_top} {
+        lappend north $iterm
+      } elseif {$y < $site_bottom} {
+        lappend south $iterm
+      }
+    }
+    if {[llength $north] > 0 && [llength $south] > 0} {
+      lappend crossing [list $net $north $south]
+    }
+  }
+  foreach entry $crossing {
+    lassign $entry net north south
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    if {$driver in $north} {
+      set far [lsearch -all -inline -not -exact $south $driver]
+      set near_y [expr {$site_top + 8000}]
+      set far_y [expr {$site_bottom - 8000}]
+    } else {
+      set far [lsearch -all -inline -not -exact $north $driver]
+      set near_y [expr {$site_bottom - 8000}]
+      set far_y [expr {$site_top + 8000}]
+    }
+    set x 0
+    foreach iterm $far {
+      set box [$iterm getBBox]
+      set x [expr {$x + ([$box xMin] + [$box xMax]) / 2}]
+    }
+    set x [expr {$x / [llength $far]}]
+    set channel [lindex $channels 0]
+    foreach candidate $channels {
+      if {abs($candidate - $x) < abs($channel - $x)} {
+        set channel $candidate
+      }
+    }
+    set loads [lmap iterm $far {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
+    set name cross_$crossing_nets
+    foreach end {near far} y [list $near_y $far_y] {
+      insert_buffer -load_pins [get_pins $loads] -buffer_cell $crossing_buffer -buffer_name ${name}_$end \
+        -location [list [expr {$channel / 1000.0}] [expr {$y / 1000.0}]]
+    }
+    incr crossing_nets
+  }
+  detailed_placement {*}$detail_place_args
+}
+puts "Nets across the sites, buffered at a channel: $crossing_nets"
+
 # Diodes at the partition edge
 # The abstract of a hardened site carries no antenna values, so a net that crosses its edge can break the rule
 # in the merged layout while check_antennas passes at either level. The site puts a diode beside each of its
