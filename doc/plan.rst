@@ -408,7 +408,7 @@ in every mode.
 
 There are eight scan chains in each site and eight in the top. Chains 0 to 7 are the top's and chains ``8k+8`` to
 ``8k+15`` are site ``k``'s. No chain leaves its supply domain or its clock, and no chain ends on a synchroniser's
-first stage.
+first stage. Each chain ends on a register with a reset, so that ``scan_out`` is known from reset on.
 
 March BIST
 ==========

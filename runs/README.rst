@@ -132,3 +132,33 @@ given). Area is the standard-cell area, macros left out.
      - 0 (deck clean)
      - 586,764
      - ``r07_site_rebuild.rst``
+   * - r08
+     - donghae_seq
+     - global route, r05 site views
+     - -0.03
+     -
+     - -0.05
+     - 3,744
+     -
+     -
+     - ``r08_top_routed.rst``
+   * - r08
+     - donghae_seq
+     - global route, r07 site views
+     - -0.10
+     - -0.72
+     - -0.14
+     - 2,947
+     -
+     -
+     - ``r08_top_routed.rst``
+   * - r08
+     - donghae_seq
+     - detailed route (five iterations), GDS, sign-off
+     - -1.97
+     - -115.9
+     - -3.67 (shift)
+     - 2,947
+     - 1,321 (router)
+     - 288,591
+     - ``r08_top_routed.rst``

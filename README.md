@@ -8,53 +8,71 @@ lines to the sites over a 256-bit bus. The sites sit on a switched supply, `VDD_
 clamped in the top. The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), and the review findings are in [doc/design_review.rst](doc/design_review.rst).
 
-![donghae_seq after detailed placement: the four seq_site partitions below, the two pattern memory strips above](doc/images/donghae_seq_placed.png)
+![donghae_seq routed: the four seq_site partitions below, the two pattern memory strips above](doc/images/donghae_seq_final.png)
 
-*donghae_seq after detailed placement, run r04 (`make image LEVEL=donghae_seq`, flow/layout_image.tcl). The four
-sites are abstracts here; one site placed in run r03 is in [doc/images/seq_site_placed.png](doc/images/seq_site_placed.png).*
+*donghae_seq after detailed routing, run r08, Metal2 to TopMetal2 drawn from its GDS (flow/gds_image.py); the four
+sites are the r07 layout. That detailed route was stopped after five iterations and still has violations (see
+below). The site alone is in [doc/images/seq_site_final.png](doc/images/seq_site_final.png).*
 
 ## Status
 
-The design is not signed off. This is the first pass to GDS. The site partition `seq_site` has been routed, written
-to GDS with its LEF and per-corner Liberty views, and run through the whole `signoff run` (run r05). The top
-`donghae_seq` has been taken through global routing on the routed site's views (-0.16 ns setup, -0.46 ns hold,
-run r06); its detailed route was running when this pass ended, and its GDS and sign-off run are still to come, so its
-rows below are from placement and global routing. RTL freeze has not been declared. Site figures come from
-commit `814613b` (mutants from `b647b54`), whose site database was built by the flow as it stood before the clock-gate enable buffers were
-added (run r05 lists what differs).
+The design is not signed off. Both levels have reached GDS and have had a whole `signoff run` in all three modes:
+the site in run r07, from the flow as committed, and the top in run r08, on the r07 site. The top's detailed route
+was stopped after five iterations to reach that run, so its layout still has about 1,300 routing violations, and
+its sign-off run is a first result on a layout with known faults. RTL freeze is declared (below). Figures below
+come from run r07 (the flow of commit `2a5689a`) and run r08 (the flow of commit `d4c5ab3`, with its detailed
+route limited outside the flow); mutant figures from `b647b54`.
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
-| Vector clock, slow corner, 5% OCV, 0.26 ns uncertainty, extracted | 8.574 ns, no negative slack | site: setup -2.26 ns on a clock gate's enable (114 endpoints), hold -0.039 ns (9 endpoints, fast corner); top: not routed yet | r05, `signoff run` |
-| Placed WNS, top, ideal clocks | no worse than -0.43 ns | +0.22 ns with the local south-clamp enable (was -0.34 ns) | r06 |
-| DRC and LVS (site) | clean, no waiver | clean (`signoff run`: drc, lvs) | r05 |
-| Static IR drop | 1.0% site, 0.6% top | site VDD 0.101%, VSS 0.095% at 7.37 mW; top not run | r05 |
-| Utilisation in partitions, final layout | 52% | site 52.5% (cells with tree, repair and hold buffers and diodes, and macros, over the core) | r05, `make utilisation` |
-| Outline for 52% | 1.6:1, 40 um channels | site 954.24 x 1,823.64 um, die 4,057 x 2,536 um (from the site's final area; the top's from placement) | r05, `make outline` |
-| Port registers from the mean clock arrival | 0.5 ns with macros | site 0.553 ns (40 of 1,844 over) | r05 |
-| Clock-pin slew at typical | 150 ps | site 249 ps (84 of 4,676 pins over) | r05 |
+| Vector clock, slow corner, 5% OCV, 0.26 ns uncertainty, extracted | 8.574 ns, no negative slack | site: setup -0.852 ns (76 endpoints), hold -0.015 ns (2 endpoints, fast); top: setup -1.97 ns (235 endpoints), func hold TOP_FUNC_HOLD, shift hold -3.67 ns (109 scan links) | r07, r08, `signoff run` |
+| Placed WNS, top, ideal clocks | no worse than -0.43 ns | +0.23 ns | r08 |
+| DRC and LVS | clean, no waiver | site clean; top TOP_DRC_LVS | r07, r08 |
+| Antenna | no net over the ratio | site 0; top 81 nets (no repair rounds after its shortened route) | r07, r08 |
+| Static IR drop | 1.0% site, 0.6% top | site VDD 0.100%, VSS 0.094% at 7.30 mW; top VDD 0.335%, VSS 0.239%, VDD_SITE 2.6 mV (0.21%) at the sites' pins | r07, r08 |
+| Utilisation in partitions, final layout | 52% | site 52.5%, top 46.2% (cells with tree, repair and hold buffers and diodes, and macros, over the partition's core) | r07, r08, `make utilisation` |
+| Outline for 52% | 1.6:1, 40 um channels | site 954.24 x 1,823.64 um, die 4,056.96 x 2,535.60 um, from both final layouts (site cells 586,764 um2 and macros 301,300 um2; top cells 288,591 um2 and macros 1,200,819 um2) | r07, r08, `make outline` |
+| Port registers from the mean clock arrival | 0.5 ns with macros | site passes; top 0.617 ns (16 of 410 over), 3.42 ns in shift mode (limit 1.2) | r07, r08 |
+| Clock-pin slew at typical | 150 ps | site 265 ps (16 of 4,676 pins over); top 425 ps (21 of 1,898 over) | r07, r08 |
+| Slew and capacitance | the cells' limits | site 3 slew pins (2.55 ns against 2.507); top 19 slew and 48 capacitance pins (866 fF against 600) | r07, r08 |
 | Sustained vector rate (`bench_vector_rate_pct`) | 100% | 100%, RTL and synthesised netlists | bench, `+test=workload` |
 | Refill, miss to buffered line, no contention | at most 8 cycles | 6 (`REFILL_MAX`) | bench |
 | Planned cells (logic, no buffers) | 17,000 a site, 14,000 top | 18,624 site, 6,142 top | r01, synthesis |
 | Mutants | 85% over all, control 70% | top draw 26 of 30, control 18 of 20; site draw 29 of 30, control 15 of 20 | `signoff run --only mutants` |
 | Coverage, lines and branches | 90% | 98.4% lines, 98.0% branches | CI, `e7b6786` and later |
-| Idle ratio | at most 15% | not measured on the final top; 15.3% on the final site with a trial top (fails) | `make idle-ratio` |
-| Scan | eight balanced chains a partition, 40 in all | stitched: 8 x 584/585 flops a site, 8 x 237/238 in the top; shift simulation passes 40 of 40 on the final site netlist with the top's global-route netlist | `scripts/scan_shift.sh`, r06 |
-| Four-state standby simulation | no unknown top output or register; full rate after power-up | passes on synthesised and placed netlists; fails on the final site netlist with the top's global-route netlist: the top's own `scan_out[7:0]` are unknown from reset, because each of its chains now ends on a register without a reset | `scripts/standby_sim.sh`, r06 |
+| Idle ratio | at most 15% | 9.78% (idle 11.3 mW against 116.0 mW of standard cells at full load), final netlists with sign-off's parasitics | r08, `make idle-ratio` |
+| Scan | eight balanced chains a partition, 40 in all | shift simulation passes 40 of 40 chains on the final netlists (site r07, top r08) | r08, `make scan-sim` |
+| Four-state standby simulation | no unknown top output or register; full rate after power-up | passes on the final netlists (site r07, top r08): 1,958 registers watched, 100% vector rate after power-up | r08, `make standby-sim` |
+| Flat timing across the hierarchy | no negative slack | setup -2.17 ns (func, slow), -1.22 ns at the sites' inputs (a reset into site 3); hold -0.062 ns in func, -3.79 ns in shift |  r08, `make flat-timing` |
 | Protocol models | no error or deadlock | bus 1.72 M states, refill 59 k states, both pass | `make model` |
 
 ## Closed and open
 
-Closed in this pass: the flow from the clock tree through detailed routing, fill, GDS and per-corner timing views;
-scan stitching by location with its chain check in CI; the local clamp enable that fixed the top's placed timing;
-UPF for both domains with its own check; the scan shift, standby, flat-timing, clock, idle-ratio, utilisation,
-outline and IR-map scripts; coverage in CI; directed bench tests for the protocol models' counterexamples M1, M3
-and M4; bench checks that bring the site's own mutant draw to 29 of 30; the whole `signoff run` of the site, with DRC, LVS, IR, equivalence, gate-level bench and power passing.
+Closed in this pass: both levels to GDS with per-corner site views; the whole `signoff run` at both levels; the
+site's antenna misses (antenna rounds after detailed routing), its port-register skew and most of its electrical
+misses; the top's hold repair after the tree (clock gates split by span); chains that end on a register with a reset,
+which made the standby simulation pass on the final netlists; the scan shift simulation on the final netlists; the
+own checks on the final netlists with sign-off's parasitics.
 
-Open, with figures in [signoff/pending](signoff/pending) where `signoff` judges them: the site's setup on clock-gate
-enables, its antenna, slew and capacitance misses after routing, its port-register skew and clock-pin slew; the top's routing, GDS and full sign-off run; the own checks on the final top (flat timing, idle
-ratio, standby and scan-shift simulation on final netlists, top IR maps); the ECO stage, which stops in the router
-(DRT-1010, run r05); RTL freeze and the outline joining the limits.
+Open, with figures in [signoff/pending](signoff/pending) where `signoff` judges them:
+
+- Site: setup -0.852 ns, where hold repair put two delay cells on a setup-critical net; clock-pin slew on 16 pins;
+  3 slew pins on the scan-enable tree. The registers' clock arrivals spread over about 1.8 ns before repair, which
+  is behind both timing misses.
+- Top: the detailed route, which needs the channel buffers for nets across the sites (in the flow since r08, not in
+  its database) and more iterations; DRC, LVS and antenna on that route; setup -1.97 ns from the request queues to
+  a pattern memory macro; hold in shift mode (-3.67 ns), where the flow repairs hold in the functional mode only;
+  port-register skew and clock-pin slew; slew and capacitance.
+- Crossings at the top: two chains now end on a register-port flop (clock `clk_reg`) and on a power-loss flop of a
+  clamp-enable copy, which the chain rule does not exclude yet, and the copies' loss flops, which sample
+  `vdd_site_good` like power control's, are not in the crossing list.
+- The ECO stage, which stops in the router (DRT-1010, run r05); RTL freeze and the outline joining the limits.
+
+## RTL freeze
+
+The RTL is frozen in its state of commit `77d9edb`, the last that changed rtl/; the freeze is declared in this pass. The misses of runs r07 and r08 are
+in layout, clock trees, constraints and the flow, and none of them calls for an RTL change. From here on, a change
+under rtl/ needs a reason from a report, a review or a failing test, named in its commit.
 
 ## Using it
 
@@ -65,7 +83,7 @@ Tools needed: `signoff` (the sign-off command on the machine; only SIGNOFF PASS 
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: function checks (`signoff run --only lock,design,bench,coverage,mutants`), the site through detailed placement with scan chains, `signoff run --early` at both levels, and the floorplan and chain check with its failing case |
-| `make gds LEVEL=seq_site` | site flow from synthesis to GDS, in build/seq_site; `make abstract` writes its LEF and Liberty views |
+| `make gds LEVEL=seq_site` | site flow from synthesis to GDS, in build/seq_site; `make abstract` writes its LEF and Liberty views; `make image-final LEVEL=...` draws the routed layout |
 | `make top` | the site's views, then the top to GDS |
 | `make signoff` | everything above, `signoff run` at both levels and the own checks below (hours, outside CI) |
 | `make scan-sim`, `make standby-sim` | 40-chain shift simulation and four-state standby simulation on the final netlists |
