@@ -116,7 +116,16 @@ Sign-off run of the top
 
 .. code-block:: text
 
-   SIGNOFF_SUMMARY
+   SIGNOFF FAIL donghae_seq (not signed off): 21 passed; failed: crossings, antenna;
+   open: routing, drc, lvs, slack, clocks, electrical, levels
+   figures: cell_area_um2=2.8859e+05 wire_length_um=3.2714e+06 power_mw=52.51
+            setup_slack_ns=-1.9731 hold_slack_ns=-3.6717 (shift mode)
+
+DRC, run in 63 minutes, marks 163 places over seven spacing rules (M2.b 16, M4.b 36, M4.e 10, M5.b 31, TM1.b 50,
+TM2.b 10, V4.b 10); the first three of each rule lie at y 1,867 to 2,168 um, in the bus channel and the lower memory
+strip. Equivalence, the gate-level bench, mutants (26 of
+30, control 18 of 20), IR, power, the grid, placement, the macros, the constraints and coverage pass. The functional
+hold is +0.031 ns at the fast corner.
 
 - Routing and LVS: the router's checker lists shorts and spacing faults at y 1,870 to 2,200 um, most of them
   against VDD on Metal4 and Metal5 over the lower pattern memory strip, and TopMetal1 shorts to ``VDD_SITE`` where

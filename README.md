@@ -21,13 +21,13 @@ the site in run r07, from the flow as committed, and the top in run r08, on the 
 was stopped after five iterations to reach that run, so its layout still has about 1,300 routing violations, and
 its sign-off run is a first result on a layout with known faults. RTL freeze is declared (below). Figures below
 come from run r07 (the flow of commit `2a5689a`) and run r08 (the flow of commit `d4c5ab3`, with its detailed
-route limited outside the flow); mutant figures from `b647b54`.
+route limited outside the flow).
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
-| Vector clock, slow corner, 5% OCV, 0.26 ns uncertainty, extracted | 8.574 ns, no negative slack | site: setup -0.852 ns (76 endpoints), hold -0.015 ns (2 endpoints, fast); top: setup -1.97 ns (235 endpoints), func hold TOP_FUNC_HOLD, shift hold -3.67 ns (109 scan links) | r07, r08, `signoff run` |
+| Vector clock, slow corner, 5% OCV, 0.26 ns uncertainty, extracted | 8.574 ns, no negative slack | site: setup -0.852 ns (76 endpoints), hold -0.015 ns (2 endpoints, fast); top: setup -1.97 ns (235 endpoints), functional hold +0.031 ns, shift hold -3.67 ns (109 scan links) | r07, r08, `signoff run` |
 | Placed WNS, top, ideal clocks | no worse than -0.43 ns | +0.23 ns | r08 |
-| DRC and LVS | clean, no waiver | site clean; top TOP_DRC_LVS | r07, r08 |
+| DRC and LVS | clean, no waiver | site clean; top 163 DRC markers over 7 spacing rules and 17 LVS shorts, from its shortened route | r07, r08 |
 | Antenna | no net over the ratio | site 0; top 81 nets (no repair rounds after its shortened route) | r07, r08 |
 | Static IR drop | 1.0% site, 0.6% top | site VDD 0.100%, VSS 0.094% at 7.30 mW; top VDD 0.335%, VSS 0.239%, VDD_SITE 2.6 mV (0.21%) at the sites' pins | r07, r08 |
 | Utilisation in partitions, final layout | 52% | site 52.5%, top 46.2% (cells with tree, repair and hold buffers and diodes, and macros, over the partition's core) | r07, r08, `make utilisation` |
@@ -38,7 +38,7 @@ route limited outside the flow); mutant figures from `b647b54`.
 | Sustained vector rate (`bench_vector_rate_pct`) | 100% | 100%, RTL and synthesised netlists | bench, `+test=workload` |
 | Refill, miss to buffered line, no contention | at most 8 cycles | 6 (`REFILL_MAX`) | bench |
 | Planned cells (logic, no buffers) | 17,000 a site, 14,000 top | 18,624 site, 6,142 top | r01, synthesis |
-| Mutants | 85% over all, control 70% | top draw 26 of 30, control 18 of 20; site draw 29 of 30, control 15 of 20 | `signoff run --only mutants` |
+| Mutants | 85% over all, control 70% | top draw 26 of 30, control 18 of 20 (r08 run); site draw 29 of 30, control 15 of 20 | `signoff run` |
 | Coverage, lines and branches | 90% | 98.4% lines, 98.0% branches | CI, `e7b6786` and later |
 | Idle ratio | at most 15% | 9.78% (idle 11.3 mW against 116.0 mW of standard cells at full load), final netlists with sign-off's parasitics | r08, `make idle-ratio` |
 | Scan | eight balanced chains a partition, 40 in all | shift simulation passes 40 of 40 chains on the final netlists (site r07, top r08) | r08, `make scan-sim` |
