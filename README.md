@@ -43,7 +43,7 @@ route limited outside the flow).
 | Idle ratio | at most 15% | 9.78% (idle 11.3 mW against 116.0 mW of standard cells at full load), final netlists with sign-off's parasitics | r08, `make idle-ratio` |
 | Scan | eight balanced chains a partition, 40 in all | shift simulation passes 40 of 40 chains on the final netlists (site r07, top r08) | r08, `make scan-sim` |
 | Four-state standby simulation | no unknown top output or register; full rate after power-up | passes on the final netlists (site r07, top r08): 1,958 registers watched, 100% vector rate after power-up | r08, `make standby-sim` |
-| Flat timing across the hierarchy | no negative slack | setup -2.17 ns (func, slow), -1.22 ns at the sites' inputs (a reset into site 3); hold -0.062 ns in func, -3.79 ns in shift |  r08, `make flat-timing` |
+| Flat timing across the hierarchy | no negative slack | setup -2.17 ns (func, slow), -1.22 ns at the sites' inputs (a reset into site 3); hold -0.062 ns in func, -3.79 ns in shift | r08, `make flat-timing` |
 | Protocol models | no error or deadlock | bus 1.72 M states, refill 59 k states, both pass | `make model` |
 
 ## Closed and open
@@ -57,22 +57,26 @@ own checks on the final netlists with sign-off's parasitics.
 Open, with figures in [signoff/pending](signoff/pending) where `signoff` judges them:
 
 - Site: setup -0.852 ns, where hold repair put two delay cells on a setup-critical net; clock-pin slew on 16 pins;
-  3 slew pins on the scan-enable tree. The registers' clock arrivals spread over about 1.8 ns before repair, which
-  is behind both timing misses.
+  3 slew pins on the scan-enable tree. The registers' clock arrivals spread over about 1.8 ns with estimated wires,
+  which leaves hold repair much to mend.
 - Top: the detailed route, which needs the channel buffers for nets across the sites (in the flow since r08, not in
   its database) and more iterations; DRC, LVS and antenna on that route; setup -1.97 ns from the request queues to
   a pattern memory macro; hold in shift mode (-3.67 ns), where the flow repairs hold in the functional mode only;
   port-register skew and clock-pin slew; slew and capacitance.
-- Crossings at the top: two chains now end on a register-port flop (clock `clk_reg`) and on a power-loss flop of a
-  clamp-enable copy, which the chain rule does not exclude yet, and the copies' loss flops, which sample
-  `vdd_site_good` like power control's, are not in the crossing list.
-- The ECO stage, which stops in the router (DRT-1010, run r05); RTL freeze and the outline joining the limits.
+- Crossings at the top: chain 3 now ends on a register-port flop (clock `clk_reg`), which the chain rule does not
+  exclude yet, and the clamp-enable copies' power-loss flops, which `vdd_site_good` resets like power control's, are
+  not in the crossing list.
+- The top's `VDD_SITE` map: its IR result holds only the four sites' supply pins, so `scripts/ir_map.py` has no area
+  to draw and fails on it.
+- The ECO stage, which stops in the router (DRT-1010, run r05), and the outline joining the limits as a goal on the
+  die area.
 
 ## RTL freeze
 
-The RTL is frozen in its state of commit `77d9edb`, the last that changed rtl/; the freeze is declared in this pass. The misses of runs r07 and r08 are
-in layout, clock trees, constraints and the flow, and none of them calls for an RTL change. From here on, a change
-under rtl/ needs a reason from a report, a review or a failing test, named in its commit.
+The RTL is frozen in its state of commit `77d9edb`, the last that changed rtl/; the freeze is declared in this
+pass. The misses of runs r07 and r08 are in layout, clock trees, constraints and the flow, and none of them calls
+for an RTL change. From here on, a change under rtl/ needs a reason from a report, a review or a failing test, named
+in its commit.
 
 ## Using it
 
