@@ -92,7 +92,7 @@ $(BUILD_DIR)/4_pdn.odb: $(BUILD_DIR)/4_pdn.stamp
 	$(call run_stage,4_pdn,$(OPENROAD) flow/pdn.tcl)
 
 # Global placement
-$(BUILD_DIR)/5_gplace.stamp: $(BUILD_DIR)/4_pdn.odb flow/global_place.tcl $(SDC_INPUTS) $(LAYOUT_INPUTS) FORCE
+$(BUILD_DIR)/5_gplace.stamp: $(BUILD_DIR)/4_pdn.odb flow/global_place.tcl flow/scan_stitch.tcl $(SDC_INPUTS) $(LAYOUT_INPUTS) FORCE
 	$(call content_stamp,$^)
 
 $(BUILD_DIR)/5_gplace.odb: $(BUILD_DIR)/5_gplace.stamp
@@ -233,14 +233,16 @@ flow-clean:
 check-floorplan: $(BUILD_DIR)/6_dplace.odb
 	CHECK_DB=$< $(OPENROAD) scripts/check_floorplan.tcl
 
-# The check must fail on a copy whose first macro is flipped, and name the orientation.
+# The check must fail on a copy whose first macro is flipped and whose chain 0 ends on a flop reset through an
+# inverter, and name both.
 check-floorplan-fails: $(BUILD_DIR)/6_dplace.odb
 	CHECK_DB=$< DAMAGED_DB=$(BUILD_DIR)/damaged.odb $(OPENROAD) flow/damage_floorplan.tcl
 	if CHECK_DB=$(BUILD_DIR)/damaged.odb $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD_DIR)/damaged_check.txt; then \
 	  echo "check_floorplan passed a flipped macro"; exit 1; \
 	fi
 	grep "^MISS  orientation" $(BUILD_DIR)/damaged_check.txt
-	echo "check_floorplan failed on the flipped macro, as it must"
+	grep "^MISS  scan chain 0 ends on .*, reset from the functional reset" $(BUILD_DIR)/damaged_check.txt
+	echo "check_floorplan failed on the flipped macro and the chain end's reset, as it must"
 
 #############################################################################
 # Continuous integration: bench, site flow to placement, early sign-off, floorplan check
@@ -425,7 +427,8 @@ outline: utilisation
 	cat $(UTILISATION_DIR)/outline.txt
 
 # The maps are drawn from each level's sign-off run, whatever its verdict: a run that wrote no voltages still
-# fails at the map.
+# fails at the map. At the top, VDD_SITE has voltages only at the four sites' supply pins, which are drawn over
+# the net's wires.
 ir-maps:
 	python3 scripts/ir_map.py seq_site $(SIGNOFF_DIR)/seq_site/ir doc/images VDD VSS
-	python3 scripts/ir_map.py donghae_seq $(SIGNOFF_DIR)/donghae_seq/ir doc/images VDD VDD_SITE VSS
+	python3 scripts/ir_map.py donghae_seq $(SIGNOFF_DIR)/donghae_seq/ir doc/images VDD VDD_SITE VSS --sparse VDD_SITE

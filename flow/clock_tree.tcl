@@ -4,6 +4,27 @@ read_db $build/6_dplace.odb
 design_setup
 read_constraints
 
+# Test clock mux
+# The register port's clock mux passes clk_reg in function and clk_vec in test mode. Left on clk_vec, its test input
+# is one more sink to the tree, balanced to the full insertion of the level's registers, so that the registers
+# behind the mux take clk_vec a whole clk_reg tree later than the rest (4.7 ns in run r08). The test input is taken
+# off clk_vec for the tree and joined to it afterwards (below). A level without such a mux is left as it is.
+set block [ord::get_db_block]
+set test_clock_muxes {}
+set clock_port [$block findBTerm clk_vec]
+if {$clock_port ne "NULL" && [$clock_port getNet] ne "NULL"} {
+  foreach iterm [[$clock_port getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[string match sg13g2_mux2_* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "A1"} {
+      lappend test_clock_muxes $inst
+    }
+  }
+}
+foreach inst $test_clock_muxes {
+  [$inst findITerm A1] disconnect
+  puts "Test clock mux [$inst getName]: test input taken off clk_vec for the tree"
+}
+
 # Tree
 # The kit's fanout limit of 8 binds the tree too, so leaf clusters hold at most 8 sinks.
 repair_clock_inverters
@@ -62,6 +83,84 @@ puts "Leaf clock buffers moved to their sinks: $moved_buffers"
 set_propagated_clock [all_clocks]
 detailed_placement {*}$detail_place_args
 estimate_parasitics -placement
+
+# Test clock mux, joined to the tree
+# Its test input goes on a net of the clk_vec tree ahead of the clock gates, so that the registers behind the mux
+# take clk_vec with the rest in test mode: the net's arrival should lead the mean arrival at the registers on clk_vec
+# by the latency from the mux's function input to its own registers. Among nets that can take one more load, each is
+# scored by its arrival error plus 0.4 ns for each millimetre of wire to the mux; the arrivals are the slow
+# corner's, read here with the tree built.
+proc registers_below {net {depth 0}} {
+  set found {}
+  if {$net eq "NULL" || $depth > 100} {
+    return $found
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set pin [[$iterm getMTerm] getName]
+    if {[regexp {^sg13g2_(buf|dlygate)} $master]} {
+      lappend found {*}[registers_below [[$inst findITerm X] getNet] [expr {$depth + 1}]]
+    } elseif {[regexp {^sg13g2_s?lgcp} $master] && $pin eq "CLK"} {
+      lappend found {*}[registers_below [[$inst findITerm GCLK] getNet] [expr {$depth + 1}]]
+    } elseif {$pin eq "CLK" && [[$inst getMaster] getType] ne "BLOCK"} {
+      lappend found "[$inst getName]/CLK"
+    }
+  }
+  return $found
+}
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property [get_pins $pin] arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+foreach inst $test_clock_muxes {
+  set mux_registers [registers_below [[$inst findITerm X] getNet]]
+  set vector_registers [registers_below [$clock_port getNet]]
+  if {[llength $mux_registers] == 0 || [llength $vector_registers] == 0} {
+    error "test clock mux [$inst getName]: [llength $mux_registers] registers behind it,\
+      [llength $vector_registers] on clk_vec"
+  }
+  set function_input [get_property [get_pins [$inst getName]/A0] arrival_max_rise]
+  set own_latency [expr {[mean_arrival $mux_registers] - $function_input}]
+  set target [expr {[mean_arrival $vector_registers] - $own_latency}]
+  lassign [$inst getLocation] mux_x mux_y
+  set scored {}
+  foreach candidate [$block getInsts] {
+    if {![regexp {^(clkbuf|delaybuf)_.*_clk_vec$} [$candidate getName]]} {
+      continue
+    }
+    set net [[$candidate findITerm X] getNet]
+    if {[llength [$net getITerms]] > 8} {
+      continue
+    }
+    lassign [$candidate getLocation] x y
+    set distance [expr {(abs($x - $mux_x) + abs($y - $mux_y)) / 1000.0}]
+    set arrival [get_property [get_pins [$candidate getName]/X] arrival_max_rise]
+    lappend scored [list [expr {abs($arrival - $target) + 0.4e-3 * $distance}] $net $arrival $distance]
+  }
+  if {[llength $scored] == 0} {
+    error "test clock mux [$inst getName]: no clk_vec tree net can take another load"
+  }
+  set scored [lsort -real -index 0 $scored]
+  puts [format "Test clock mux %s: target arrival %.3f ns (registers behind it %.3f ns after its function input,\
+    %d registers on clk_vec)" [$inst getName] $target $own_latency [llength $vector_registers]]
+  foreach entry [lrange $scored 0 4] {
+    lassign $entry score net arrival distance
+    puts [format "  %-40s arrival %.3f ns, %.0f um away, score %.3f" [$net getName] $arrival $distance $score]
+  }
+  set net [lindex $scored 0 1]
+  [$inst findITerm A1] connect $net
+  puts "Test clock mux [$inst getName]: test input on [$net getName]"
+}
+if {[llength $test_clock_muxes] > 0} {
+  estimate_parasitics -placement
+}
 
 # Port budgets follow the tree
 # The SDC places its port delays at the mean clock arrival, so it is read again once the tree is built.

@@ -3,7 +3,9 @@
 # synthesis
 set synth_blackboxes {seq_site}
 set synth_parameters {}
-set synth_kept_copies {iso_enable}
+# The power-loss flop of power control is kept apart from the clamp enables' copies of it, so that each keeps
+# its name for the crossing list.
+set synth_kept_copies {iso_enable top_power}
 set clock_gate_min_registers 8
 set abc_clock_period_ps 8574
 

@@ -17,9 +17,10 @@ set route_layer_adjustments {Metal2 0.4 Metal3 0.3 Metal4 0.1 Metal5 0.1 TopMeta
 set route_setup_margin 0.05
 set route_electrical_margin 40
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-# The bus channel keeps a few tiles over capacity by one or two tracks (4,304 in all over 2 million), which the
-# global router's extra iterations clear only at about a minute each. The detailed router takes them instead.
-set global_route_args {-congestion_iterations 3 -allow_congestion}
+# Nets between the spine and the bus channel crossed the lower memory strip over its second macro, where only
+# TopMetal1 runs upright, rather than through the gaps beside it. Twelve extra iterations took the overflow from
+# 1,115 to 267 on the r08 clock-tree database (about 15 minutes more), and the rest is left to the detailed router.
+set global_route_args {-congestion_iterations 12 -allow_congestion}
 set global_route_incremental_args {-allow_congestion -congestion_iterations 2}
 # Antenna repair reroutes with the same overflow left in the bus channel, and without this it iterates on it.
 set antenna_repair_args {-allow_congestion}

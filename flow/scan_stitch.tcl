@@ -16,19 +16,21 @@ if {[llength $flops] < $scan_chains} {
 }
 
 # One supply and one clock
-# A clock may pass buffers, clock gates and the test side of a clock mux on its way from clk_vec.
+# A clock may pass buffers, clock gates and the test side of a clock mux on its way from clk_vec. The trace gives
+# the source and whether it passed such a mux.
 proc clock_source {iterm} {
+  set muxed 0
   for {set step 0} {$step < 50} {incr step} {
     set net [$iterm getNet]
     if {$net eq "NULL"} {
-      return ""
+      return [list "" $muxed]
     }
     foreach bterm [$net getBTerms] {
-      return [$bterm getName]
+      return [list [$bterm getName] $muxed]
     }
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} {
-      return ""
+      return [list "" $muxed]
     }
     set inst [$driver getInst]
     switch -glob [[$inst getMaster] getName] {
@@ -36,17 +38,19 @@ proc clock_source {iterm} {
       sg13g2_slgcp_* { set iterm [$inst findITerm CLK] }
       sg13g2_mux2_* {
         if {[[$inst findITerm S] getNet] ne $::test_mode} {
-          return ""
+          return [list "" $muxed]
         }
         set iterm [$inst findITerm A1]
+        set muxed 1
       }
-      default { return "" }
+      default { return [list "" $muxed] }
     }
   }
-  return ""
+  return [list "" $muxed]
 }
 
 set supplies {}
+set muxed_clock {}
 foreach inst $flops {
   set name [$inst getName]
   foreach iterm [$inst getITerms] {
@@ -55,10 +59,11 @@ foreach inst $flops {
       dict lappend supplies [expr {$net eq "NULL" ? "none" : [$net getName]}] $name
     }
   }
-  set clock [clock_source [$inst findITerm CLK]]
+  lassign [clock_source [$inst findITerm CLK]] clock muxed
   if {$clock ne "clk_vec"} {
     error "scan stitch: $name is clocked from '$clock', not clk_vec"
   }
+  dict set muxed_clock $name $muxed
 }
 if {[dict size $supplies] != 1 || [dict exists $supplies none]} {
   error "scan stitch: scan flops on supplies [dict keys $supplies]"
@@ -74,18 +79,51 @@ proc first_stage {inst} {
 }
 
 # Chain ends
-# The last flop drives scan_out, which must be known from reset on, so it has a reset and is no synchroniser's
-# first stage. A flop without a reset has its RESET_B on a tie cell.
-proc chain_end {inst} {
-  if {[first_stage $inst]} {
-    return 0
-  }
+# The last flop drives scan_out, which must be known from reset on and belong to clk_vec alone in every mode. So it
+# has the level's functional reset (the reset of most flops on clk_vec without the test mux), its clock does not
+# pass the test mux, and it is no synchroniser's first stage. Resets are traced back through buffers. A flop without
+# a reset has its RESET_B on a tie cell;
+# the power-loss flops, reset from the site supply's pin, and the register port's flops are left inside chains.
+proc reset_net {inst} {
   set reset [$inst findITerm RESET_B]
   if {$reset eq "NULL" || [$reset getNet] eq "NULL"} {
+    return ""
+  }
+  set net [$reset getNet]
+  for {set step 0} {$step < 50} {incr step} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [llength [$net getBTerms]] > 0} {
+      break
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    if {[string match sg13g2_tie* $master]} {
+      return ""
+    } elseif {![string match sg13g2_buf_* $master]} {
+      break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return [$net getName]
+}
+
+set reset_counts {}
+foreach inst $flops {
+  set net [reset_net $inst]
+  if {$net ne "" && ![dict get $muxed_clock [$inst getName]]} {
+    dict incr reset_counts $net
+  }
+}
+if {[dict size $reset_counts] == 0} {
+  error "scan stitch: no flop on clk_vec has a reset"
+}
+set main_reset [lindex [lsort -stride 2 -index 1 -integer -decreasing $reset_counts] 0]
+puts "Scan chain ends: functional reset $main_reset ([dict get $reset_counts $main_reset] flops)"
+
+proc chain_end {inst} {
+  if {[first_stage $inst] || [dict get $::muxed_clock [$inst getName]]} {
     return 0
   }
-  set driver [[$reset getNet] getFirstOutput]
-  return [expr {$driver eq "NULL" || ![string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]}]
+  return [expr {[reset_net $inst] eq $::main_reset}]
 }
 
 # Stripes of equal count, west to east
@@ -172,7 +210,7 @@ for {set stripe 0} {$stripe < $scan_chains} {incr stripe} {
   for {set last [expr {$length - 1}]} {$last > 0 && ![chain_end [lindex $order $last]]} {incr last -1} {}
   set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
   if {![chain_end [lindex $order end]]} {
-    error "scan stitch: chain $chain has no flop with a reset outside the synchronisers' first stages"
+    error "scan stitch: chain $chain has no flop on clk_vec alone with the functional reset, outside the synchronisers' first stages"
   }
 
   # Connections

@@ -11,7 +11,6 @@ set clock_leaf_reach 100
 
 # routing
 set antenna_diode sg13g2_antennanp
-set crossing_buffer sg13g2_buf_16
 # Holding 0.65 of Metal2 and 0.5 of Metal3 back kept the global router iterating on overflow past 40 rounds (run r07).
 set route_layer_adjustments {Metal2 0.4 Metal3 0.3 Metal4 0.1 Metal5 0.1}
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

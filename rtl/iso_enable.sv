@@ -14,7 +14,7 @@ module iso_enable (
 );
 
   logic isolate;
-  logic loss;
+  logic loss_n;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -24,14 +24,16 @@ module iso_enable (
     end
   end
 
+  // The power-loss flop is held active low, so that it maps onto a flop with a reset and keeps the name loss_n,
+  // by which the crossing list names it.
   always_ff @(posedge clk or negedge loss_set_n) begin
     if (!loss_set_n) begin
-      loss <= 1'b1;
+      loss_n <= 1'b0;
     end else if (!rst_n || loss_clear) begin
-      loss <= 1'b0;
+      loss_n <= 1'b1;
     end
   end
 
-  assign iso_en = !test_mode && (isolate || loss);
+  assign iso_en = !test_mode && (isolate || !loss_n);
 
 endmodule

@@ -46,17 +46,22 @@ module top_power (
 
   // Power loss: any low on the pin sets the flop asynchronously. Test mode keeps the set off, so that shifting
   // never depends on the site supply.
+  // The flop is held active low, so that it maps onto a flop with a reset and keeps the name loss_n, by which
+  // the crossing list names it.
+  logic loss_n;
   logic loss;
 
   assign loss_set_n = vdd_site_good || test_mode;
 
   always_ff @(posedge clk or negedge loss_set_n) begin
     if (!loss_set_n) begin
-      loss <= 1'b1;
+      loss_n <= 1'b0;
     end else if (!rst_n || power_loss_clear) begin
-      loss <= 1'b0;
+      loss_n <= 1'b1;
     end
   end
+
+  assign loss = !loss_n;
 
   logic loss_sync;
   logic good_sync;

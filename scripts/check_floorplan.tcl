@@ -315,15 +315,52 @@ proc source_of {net} {
   return {none {} nothing}
 }
 
+# A register's clock, traced back through buffers, delay cells, clock gates and the test side of a clock mux:
+# its source and whether it passed the mux.
+proc clock_trace {iterm} {
+  set muxed 0
+  for {set step 0} {$step < 200} {incr step} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      break
+    }
+    foreach bterm [$net getBTerms] {
+      return [list [$bterm getName] $muxed]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    switch -regexp [[$inst getMaster] getName] {
+      {^sg13g2_(buf|dlygate|dlyb)} { set iterm [$inst findITerm A] }
+      {^sg13g2_s?lgcp} { set iterm [$inst findITerm CLK] }
+      {^sg13g2_mux2} {
+        set iterm [$inst findITerm A1]
+        set muxed 1
+      }
+      default { return [list "[$inst getName]/[[$driver getMTerm] getName]" $muxed] }
+    }
+  }
+  return [list "" $muxed]
+}
+
 set scan_flops {}
 set first_stages 0
+set reset_counts {}
 foreach inst $cells {
   set master [$inst getMaster]
   if {[$master findMTerm SCD] ne "NULL" && [$master findMTerm SCE] ne "NULL"} {
     lappend scan_flops $inst
     incr first_stages [first_stage $inst]
+    if {[has_reset $inst] && ![lindex [clock_trace [$inst findITerm CLK]] 1]} {
+      dict incr reset_counts [lindex [source_of [[$inst findITerm RESET_B] getNet]] end]
+    }
   }
 }
+# The functional reset is the one that most flops on the clock without the test mux take.
+set main_reset [lindex [lsort -stride 2 -index 1 -integer -decreasing $reset_counts] 0]
+puts "functional reset: $main_reset"
 judge [expr {$first_stages == [dict get $target synchronisers]}] \
   "synchroniser first stages found by name: $first_stages, [dict get $target synchronisers] in the design"
 
@@ -357,6 +394,12 @@ for {set chain 0} {$chain < [dict get $target chains]} {incr chain} {
   if {$reached} {
     judge [expr {![first_stage $last]}] "scan chain $chain ends on [$last getName], no synchroniser first stage"
     judge [has_reset $last] "scan chain $chain ends on [$last getName], a flop with a reset (scan_out known from reset)"
+    set end_reset [lindex [source_of [[$last findITerm RESET_B] getNet]] end]
+    lassign [clock_trace [$last findITerm CLK]] end_clock end_muxed
+    judge [expr {$end_reset eq $main_reset}] \
+      "scan chain $chain ends on [$last getName], reset from the functional reset $main_reset (here $end_reset)"
+    judge [expr {$end_clock eq "clk_vec" && !$end_muxed}] \
+      "scan chain $chain ends on [$last getName], clocked from clk_vec without the test clock mux"
   }
   lappend lengths $length
   incr on_chains $length

@@ -130,9 +130,45 @@ def write_png(path, indices, colours):
         handle.write(chunk(b"IEND", b""))
 
 
-def render(level, net, points, ground, supply, path):
+def read_wires(path):
+    """Segments of a net's grid from the run's current file: x1, y1, x2, y2 in um."""
+    try:
+        handle = open(path, newline="")
+    except OSError as error:
+        fail(f"cannot read {path}: {error}")
+    with handle:
+        reader = csv.reader(handle)
+        header = [name.strip() for name in next(reader, [])]
+        wanted = ("Node0 X location", "Node0 Y location", "Node1 X location", "Node1 Y location")
+        missing = [name for name in wanted if name not in header]
+        if missing:
+            fail(f"{path}: header lacks {', '.join(missing)}")
+        columns = [header.index(name) for name in wanted]
+        segments = []
+        for row in reader:
+            try:
+                segments.append([float(row[column]) for column in columns])
+            except (ValueError, IndexError):
+                fail(f"{path} line {reader.line_num}: cannot parse {','.join(row)}")
+    if not segments:
+        fail(f"{path} has no wires")
+    return numpy.array(segments)
+
+
+def draw_segment(image, x1, y1, x2, y2, colour):
+    steps = max(abs(x2 - x1), abs(y2 - y1), 1)
+    for step in range(steps + 1):
+        image[y1 + (y2 - y1) * step // steps, x1 + (x2 - x1) * step // steps] = colour
+
+
+def render(level, net, points, ground, supply, path, wires=None):
     west, south = points[:, 0].min(), points[:, 1].min()
     east, north = points[:, 0].max(), points[:, 1].max()
+    if wires is not None:
+        west = min(west, wires[:, [0, 2]].min())
+        east = max(east, wires[:, [0, 2]].max())
+        south = min(south, wires[:, [1, 3]].min())
+        north = max(north, wires[:, [1, 3]].max())
     if east <= west or north <= south:
         fail(f"{net}: the voltages span no area")
     scale = MAP_SIZE / max(east - west, north - south)
@@ -157,6 +193,20 @@ def render(level, net, points, ground, supply, path):
     shade[known] = numpy.clip(grid[known] / span * (MAP_COLOURS - 1), 0, MAP_COLOURS - 1).round()
     image[TITLE_HEIGHT:TITLE_HEIGHT + rows, MARGIN:MARGIN + columns] = shade
 
+    # Sparse net
+    # A net whose voltages are given only at a few pins is drawn as its wires in black, with each pin as a square
+    # in its drop's colour.
+    if wires is not None:
+        def pixel(x, y):
+            return (MARGIN + min(columns - 1, int((x - west) * scale)),
+                    TITLE_HEIGHT + min(rows - 1, int((north - y) * scale)))
+        for x1, y1, x2, y2 in wires:
+            draw_segment(image, *pixel(x1, y1), *pixel(x2, y2), BLACK)
+        for (x, y, _), value in zip(points, drop):
+            left, top = pixel(x, y)
+            colour = int(numpy.clip(value / span * (MAP_COLOURS - 1), 0, MAP_COLOURS - 1).round())
+            image[max(TITLE_HEIGHT, top - 6):top + 7, max(MARGIN, left - 6):left + 7] = colour
+
     # Scale, worst drop at the top
     bar_left = MARGIN + columns + MARGIN
     bar = numpy.linspace(MAP_COLOURS - 1, 0, rows).round().astype(numpy.uint8)
@@ -176,14 +226,20 @@ def main():
     parser.add_argument("nets", nargs="+")
     parser.add_argument("--supply", type=float, default=1.2, help="supply voltage of the run's corner")
     parser.add_argument("--ground", default="VSS")
+    parser.add_argument("--sparse", nargs="*", default=[],
+                        help="nets whose voltages stand only at a few pins, drawn over their wires")
     arguments = parser.parse_args()
 
     for net in arguments.nets:
         points = read_voltages(f"{arguments.ir_dir}/{net}.voltage.csv")
         path = f"{arguments.image_dir}/ir_{arguments.level}_{net}.png"
-        worst, percent = render(arguments.level, net, points, net == arguments.ground, arguments.supply, path)
+        wires = None
+        if net in arguments.sparse:
+            wires = read_wires(f"{arguments.ir_dir}/{net}.current.csv")
+        worst, percent = render(arguments.level, net, points, net == arguments.ground, arguments.supply, path,
+                                wires)
         print(f"{arguments.level} {net}: worst drop {worst * 1000:.2f} mV ({percent:.3f}% of {arguments.supply} V), "
-              f"{len(points)} nodes, {path}")
+              f"{len(points)} nodes{'' if wires is None else f', {len(wires)} wires'}, {path}")
 
 
 if __name__ == "__main__":

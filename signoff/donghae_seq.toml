@@ -117,8 +117,8 @@ reason = "the site supply's power-good pin, read in clk_vec through a two-flop s
 [[crossing]]
 scheme = "other"
 from = ["vdd_site_good"]
-to = ["u_power.loss"]
-reason = "a low on the pin sets the power-loss flop asynchronously, so iso_en rises without a clock. clk_vec logic reads the flop only through its own synchroniser, and a register write clears it once the pin is high again"
+to = ["u_power.loss_n", "u_iso_code*.loss_n"]
+reason = "a low on the pin sets power control's power-loss flop and the clamp enables' copies of it asynchronously, so iso_en rises without a clock. clk_vec logic reads power control's flop only through its own synchroniser, each copy feeds only its clamp enable, and a register write clears them once the pin is high again"
 
 # Scan
 [[inserted]]
