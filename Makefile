@@ -108,7 +108,7 @@ $(BUILD_DIR)/6_dplace.odb: $(BUILD_DIR)/6_dplace.stamp
 # Stages after the clock tree time both corners: setup at the slow one, hold at the fast one.
 # The top's detailed route runs alone once the site is built, on more threads.
 SITE_ROUTE_THREADS ?= 8
-TOP_ROUTE_THREADS ?= 10
+TOP_ROUTE_THREADS ?= 14
 ROUTE_THREADS := $(if $(filter donghae_seq,$(LEVEL)),$(TOP_ROUTE_THREADS),$(SITE_ROUTE_THREADS))
 export ROUTE_THREADS
 TWO_CORNERS := CORNERS="slow fast"

@@ -162,3 +162,33 @@ given). Area is the standard-cell area, macros left out.
      - 1,321 (router)
      - 288,591
      - ``r08_top_routed.rst``
+   * - r09
+     - donghae_seq
+     - clock tree, test clock mux joined after the tree
+     - -0.03
+     - -0.03
+     - +0.05
+     -
+     -
+     -
+     - ``r09_top_from_flow.rst``
+   * - r09
+     - donghae_seq
+     - global route, twelve congestion iterations
+     - -0.09
+     - -0.09
+     - +0.02
+     - 342
+     -
+     -
+     - ``r09_top_from_flow.rst``
+   * - r10
+     - seq_site
+     - clock tree only, six trials from the r07 placement
+     - -0.07
+     - -0.12
+     - +0.10
+     -
+     -
+     -
+     - ``r10_site_clock_study.rst``
