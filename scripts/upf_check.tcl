@@ -408,6 +408,7 @@ dict for {strategy drivers} $roots {
 
 # Every site output reaches the top only through its clamp.
 set outputs 0
+set diodes_on_outputs 0
 foreach site_name $site_instances {
   set site [$block findInst $site_name]
   foreach pin [$site getITerms] {
@@ -428,6 +429,9 @@ foreach site_name $site_instances {
       set name [string map {\\ {}} [[$load getInst] getName]]
       if {[dict exists $clamp_names $name] && [dict get $clamp_names $name] eq $port} {
         incr clamped
+      } elseif {[[[$load getInst] getMaster] getName] eq "sg13g2_antennanp"} {
+        # An antenna diode beside the load drives nothing, so it cannot carry an unknown value on.
+        incr diodes_on_outputs
       } else {
         fail "$port drives $name/[[$load getMTerm] getName], which is not its clamp"
       }
@@ -437,7 +441,7 @@ foreach site_name $site_instances {
     }
   }
 }
-puts "site outputs $outputs, clamp instances [dict size $clamp_names]"
+puts "site outputs $outputs, clamp instances [dict size $clamp_names], antenna diodes on site outputs $diodes_on_outputs"
 if {$outputs == 0} {
   fail "no site output is connected"
 }
