@@ -182,6 +182,16 @@ given). Area is the standard-cell area, macros left out.
      -
      -
      - ``r09_top_from_flow.rst``
+   * - r09
+     - donghae_seq
+     - detailed route, GDS, sign-off
+     - -1.242
+     - -26.67
+     - -0.199 (shift)
+     - 342
+     - 0 (deck clean)
+     - 297,857
+     - ``r09_top_from_flow.rst``
    * - r10
      - seq_site
      - clock tree only, six trials from the r07 placement
