@@ -57,7 +57,7 @@ define run_stage
 endef
 
 SETTINGS := flow/kit.tcl flow/$(LEVEL).tcl
-LAYOUT_INPUTS := $(SETTINGS) flow/setup.tcl
+LAYOUT_INPUTS := $(SETTINGS) flow/setup.tcl $(wildcard flow/$(LEVEL)_hooks.tcl)
 ROUTE_INPUTS = $(LAYOUT_INPUTS) flow/$(LEVEL)_route.tcl
 ifeq ($(LEVEL),donghae_seq)
 LAYOUT_INPUTS += $(SITE_VIEWS)/seq_site.lef $(SITE_VIEWS)/seq_site_slow.lib

@@ -194,6 +194,8 @@ puts "Clock gate enables buffered: $enable_buffers"
 detailed_placement {*}$detail_place_args
 estimate_parasitics -placement
 
+run_hook post_cts
+
 # Repair
 repair_timing -setup -setup_margin $setup_repair_margin -skip_last_gasp
 repair_timing -hold -hold_margin $hold_repair_margin

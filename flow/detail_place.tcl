@@ -7,6 +7,8 @@ read_constraints
 detailed_placement {*}$detail_place_args
 estimate_parasitics -placement
 
+run_hook pre_place_timing_repair
+
 # Setup repair
 # Paths are repaired to a margin that leaves room for the clock tree's skew and the routed wires. Hold is left
 # to the stages after the tree, where the clock arrivals are known.

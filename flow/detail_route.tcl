@@ -4,6 +4,7 @@ read_db $build/8_groute.odb
 set_thread_count $::env(ROUTE_THREADS)
 
 routing_setup
+run_hook pre_detail_route
 set route_args [list -droute_end_iter 64 -save_guide_updates -verbose 1]
 detailed_route -output_drc $build/reports/9_route_drc.rpt {*}$route_args
 write_db $build/9_route_before_antennas.odb

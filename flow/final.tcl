@@ -5,6 +5,8 @@ design_setup
 set ::clock_tree_built 1
 read_constraints
 
+run_hook pre_fill
+
 # Fill cells only
 # Decap cells break the Metal1 spacing rule (M1.b) on this kit, so the rows get plain fill.
 filler_placement $fill_cells

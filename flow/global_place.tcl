@@ -76,6 +76,8 @@ if {$scan_stitch_script ne ""} {
 }
 estimate_parasitics -placement
 
+run_hook post_global_place
+
 # Port buffers and repair
 # Inputs held by case analysis in this mode switch in another one and need their buffers, fanout and slew
 # repaired like any other net, so the case analysis is lifted for these two steps.
@@ -83,5 +85,6 @@ unset_case_analysis [all_inputs]
 buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
 repair_design
 strip_block_output_buffers
+run_hook post_place_repair
 
 write_db $build/5_gplace.odb

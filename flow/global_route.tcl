@@ -135,6 +135,8 @@ puts "Edge diodes: $diodes"
 global_connect
 detailed_placement {*}$detail_place_args
 
+run_hook pre_global_route
+
 # Global route
 # Metal2 carries the cells' pin access, so more of its capacity is held back there than on the upper layers.
 routing_setup
@@ -158,6 +160,8 @@ strip_block_output_buffers
 global_route -start_incremental
 detailed_placement {*}$detail_place_args
 global_route -end_incremental {*}$global_route_incremental_args -congestion_report_file $build/reports/8_congestion_repair_timing.rpt
+
+run_hook post_route_repair
 
 # Antennas
 repair_antennas $antenna_diode -iterations 5 -ratio_margin 30 {*}$antenna_repair_args

@@ -5,6 +5,19 @@ set build $::env(BUILD_DIR)
 source $::env(FLOW_DIR)/$level.tcl
 source $::env(FLOW_DIR)/${level}_route.tcl
 source $::env(FLOW_DIR)/kit.tcl
+
+# Level hooks
+# A level can add its own steps at fixed points of the shared stages, as procs named hook_POINT in
+# flow/LEVEL_hooks.tcl, so that a change there reruns only that level.
+if {[file exists $::env(FLOW_DIR)/${level}_hooks.tcl]} {
+  source $::env(FLOW_DIR)/${level}_hooks.tcl
+}
+proc run_hook {point} {
+  if {[info procs ::hook_$point] ne ""} {
+    puts "Hook $point"
+    ::hook_$point
+  }
+}
 set_thread_count 4
 
 # Physical views

@@ -1,7 +1,7 @@
 # donghae_seq: the top level, with four seq_site partitions and the shared pattern memory
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 28000                  # ceiling: twice the planned 14,000 cells of the top
+cells = 14000                  # ceiling: twice the top's corrected estimate of 7,000 cells (6,142 at first synthesis)
 
 [limits]
 ir_drop_pct = 0.6              # the top's share of 1.6% at the workload's power (2% at 1.25 times), on every rail
@@ -65,3 +65,9 @@ output_ns = [0.0, 16.0]
 [[goal]]
 figure = "bench_vector_rate_pct"
 min = 100.0
+
+# outline at RTL freeze: a 1.6:1 die of 4,056.96 x 2,535.60 um around four 52% sites with 40 um channels
+[[goal]]
+figure = "die_area_um2"
+min = 10080000.0
+max = 10339000.0

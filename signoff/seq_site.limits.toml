@@ -21,3 +21,9 @@ name = "clk_vec"
 modes = ["shift"]
 period_ns = 40.0               # scan shift at 25 MHz
 uncertainty_ns = [0.05, 0.26]
+
+# outline at RTL freeze: 954.24 x 1,823.64 um gives 52% utilisation on the first full pass's final cell and macro area
+[[goal]]
+figure = "die_area_um2"
+min = 1705000.0
+max = 1749000.0
