@@ -272,19 +272,9 @@ ci:
 standby-sim:
 	scripts/standby_sim.sh $(TOP_NETLIST) $(SITE_NETLIST) build/standby_sim
 
-# Every step runs, and the summary counts the failed ones.
-signoff: top
-	scripts/ci_steps.sh \
-	  "signoff_seq_site=signoff run signoff/seq_site.toml" \
-	  "signoff_donghae_seq=signoff run signoff/donghae_seq.toml" \
-	  "scan_sim=$(MAKE) scan-sim" \
-	  "standby_sim=$(MAKE) standby-sim" \
-	  "flat_timing=$(MAKE) flat-timing" \
-	  "clock_report=$(MAKE) clock-report" \
-	  "idle_ratio=$(MAKE) idle-ratio" \
-	  "upf_check=$(MAKE) upf-check" \
-	  "utilisation=$(MAKE) utilisation" \
-	  "ir_maps=$(MAKE) ir-maps"
+# Every step runs, and the summary counts the failed ones. The site's sign-off runs beside the top's flow.
+signoff:
+	MAKE="$(MAKE)" scripts/release_run.sh
 
 #############################################################################
 # Protocol models (outside CI)
