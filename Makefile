@@ -432,3 +432,30 @@ outline: utilisation
 ir-maps:
 	python3 scripts/ir_map.py seq_site $(SIGNOFF_DIR)/seq_site/ir doc/images VDD VSS
 	python3 scripts/ir_map.py donghae_seq $(SIGNOFF_DIR)/donghae_seq/ir doc/images VDD VDD_SITE VSS --sparse VDD_SITE
+
+#############################################################################
+# Hand-off views for the chip top, from the final databases of both levels (outside CI)
+#############################################################################
+
+HANDOFF_DIR ?= build/handoff
+HANDOFF_TOP ?= $(TOP_FINAL)
+HANDOFF_SITE ?= $(SITE_FINAL)
+HANDOFF_SITE_VIEWS ?= $(SITE_VIEWS)
+HANDOFF_SIGNOFF ?= $(SIGNOFF_DIR)
+HANDOFF_REPORTS ?= $(HANDOFF_SIGNOFF)/seq_site/report.json $(HANDOFF_SIGNOFF)/donghae_seq/report.json
+# Full-load power comes from the idle-ratio check's dump of the workload's window with all four sites running.
+HANDOFF_LOAD_VCD ?= $(IDLE_RATIO_DIR)/load.vcd
+# Runs and commits that made the databases, for the manifest
+HANDOFF_TOP_RUN ?= r09
+HANDOFF_TOP_COMMIT ?= 39cbb8c
+HANDOFF_SITE_RUN ?= r07
+HANDOFF_SITE_COMMIT ?= 2a5689a
+HANDOFF_THREADS ?= 2
+
+.PHONY: handoff
+
+handoff:
+	HANDOFF_DIR=$(HANDOFF_DIR) TOP_FINAL=$(HANDOFF_TOP) SITE_FINAL=$(HANDOFF_SITE) SITE_VIEWS=$(HANDOFF_SITE_VIEWS) \
+	  SIGNOFF_DIR=$(HANDOFF_SIGNOFF) REPORTS="$(HANDOFF_REPORTS)" LOAD_VCD=$(HANDOFF_LOAD_VCD) \
+	  TOP_RUN=$(HANDOFF_TOP_RUN) TOP_COMMIT=$(HANDOFF_TOP_COMMIT) SITE_RUN=$(HANDOFF_SITE_RUN) \
+	  SITE_COMMIT=$(HANDOFF_SITE_COMMIT) THREADS=$(HANDOFF_THREADS) scripts/handoff.sh
