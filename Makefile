@@ -149,6 +149,7 @@ $(BUILD_DIR)/10_final.stamp: $(BUILD_DIR)/9_route.odb flow/final.tcl $(SDC_INPUT
 FINAL_FILES := $(addprefix $(BUILD_DIR)/10_final.,odb def v spef)
 $(FINAL_FILES) &: $(BUILD_DIR)/10_final.stamp
 	$(call run_stage,10_final,$(TWO_CORNERS) $(OPENROAD) flow/final.tcl)
+	git describe --always --dirty > $(BUILD_DIR)/10_final.commit
 
 # GDS
 KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -437,9 +438,9 @@ HANDOFF_REPORTS ?= $(HANDOFF_SIGNOFF)/seq_site/report.json $(HANDOFF_SIGNOFF)/do
 HANDOFF_LOAD_VCD ?= $(IDLE_RATIO_DIR)/load.vcd
 # Runs and commits that made the databases, for the manifest
 HANDOFF_TOP_RUN ?= r09
-HANDOFF_TOP_COMMIT ?= 39cbb8c
+HANDOFF_TOP_COMMIT ?= $(shell cat $(HANDOFF_TOP).commit 2>/dev/null || echo unrecorded)
 HANDOFF_SITE_RUN ?= r07
-HANDOFF_SITE_COMMIT ?= 2a5689a
+HANDOFF_SITE_COMMIT ?= $(shell cat $(HANDOFF_SITE).commit 2>/dev/null || echo unrecorded)
 HANDOFF_THREADS ?= 2
 
 .PHONY: handoff
