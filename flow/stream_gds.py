@@ -16,13 +16,18 @@ layout = pya.Layout()
 layout.read(def_file, options)
 top_index = layout.cell(top).cell_index()
 
-# The DEF reader makes a cell from each LEF abstract. They are emptied so that the real layouts fill them.
+# The DEF reader makes a cell from each LEF abstract. They are emptied and marked as ghost cells so that the real
+# layouts fill them. A cell that one GDS has already filled is skipped in the next: the site's GDS carries the
+# kit's cells too, and adding them again would draw every shape of those cells twice.
 for cell in layout.each_cell():
     if cell.cell_index() != top_index and not cell.name.startswith("VIA_"):
         cell.clear()
+        cell.ghost_cell = True
 
+gds_options = pya.LoadLayoutOptions()
+gds_options.cell_conflict_resolution = pya.LoadLayoutOptions.SkipNewCell
 for gds in gds_files.split():
-    layout.read(gds)
+    layout.read(gds, gds_options)
 
 result = pya.Layout()
 result.dbu = layout.dbu
