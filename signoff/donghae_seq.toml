@@ -126,3 +126,9 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan stage of the flow swaps the top's flops, ties its clock gates' test pins to test_mode and stitches the chains, whose ends in the sites change with them"
+
+# Power and IR in the workload's sustained window, all four sites streaming; the whole run also holds loading and
+# idle time, which put the average at a fifth of the sites' power under load.
+[power]
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
