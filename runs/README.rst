@@ -202,3 +202,13 @@ given). Area is the standard-cell area, macros left out.
      -
      -
      - ``r10_site_clock_study.rst``
+   * - r11
+     - both
+     - routed r07 and r09 timed again in the flow's session against sign-off
+     - -0.852 / -1.242
+     -
+     - -0.015 / +0.009
+     -
+     -
+     -
+     - ``r11_flow_correlation.rst``
