@@ -159,14 +159,43 @@ means that eight fails are logged. The edge that takes ``start`` already counts 
 ``START_ADDR`` and ``ROUND_TRIP`` writes while the site is busy are ignored. ``BIST`` and ``FLUSH`` writes while the
 site is busy are ignored.
 
+Loops and the stack error
+=========================
+
+A site's loop stack holds four levels. A ``LOOP`` or ``MATCH`` in vector ``A`` takes its level on the edge that
+decodes it, two cycles after ``A`` was issued. Without a miss, that edge issues vector ``A+2``. The loop end or match
+exit of the issue address is taken on the same edge before the new level, so a level that ends there has already made
+room. ``STACK_ERROR`` is set only when four levels remain after every end up to and including the decode edge. The
+site then halts as on a ``HALT`` in ``A``, with ``HALTED`` set as well.
+
+The cases around the end ``e`` of the fourth (innermost) level, on its last pass, are these.
+
+===================================================  ==================================================================
+Fifth ``LOOP`` or ``MATCH`` in vector ``A``           Outcome
+===================================================  ==================================================================
+``A`` is ``e-3`` or earlier                          Stack error. ``A`` is the last vector played.
+``A`` is ``e-2``, and ``e`` hits on the decode edge  The fourth level is popped and the new one takes its place, with
+                                                     its body from ``A+1`` to its own end. No error.
+``A`` is ``e-2``, and ``e`` misses on that edge      ``e`` is issued after the decode edge, so four levels remain. Stack
+                                                     error, and ``A`` is the last vector played.
+===================================================  ==================================================================
+
+A fourth level that reaches its end on a pass that is not its last, or a miss that holds ``e`` back past the decode
+edge, leaves four levels on that edge, which is a stack error. Only a program that breaks the nesting rule can take
+the second row, since its new loop starts inside the fourth body and ends after it. The new level must then end
+before the third level's end, and the outcome is given so that the status bits are defined for such a program.
+
+A halt, a ``STOP`` and a stack error all leave the loop stack as it is. Lines pinned by a loop that was running stay
+pinned, so that fills after the halt pass them over, until the next ``start`` clears the stack.
+
 Meeting requests
 ================
 
 This section gives the outcome wherever two requests can meet on one address or resource.
 
-=================================================  ===================================================================
+================================================== ===================================================================
 Case                                               Outcome
-=================================================  ===================================================================
+================================================== ===================================================================
 Loader write and a site's read of one line          The read granted before the write's edge returns the old line and
                                                     the invalidate follows it, so the site drops it again. A read
                                                     granted after the write returns the new line.
@@ -193,4 +222,6 @@ BIST of an armed site                               The top opens the clock; the
 Loader line and lookahead read on one bank          The read goes first, for at most 16 cycles; then the write.
 Loader line and demand read on one bank             The demand read goes first.
 Two entries of one site leave on one edge           Both credits are returned, one a cycle.
-=================================================  ===================================================================
+Loop end and a ``LOOP`` or ``MATCH`` decode on      The end is taken first. A level that ends makes room for the new
+one edge                                            one, and ``STACK_ERROR`` needs four levels left after it.
+================================================== ===================================================================

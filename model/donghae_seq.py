@@ -107,8 +107,21 @@ class Run:
         return bits
 
 
-def run_site(vector_at, start, round_trip, device, limit=200000):
-    """Play one run from start. vector_at(address) gives the 64-bit vector word."""
+def innermost_ends(level, address, steps):
+    """Whether a counted level ends on its last pass within the next steps issues from address."""
+    for _ in range(steps):
+        if address == level.end:
+            return level.passes + 1 >= max(level.count, 1)
+        address += 1
+    return False
+
+
+def run_site(vector_at, start, round_trip, device, limit=200000, held=()):
+    """Play one run from start. vector_at(address) gives the 64-bit vector word.
+
+    A LOOP or MATCH takes its level on the edge that decodes it, which issues the vector two places later in the
+    stream. held lists stream indices whose issue a cache miss holds past that edge.
+    """
     if not 2 <= round_trip <= 31:
         raise ProgramError("round trip %d out of range" % round_trip)
     device.start()
@@ -117,6 +130,8 @@ def run_site(vector_at, start, round_trip, device, limit=200000):
     count = 0
     address = start
     previous_op = None
+    pending = None
+    returned = []
 
     while True:
         if address >= VECTORS:
@@ -139,6 +154,7 @@ def run_site(vector_at, start, round_trip, device, limit=200000):
         # compare
         fails = device.respond(code, index)
         mask = compare_mask(code)
+        returned.append(fails)
         if in_match:
             if level.answer is None and mask and not fails:
                 level.answer = index
@@ -151,6 +167,8 @@ def run_site(vector_at, start, round_trip, device, limit=200000):
         # instruction
         if op in (LOOP, MATCH) and previous_op == SETC:
             raise ProgramError("loop at %d follows SETC with no vector between" % address)
+        if op in (LOOP, MATCH) and pending is not None:
+            raise ProgramError("loop at %d decoded next to a loop that waits for a level" % address)
         previous_op = op
         if op == HALT:
             for later in (address + 1, address + 2):
@@ -168,13 +186,20 @@ def run_site(vector_at, start, round_trip, device, limit=200000):
                 raise ProgramError("loop at %d ends at %d, too short" % (address, end))
             if (end >> 2) - ((address + 1) >> 2) + 1 > MAX_BODY_LINES:
                 raise ProgramError("loop at %d spans more than 96 lines" % address)
-            if level is not None and end >= level.end:
-                raise ProgramError("loop at %d does not end before its outer loop" % address)
-            if len(stack) == STACK_DEPTH:
-                run.stack_error = True
-                run.halted = True
-                break
-            stack.append(Level(address + 1, end, count, op == MATCH))
+
+            # The innermost level may end on its last pass before the decode edge, or on that edge, and so leave
+            # room for this one. A miss that holds the third issue past the edge keeps the level until later.
+            steps = 2 if index + 2 in held else 3
+            if level is not None and innermost_ends(level, address, steps):
+                pending = (index + steps - 1, address, end, count, op == MATCH)
+            else:
+                if len(stack) == STACK_DEPTH:
+                    run.stack_error = True
+                    run.halted = True
+                    break
+                if level is not None and end >= level.end:
+                    raise ProgramError("loop at %d does not end before its outer loop" % address)
+                stack.append(Level(address + 1, end, count, op == MATCH))
 
         # next address
         following = address + 1
@@ -202,5 +227,23 @@ def run_site(vector_at, start, round_trip, device, limit=200000):
             else:
                 stack.pop()
         address = following
+
+        # a level taken on this decode edge, after the level that ended
+        if pending is not None and pending[0] == index:
+            decode, head, end, pushed_count, match = pending
+            pending = None
+            if stack and end >= stack[-1].end:
+                raise ProgramError("loop at %d does not end before its outer loop" % head)
+            entry = Level(head + 1, end, pushed_count, match)
+            if match:
+                for later in range(decode - 1, decode + 1):
+                    run.match_vector[later] = True
+                    if returned[later]:
+                        run.fail_count -= 1
+                        run.fails = [f for f in run.fails if f[0] != later]
+                        run.log = [f for f in run.log if f[1] != later]
+                    elif entry.answer is None and compare_mask(run.codes[later]):
+                        entry.answer = later
+            stack.append(entry)
 
     return run

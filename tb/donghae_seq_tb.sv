@@ -1792,6 +1792,38 @@ module donghae_seq_tb;
     // four nested loops whose outer loop returns from the last stack entry
     load_job(3, 1);
     run_and_check(4'h3, 2000);
+
+    // a fifth loop decoded on the edge where the fourth ends, one vector earlier, and a MATCH on that edge
+    load_job(4, 1);
+    run_and_check(4'h2, 2000);
+    run_and_check(4'h2, 2000);
+    run_and_check(4'h4, 2000);
+
+    // The same edge with the end address missing. The rewrite of its line waits in the loader with its last beat
+    // held until site 1 plays the trigger address.
+    reg_write(TOP_LOAD_LINE, word(JOB_TABLE + 4 * 5));
+    load_line = word(JOB_TABLE + 4 * 5);
+    hold_second = 1;
+    release_edge = 32'h7FFF_FFFF;
+    trigger_site = 1;
+    trigger_address = param(0);
+    trigger_armed = 1;
+    load_job_here(5, 0);
+    grace_before_start = 0;
+    run_and_check(4'h2, 2000);
+    if (trigger_armed)
+      fail($sformatf("site 1 never played address %0d", trigger_address));
+    trigger_armed = 0;
+    hold_second = 0;
+    wait_jobs(jobs_done + job_queue.size() + int'(job_active));
+    grace_before_start = 1;
+
+    // a halt on the last pass of a loop, with line 640 pinned and a fill into its set still on its way
+    load_job(6, 1);
+    reg_write(site_reg(0, FLUSH), 1);
+    for (int i = 0; i < 6; i++)
+      run_and_check(4'h1, 2000);
+    reg_expect(site_reg(0, REFILL_MAX), 0, "site 0 REFILL_MAX of the loop played again from the cache");
   endtask
 
   // ------------------------------------------------------------------

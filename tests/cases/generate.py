@@ -174,14 +174,14 @@ class Case:
     def vector_at(self, address):
         return (self.memory.get(address >> 2, 0) >> (64 * (address & 3))) & ((1 << 64) - 1)
 
-    def run(self, site, start, round_trip, table=None, fails=None, nostall_from=None):
+    def run(self, site, start, round_trip, table=None, fails=None, nostall_from=None, held=()):
         """Add a run of a site; fails(run) picks {index: bits} from a first pass of the model."""
         table = table or thresholds()
-        run = run_site(self.vector_at, start, round_trip, Device(table))
+        run = run_site(self.vector_at, start, round_trip, Device(table), held=held)
         if fails is not None:
             injections = fails(run)
             first = run
-            run = run_site(self.vector_at, start, round_trip, Device(table, injections))
+            run = run_site(self.vector_at, start, round_trip, Device(table, injections), held=held)
             if run.stream != first.stream:
                 raise ProgramError("injected fails changed the stream")
             run.injections = sorted(injections.items())
@@ -806,6 +806,67 @@ def register_port():
     case.load(200, 60)
     case.run(0, 4 * 200, 6)
     case.run(1, 4 * 240, 7)
+
+    # A fifth LOOP decoded on the edge where the fourth level ends on its only pass. LOOP instructions at +7 to +10
+    # open four levels, the fourth over +11 to +16. The fifth, with C = 2, sits two vectors before that end (the
+    # level ends on the decode edge and makes room) or three (the decode edge comes first: a stack error). Its end
+    # lies after the fourth's, so it nests in the third level once the fourth has gone. As a MATCH, its first body
+    # vector is a poll that the device answers at once, before the MATCH is decoded.
+    def corner(line, shift, op=LOOP):
+        base = 4 * line
+        asm = case.asm(base)
+        asm.data(7)
+        for end in (25, 23, 21, 16):
+            asm.vec(LOOP, base + end)
+        while asm.pc < base + 16 - shift - 2:
+            asm.data(1)
+        asm.setc(2 if op == LOOP else 0)
+        asm.data(1)
+        asm.vec(op, base + 19)
+        if op == MATCH:
+            asm.vec(polls=1)
+        while asm.pc < base + 26:
+            asm.data(1)
+        asm.data(6)
+        asm.halt()
+        return base
+
+    edge = corner(300, 2)
+    early = corner(310, 3)
+    match = corner(320, 2, MATCH)
+    case.load(300, 30)
+    case.run(1, edge, 5)
+    case.run(1, early, 5)
+    case.run(2, match, 5, thresholds([1]))
+
+    # The same edge, with the end address missing: line 304, which holds it, is rewritten so that its invalidate
+    # reaches the site just before the end is issued, and the fourth level is still held on the decode edge.
+    # The loader releases the line's last beat when site 1 plays vector +3; releases from +0 to +6 all land in time.
+    case.load(304, 1, bump=True)
+    case.run(1, edge, 5, held={16})
+    case.params[0] = edge + 3
+
+    # Site 0 halts inside a loop on its only pass with the issue address left on the loop end, and the pinned line
+    # 640 must keep its way until the next start. Four short runs from a flushed cache, each on the line just before
+    # its target, fetch lines 640, 704, 736 and 768 into ways 0 to 3 of set 0, so that the set's pointer comes back
+    # to way 0. The loop over lines 640 to 668 then pins line 640 and halts, while line 672 (set 0 again, the last
+    # line of the walk's window) is still on its way. Its fill must take way 1. The last run plays the loop again
+    # from the cache, with no demand refill.
+    for line in (639, 703, 735, 767):
+        asm = Asm(case.pattern, 4 * line, line)
+        asm.data(1)
+        asm.halt()
+    pinned = Asm(case.pattern, 4 * 640, 640)
+    end = 4 * 668 + 3
+    pinned.vec(LOOP, end)
+    pinned.data(end - 3 - pinned.pc, tf=0.3)
+    pinned.halt()
+    pinned.data(1)
+    case.load(639, 134)
+    for line in (639, 703, 735, 767):
+        case.run(0, 4 * line, 4)
+    case.run(0, 4 * 640, 4)
+    case.run(0, 4 * 640, 4, nostall_from=0)
     return case
 
 
