@@ -105,8 +105,9 @@ A program that breaks these rules gives no defined result. The test generator ke
   pinned in the cache (three ways of 32 sets).
 - No control instruction lies in the two vectors after a ``HALT``.
 
-A push onto a full loop stack stops the site as a ``HALT`` would, with the status bit ``STACK_ERROR``. ``HALT``,
-``STOP`` and a stack error all set ``HALTED``.
+A push onto a full loop stack stops the site as a ``HALT`` would, with the status bit ``STACK_ERROR``. A level that
+ends on the edge where the new loop is decoded is popped first, so that case is no error (the interface document,
+section Loops and the stack error). ``HALT``, ``STOP`` and a stack error all set ``HALTED``.
 
 Loops
 -----
