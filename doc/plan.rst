@@ -106,7 +106,7 @@ A program that breaks these rules gives no defined result. The test generator ke
 - No control instruction lies in the two vectors after a ``HALT``.
 
 A push onto a full loop stack stops the site as a ``HALT`` would, with the status bit ``STACK_ERROR``. A level that
-ends on the edge where the new loop is decoded is popped first, so that case is no error (the interface document,
+ends on the edge where the new loop is decoded is popped first, so that case is no error (donghae-seq interface specification,
 section Loops and the stack error). ``HALT``, ``STOP`` and a stack error all set ``HALTED``.
 
 Loops
