@@ -58,7 +58,10 @@ add_pdn_stripe -grid core -layer TopMetal2 -width 15.0 -spacing 5.0 -pitch 40.0 
   -number_of_straps 1 -nets {VDD_SITE VSS} -extend_to_boundary
 
 # Sites join the bus where their TopMetal1 supply pins cross it, and nowhere else.
-define_pdn_grid -name site -macro -cells seq_site -grid_over_boundary
+# The core straps end at a site's halo plus spacing, and with the placement halo on the north edge most VDD
+# straps stopped just short of the channel's lowest VDD rail. A zero halo there lets every strap land on it.
+define_pdn_grid -name site -macro -cells seq_site -grid_over_boundary \
+  -halo [list $site_halo_side $site_halo_edge $site_halo_side 0]
 add_pdn_connect -grid site -layers {TopMetal1 TopMetal2}
 
 # Pattern memory
