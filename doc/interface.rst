@@ -80,8 +80,8 @@ Port                 Dir   Width  Use
 ``bus_inv_valid``    in    1      an invalidate is on the bus this cycle
 ``bus_inv_line``     in    10     the line written
 ``req_valid``        out   1      a request, one cycle
-``req_demand``       out   1      the request is a demand miss
-``req_line``         out   10     the requested line
+``req_demand``       out   1      the request is a demand miss, held until the next request
+``req_line``         out   10     the requested line, held until the next request
 ``req_credit``       in    1      one credit returned
 ``cfg_sel``          in    1      register access, one cycle
 ``cfg_we``           in    1      write
@@ -176,8 +176,10 @@ Fifth ``LOOP`` or ``MATCH`` in vector ``A``           Outcome
 ``A`` is ``e-3`` or earlier                          Stack error. ``A`` is the last vector played.
 ``A`` is ``e-2``, and ``e`` hits on the decode edge  The fourth level is popped and the new one takes its place, with
                                                      its body from ``A+1`` to its own end. No error.
-``A`` is ``e-2``, and ``e`` misses on that edge      ``e`` is issued after the decode edge, so four levels remain. Stack
-                                                     error, and ``A`` is the last vector played.
+``A`` is ``e-1``, and ``e`` hits                     ``e`` is issued on the edge before the decode edge, where the
+                                                     fourth level is popped. No error.
+``A`` is ``e-2`` or ``e-1``, and a miss on ``A+1``   ``e`` is issued after the decode edge, so four levels remain. Stack
+or ``e`` holds ``e`` past the decode edge            error, and ``A`` is the last vector played.
 ===================================================  ==================================================================
 
 A fourth level that reaches its end on a pass that is not its last, or a miss that holds ``e`` back past the decode

@@ -188,8 +188,13 @@ def run_site(vector_at, start, round_trip, device, limit=200000, held=()):
                 raise ProgramError("loop at %d spans more than 96 lines" % address)
 
             # The innermost level may end on its last pass before the decode edge, or on that edge, and so leave
-            # room for this one. A miss that holds the third issue past the edge keeps the level until later.
-            steps = 2 if index + 2 in held else 3
+            # room for this one. A miss that holds the second or third issue past the edge keeps the level until
+            # later.
+            steps = 3
+            if index + 1 in held:
+                steps = 1
+            elif index + 2 in held:
+                steps = 2
             if level is not None and innermost_ends(level, address, steps):
                 pending = (index + steps - 1, address, end, count, op == MATCH)
             else:

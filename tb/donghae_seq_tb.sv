@@ -62,6 +62,7 @@ module donghae_seq_tb;
   localparam int MAX_ERRORS = 10;
   localparam int LOOKAHEAD_LINES = 4;
   localparam int REFILL_ALONE = 6;
+  localparam int BIST_CYCLES = 5128;
 
   // clocks and resets
   real period_ns;
@@ -1679,14 +1680,20 @@ module donghae_seq_tb;
     logic [31:0] value;
     int n;
     int begun;
+    int ended;
+    int site_begun [4];
+    int site_ended [4];
     power_up();
     load_job(0, 1);
     run_and_check(4'hF, 2000);
 
     begun = edge_count;
     reg_write(TOP_CONTROL, 32'h0001_0000);
-    for (int k = 0; k < 4; k++)
+    for (int k = 0; k < 4; k++) begin
+      site_begun[k] = edge_count;
+      site_ended[k] = -1;
       reg_write(site_reg(k, SITE_BIST), 1);
+    end
     read_status(status);
     if (!status[BIST_BUSY] || status[3:0] != 4'hF)
       fail($sformatf("BIST started: STATUS 0x%08x, BIST_BUSY and all sites busy expected", status));
@@ -1695,12 +1702,28 @@ module donghae_seq_tb;
       if (!value[6])
         fail($sformatf("site %0d STATUS 0x%03x: BIST_BUSY expected", k, value));
     end
+    // A pass is timed from the edge before its start was written to the first status read that shows it over.
     n = 0;
+    ended = -1;
     while (!(status[BIST_DONE] && status[3:0] == 0) && n < 600) begin
       read_status(status);
+      if (status[BIST_DONE] && ended < 0)
+        ended = edge_count;
+      for (int k = 0; k < 4; k++) begin
+        if (!status[k] && site_ended[k] < 0)
+          site_ended[k] = edge_count;
+      end
       n++;
     end
     $display("BIST finished within %0d cycles", edge_count - begun);
+    if (ended - begun < BIST_CYCLES)
+      fail($sformatf("top BIST over %0d cycles after its start, a pass takes %0d", ended - begun, BIST_CYCLES));
+    for (int k = 0; k < 4; k++) begin
+      $display("site %0d BIST over within %0d cycles", k, site_ended[k] - site_begun[k]);
+      if (site_ended[k] - site_begun[k] < BIST_CYCLES)
+        fail($sformatf("site %0d BIST over %0d cycles after its start, a pass takes %0d",
+                       k, site_ended[k] - site_begun[k], BIST_CYCLES));
+    end
     if (!status[BIST_DONE] || status[BIST_FAIL] || status[BIST_BUSY] || status[3:0] != 0)
       fail($sformatf("top BIST: STATUS 0x%08x, BIST_DONE without BIST_FAIL and no site busy expected", status));
     for (int k = 0; k < 4; k++) begin
@@ -1715,6 +1738,27 @@ module donghae_seq_tb;
 
   // ------------------------------------------------------------------
   // register_port: back-to-back, refused and unlisted accesses
+
+  // A one-line rewrite waits in the loader with its last beat held until site k plays the trigger address, so that
+  // its invalidate reaches the site at a chosen point of the site's next run.
+  task automatic run_with_rewrite(int j, int k, int address, logic [3:0] mask);
+    reg_write(TOP_LOAD_LINE, word(JOB_TABLE + 4 * j));
+    load_line = word(JOB_TABLE + 4 * j);
+    hold_second = 1;
+    release_edge = 32'h7FFF_FFFF;
+    trigger_site = k;
+    trigger_address = address;
+    trigger_armed = 1;
+    load_job_here(j, 0);
+    grace_before_start = 0;
+    run_and_check(mask, 2000);
+    if (trigger_armed)
+      fail($sformatf("site %0d never played address %0d", k, trigger_address));
+    trigger_armed = 0;
+    hold_second = 0;
+    wait_jobs(jobs_done + job_queue.size() + int'(job_active));
+    grace_before_start = 1;
+  endtask
 
   task automatic test_register_port();
     logic [31:0] value;
@@ -1799,24 +1843,8 @@ module donghae_seq_tb;
     run_and_check(4'h2, 2000);
     run_and_check(4'h4, 2000);
 
-    // The same edge with the end address missing. The rewrite of its line waits in the loader with its last beat
-    // held until site 1 plays the trigger address.
-    reg_write(TOP_LOAD_LINE, word(JOB_TABLE + 4 * 5));
-    load_line = word(JOB_TABLE + 4 * 5);
-    hold_second = 1;
-    release_edge = 32'h7FFF_FFFF;
-    trigger_site = 1;
-    trigger_address = param(0);
-    trigger_armed = 1;
-    load_job_here(5, 0);
-    grace_before_start = 0;
-    run_and_check(4'h2, 2000);
-    if (trigger_armed)
-      fail($sformatf("site 1 never played address %0d", trigger_address));
-    trigger_armed = 0;
-    hold_second = 0;
-    wait_jobs(jobs_done + job_queue.size() + int'(job_active));
-    grace_before_start = 1;
+    // the same edge with the end address missing
+    run_with_rewrite(5, 1, param(0), 4'h2);
 
     // a halt on the last pass of a loop, with line 640 pinned and a fill into its set still on its way
     load_job(6, 1);
@@ -1824,6 +1852,21 @@ module donghae_seq_tb;
     for (int i = 0; i < 6; i++)
       run_and_check(4'h1, 2000);
     reg_expect(site_reg(0, REFILL_MAX), 0, "site 0 REFILL_MAX of the loop played again from the cache");
+
+    // the fourth level on a pass that is not its last, then the vector between the LOOP and the end missing
+    load_job(7, 1);
+    run_and_check(4'h2, 2000);
+    run_and_check(4'h2, 2000);
+    run_with_rewrite(8, 1, param(1), 4'h2);
+
+    // a MATCH at the same edge with the end missing
+    run_and_check(4'h4, 2000);
+    run_with_rewrite(9, 2, param(2), 4'h4);
+
+    // a fifth LOOP one vector before the fourth level's end, with the end missing
+    load_job(10, 1);
+    run_and_check(4'h2, 2000);
+    run_with_rewrite(11, 1, param(3), 4'h2);
   endtask
 
   // ------------------------------------------------------------------
@@ -1879,7 +1922,6 @@ module donghae_seq_tb;
 
   task automatic test_late_returns();
     logic [31:0] value;
-    logic [3:0] waits;
     power_up();
     load_job(0, 1);
     load_job(1, 1);
@@ -1906,6 +1948,35 @@ module donghae_seq_tb;
     for (int k = 0; k < 4; k++)
       reg_write(site_reg(k, FLUSH), 1);
     run_and_check(4'hF, 2000);
+    check_refill_spread();
+
+    // match loops answered at the first poll
+    run_and_check(4'h2, 2000);
+
+    // set 0 of site 0 filled in turn, then a fill into way 0 of other sets before set 0 is filled again
+    load_job(4, 1);
+    reg_write(site_reg(0, FLUSH), 1);
+    for (int i = 0; i < 6; i++)
+      run_and_check(4'h1, 2000);
+    run_and_check(4'h1, 2000);
+    reg_expect(site_reg(0, REFILL_MAX), 0, "site 0 REFILL_MAX of line 864, kept in way 1");
+    run_and_check(4'h1, 2000);
+    reg_expect(site_reg(0, REFILL_MAX), REFILL_ALONE, "site 0 REFILL_MAX of line 832, replaced by line 960");
+
+    // the same four cold starts, and a second, shorter demand refill of the site that waited longest
+    load_job(5, 1);
+    for (int k = 0; k < 4; k++)
+      reg_write(site_reg(k, FLUSH), 1);
+    run_with_rewrite(6, param(0), param(1), 4'hF);
+    check_refill_spread();
+    if (stalls[param(0)] < REFILL_ALONE)
+      fail($sformatf("site %0d stalled %0d cycles: the rewrite of its loop top line cost no demand refill",
+                     param(0), stalls[param(0)]));
+  endtask
+
+  task automatic check_refill_spread();
+    logic [31:0] value;
+    logic [3:0] waits;
     waits = 0;
     for (int k = 0; k < 4; k++) begin
       reg_read(site_reg(k, REFILL_MAX), value);
@@ -1915,9 +1986,6 @@ module donghae_seq_tb;
       else
         waits[int'(value) - REFILL_ALONE] = 1;
     end
-
-    // match loops answered at the first poll
-    run_and_check(4'h2, 2000);
   endtask
 
   // ------------------------------------------------------------------

@@ -867,6 +867,55 @@ def register_port():
         case.run(0, 4 * line, 4)
     case.run(0, 4 * 640, 4)
     case.run(0, 4 * 640, 4, nostall_from=0)
+
+    # The fourth level on a pass that is not its last: it has C = 2 and the fifth LOOP sits two vectors before its
+    # end, so the decode edge meets the end on the first pass and four levels remain. Then the fifth LOOP on the last
+    # vector of a line, with the fourth level's end two vectors on, in the next line. Without a miss the end makes
+    # room. When that line is rewritten so that its invalidate lands just before the vector between is issued, that
+    # vector misses and holds the end back: a stack error.
+    def corner_next(line, fourth_count):
+        base = 4 * line
+        asm = Asm(case.pattern, base, line)
+        asm.data(7)
+        for end in (25, 23, 21):
+            asm.vec(LOOP, base + end)
+        asm.setc(fourth_count)
+        asm.data(1)
+        asm.vec(LOOP, base + 17)
+        asm.data(2)
+        asm.vec(LOOP, base + 19)
+        while asm.pc < base + 26:
+            asm.data(1)
+        asm.data(6)
+        asm.halt()
+        return base
+
+    repeat = corner_next(340, 2)
+    between = corner_next(350, 1)
+    case.load(340, 20)
+    case.run(1, repeat, 5)
+    case.run(1, between, 6)
+    case.load(354, 1, bump=True)
+    case.run(1, between, 6, held={16})
+    case.params[1] = between + 3
+
+    # The MATCH at the same edge with its end missing: line 324 is rewritten in the same way, after a run that
+    # brings the program back into the cache. Four levels remain on the decode edge, so the MATCH is a stack error
+    # and is the last vector played.
+    case.run(2, match, 5, thresholds([1]))
+    case.load(324, 1, bump=True)
+    case.run(2, match, 5, thresholds([1]), held={16})
+    case.params[2] = match + 3
+
+    # The fifth LOOP one vector before the fourth level's end, which is the first vector of the next line. Without a
+    # miss the end is issued before the decode edge and makes room. With that line rewritten as above, the end is
+    # the vector between, and its miss leaves four levels on the decode edge.
+    before = corner(360, 1)
+    case.load(360, 10)
+    case.run(1, before, 5)
+    case.load(364, 1, bump=True)
+    case.run(1, before, 5, held={16})
+    case.params[3] = before + 3
     return case
 
 
@@ -968,6 +1017,39 @@ def late_returns():
     # Match loops that the device answers at the first poll, which is one of the two vectors marked at the entry.
     # Three entries in one run take both parities of the entry number.
     case.run(1, 200, 9, thresholds([1]))
+
+    # Set 0 of site 0 filled from a flushed cache with lines 832, 864, 896 and 928 in ways 0 to 3, so that its
+    # pointer is back at way 0. A run on line 848 then fills set 16 and the sets after it, all in way 0. Line 960
+    # must replace the line at set 0's own pointer (832 in way 0), so 864 is still there for the next run and 832
+    # is fetched again.
+    for line in (832, 864, 896, 928, 848, 960):
+        asm = Asm(case.pattern, 4 * line, line)
+        asm.data(1)
+        asm.halt()
+    case.load(832, 133)
+    for line in (832, 864, 896, 928, 848, 960, 864, 832):
+        case.run(0, 4 * line, 4)
+
+    # Four cold sites on one edge again, each starting on its own line and then looping 16 times over two lines.
+    # The site that waits longest for its first line (site 2, in the arbiter's order after the runs above) has its
+    # loop top line rewritten in the first pass, which costs it a second demand refill, alone and so shorter.
+    longest = 2
+    loops = []
+    for site in range(4):
+        asm = Asm(case.pattern, 4 * (400 + 10 * site), 400 + site)
+        loops.append(asm.pc)
+        asm.data(1, tf=0.5)
+        asm.setc(16)
+        asm.data(1)
+        asm.loop(LOOP, lambda a=asm: a.data(8, tf=0.5))
+        asm.data(4)
+        asm.halt()
+    case.load(400, 40)
+    for site in range(4):
+        case.run(site, loops[site], 3 + site)
+    case.load(401 + 10 * longest, 1, bump=True)
+    case.params[0] = longest
+    case.params[1] = loops[longest] + 4
     return case
 
 
