@@ -146,7 +146,7 @@ $(BUILD_DIR)/9_eco.odb: $(BUILD_DIR)/9_eco.stamp
 $(BUILD_DIR)/10_final.stamp: $(BUILD_DIR)/9_route.odb flow/final.tcl $(SDC_INPUTS) $(ROUTE_INPUTS) FORCE
 	$(call content_stamp,$^)
 
-FINAL_FILES := $(addprefix $(BUILD_DIR)/10_final.,odb def v spef)
+FINAL_FILES := $(addprefix $(BUILD_DIR)/10_final.,odb def v spef) $(BUILD_DIR)/10_final_slow.spef $(BUILD_DIR)/10_final_fast.spef
 $(FINAL_FILES) &: $(BUILD_DIR)/10_final.stamp
 	$(call run_stage,10_final,$(TWO_CORNERS) $(OPENROAD) flow/final.tcl)
 	git describe --always --dirty > $(BUILD_DIR)/10_final.commit
@@ -171,7 +171,8 @@ $(BUILD_DIR)/10_final.gds: $(BUILD_DIR)/10_final.def flow/stream_gds.py $(GDS_IN
 # With several corners loaded, the fast view would get the slow corner's clock to output and hide hold misses
 # at the top, so each corner's Liberty is written in a run of its own.
 ifeq ($(LEVEL),seq_site)
-$(SITE_VIEWS)/abstract.stamp: $(BUILD_DIR)/10_final.odb $(BUILD_DIR)/10_final.spef flow/abstract.tcl $(SDC_INPUTS) $(ROUTE_INPUTS) FORCE
+$(SITE_VIEWS)/abstract.stamp: $(BUILD_DIR)/10_final.odb $(BUILD_DIR)/10_final.spef $(BUILD_DIR)/10_final_slow.spef \
+  $(BUILD_DIR)/10_final_fast.spef flow/abstract.tcl $(SDC_INPUTS) $(ROUTE_INPUTS) FORCE
 	$(call content_stamp,$^)
 
 SITE_VIEW_FILES := $(SITE_VIEWS)/seq_site.lef $(foreach corner,slow typ fast,$(SITE_VIEWS)/seq_site_$(corner).lib)
