@@ -29,10 +29,17 @@ foreach file [glob [file dirname $::env(SDC_FILE)]/*.sdc] {
   puts $sink [join $kept "\n"]
   close $sink
 }
+
+# Each corner's view reads that corner's parasitics, the typical one the nominal extraction. The SDC is read once
+# the wires are annotated, as at the final stage.
+set spef $build/10_final_$corner.spef
+if {$corner eq "typ"} {
+  set spef $build/10_final.spef
+}
+read_spef $spef
 set sdc $copies/[file tail $::env(SDC_FILE)]
 set ::clock_tree_built 1
 read_sdc $sdc
-read_spef $build/10_final.spef
 
 # The parent applies its own derates to the block's arcs, so the views are written without them.
 set_timing_derate -early 1.0

@@ -25,22 +25,176 @@ foreach inst $test_clock_muxes {
   puts "Test clock mux [$inst getName]: test input taken off clk_vec for the tree"
 }
 
+# Clock gates beside their registers
+# A gate that placement left by its enable logic drives its own tree's root over a long wire from its weak output
+# (1,062 um and 1.06 ns of slew at seq_site's _31503_ in a trial of this run), and the tree builder then delays every
+# other branch to match. With clock_gates_to_sinks set, each gate moves to the centre of its registers before the
+# tree is built, and its enable is buffered at the driver further down.
+if {![info exists clock_gates_to_sinks]} {
+  set clock_gates_to_sinks 0
+}
+set moved_gates 0
+if {$clock_gates_to_sinks} {
+  foreach gate [$block getInsts] {
+    if {[[$gate getMaster] getName] ne $clock_gate_cell || [$gate getPlacementStatus] in {FIRM LOCKED COVER}} {
+      continue
+    }
+    set x 0
+    set y 0
+    set sinks 0
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set box [[$iterm getInst] getBBox]
+      set x [expr {$x + ([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {$y + ([$box yMin] + [$box yMax]) / 2}]
+      incr sinks
+    }
+    if {$sinks == 0} {
+      continue
+    }
+    $gate setLocation [expr {$x / $sinks - [[$gate getMaster] getWidth] / 2}] [expr {$y / $sinks}]
+    incr moved_gates
+  }
+  detailed_placement {*}$detail_place_args
+}
+puts "Clock gates moved to their registers: $moved_gates"
+
+# Clock pin buffer
+# With clock_pin_buffer set, the clock port drives one strong buffer placed beside it, and the tree is built below
+# that buffer, so that the parent's tree sees one buffer's input at the pin rather than the first level of this
+# tree (258 fF at seq_site's clk_vec in run r07).
+if {![info exists clock_pin_buffer]} {
+  set clock_pin_buffer ""
+}
+set clock_root_net "NULL"
+if {$clock_port ne "NULL"} {
+  set clock_root_net [$clock_port getNet]
+}
+if {$clock_pin_buffer ne "" && $clock_root_net ne "NULL"} {
+  set box [$clock_port getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max([$box xCenter], [$core xMin] + 10000), [$core xMax] - 10000)}]
+  set y [expr {min(max([$box yCenter], [$core yMin] + 5000), [$core yMax] - 5000)}]
+  set port_net $clock_root_net
+  set pin_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_pin_buffer] clock_pin_buffer]
+  set clock_root_net [odb::dbNet_create $block clock_pin_net]
+  $clock_root_net setSigType CLOCK
+  foreach iterm [$port_net getITerms] {
+    $iterm disconnect
+    $iterm connect $clock_root_net
+  }
+  [$pin_buffer findITerm A] connect $port_net
+  [$pin_buffer findITerm X] connect $clock_root_net
+  $pin_buffer setLocation $x $y
+  $pin_buffer setPlacementStatus PLACED
+  puts "Clock pin buffer: $clock_pin_buffer at ([expr {$x / 1000.0}], [expr {$y / 1000.0}])"
+}
+
+# Clock bands
+# The tree builder gives both branches of each H-tree level the same number of sinks. In seq_site seven in ten of the
+# free registers lie north of the data macros, so that northern clusters hung on southern branches across both
+# macros (up to 950 um of unbuffered wire and 0.5 ns late in run r07). Each band, north of the macros, beside and
+# between them, and south of them, gets a tree of its own behind a buffer at the centre of its sinks. The macros'
+# clock pins stay on the root net.
+if {![info exists clock_bands]} {
+  set clock_bands 0
+}
+if {$clock_bands} {
+  set macro_rows {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $macro_masters} {
+      set box [$inst getBBox]
+      lappend macro_rows [list [$box yMin] [$box yMax]]
+    }
+  }
+  set macro_rows [lsort -integer -index 0 $macro_rows]
+  set band_bottom [lindex $macro_rows 0 0]
+  set band_top [lindex $macro_rows end 1]
+  set clock_net $clock_root_net
+  set band_sinks [dict create north {} middle {} south {}]
+  foreach iterm [$clock_net getITerms] {
+    if {[$iterm isOutputSignal] || [[[$iterm getInst] getMaster] isBlock]} {
+      continue
+    }
+    set box [[$iterm getInst] getBBox]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {$y > $band_top} {
+      dict lappend band_sinks north $iterm
+    } elseif {$y > $band_bottom} {
+      dict lappend band_sinks middle $iterm
+    } else {
+      dict lappend band_sinks south $iterm
+    }
+  }
+  set band_master [[ord::get_db] findMaster $cts_root_buffer]
+  dict for {band iterms} $band_sinks {
+    set x 0
+    set y 0
+    foreach iterm $iterms {
+      set box [[$iterm getInst] getBBox]
+      set x [expr {$x + ([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {$y + ([$box yMin] + [$box yMax]) / 2}]
+    }
+    set buffer [odb::dbInst_create $block $band_master clock_band_$band]
+    set net [odb::dbNet_create $block clock_band_net_$band]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $clock_net
+    [$buffer findITerm X] connect $net
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    $buffer setLocation [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]
+    $buffer setPlacementStatus PLACED
+    puts "Clock band $band: [llength $iterms] sinks"
+  }
+}
+
 # Tree
 # The kit's fanout limit of 8 binds the tree too, so leaf clusters hold at most 8 sinks.
+if {![info exists cts_macro_args]} {
+  set cts_macro_args {}
+}
 repair_clock_inverters
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
   -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
-  -sink_clustering_max_diameter $cts_cluster_diameter \
+  -sink_clustering_max_diameter $cts_cluster_diameter {*}$cts_macro_args \
   -distance_between_buffers $cts_buffer_distance -repair_clock_nets
 
 # Leaf buffers beside their sinks
 # Where a cluster's centre falls on a macro, its buffer is legalised to the nearest free row, which can lie across
 # the macro from the registers that it drives (640 um and 249 ps of clock-pin slew in run r05). A buffer that drives
-# only sinks is moved to their centre, with the dummy loads that the tree builder hung beside it.
+# only sinks is moved to their centre, with the dummy loads that the tree builder hung beside it. With
+# clock_leaf_moves at macro, only a buffer that stands on a macro moves: one moved from a free row lengthens its
+# parent's net, unseen by the tree builder (0.25 ns more skew in seq_site's banded tree).
+if {![info exists clock_leaf_moves]} {
+  set clock_leaf_moves all
+}
 set block [ord::get_db_block]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macro_boxes [$inst getBBox]
+  }
+}
+proc on_macro {inst boxes} {
+  set box [$inst getBBox]
+  foreach macro $boxes {
+    if {[$box xMax] > [$macro xMin] && [$box xMin] < [$macro xMax] && [$box yMax] > [$macro yMin]
+        && [$box yMin] < [$macro yMax]} {
+      return 1
+    }
+  }
+  return 0
+}
 set moved_buffers 0
 foreach inst [$block getInsts] {
   if {![string match clkbuf_* [$inst getName]]} {
+    continue
+  }
+  if {$clock_leaf_moves eq "macro" && ![on_macro $inst $macro_boxes]} {
     continue
   }
   set sinks {}
@@ -82,6 +236,62 @@ foreach inst [$block getInsts] {
 puts "Leaf clock buffers moved to their sinks: $moved_buffers"
 set_propagated_clock [all_clocks]
 detailed_placement {*}$detail_place_args
+
+# Far clock sinks
+# A gate copy whose registers lie on both sides of a data macro gets the lower levels of its tree pushed off the
+# macro into the spine, up to 500 um from the registers on the far side (0.44 ns of clock-pin slew at the typical
+# corner after global route in a trial of this run). With clock_sink_reach set, the registers and gates farther
+# than that from their clock driver get a buffer of their own at their centre, one for each side of the driver.
+if {![info exists clock_sink_reach]} {
+  set clock_sink_reach 0
+}
+set far_buffers 0
+if {$clock_sink_reach > 0} {
+  foreach inst [$block getInsts] {
+    set output [$inst findITerm X]
+    if {$output eq "NULL" || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [$output getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set box [$inst getBBox]
+    set driver_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set driver_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set groups [dict create]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] ne "CLK"} {
+        continue
+      }
+      set box [[$iterm getInst] getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      if {abs($x - $driver_x) + abs($y - $driver_y) > $clock_sink_reach * 1000} {
+        dict lappend groups [expr {$y > $driver_y}] $iterm
+      }
+    }
+    dict for {side iterms} $groups {
+      set x 0
+      set y 0
+      set pins {}
+      foreach iterm $iterms {
+        set box [[$iterm getInst] getBBox]
+        set x [expr {$x + ([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {$y + ([$box yMin] + [$box yMax]) / 2}]
+        lappend pins "[[$iterm getInst] getName]/CLK"
+      }
+      set x [expr {$x / [llength $iterms] / 1000.0}]
+      set y [expr {$y / [llength $iterms] / 1000.0}]
+      insert_buffer -load_pins [get_pins $pins] -buffer_cell sg13g2_buf_8 -buffer_name clock_far_$far_buffers \
+        -location [list $x $y]
+      [[lindex $iterms 0] getNet] setSigType CLOCK
+      incr far_buffers
+    }
+  }
+  detailed_placement {*}$detail_place_args
+}
+puts "Buffers for far clock sinks: $far_buffers"
 estimate_parasitics -placement
 
 # Test clock mux, joined to the tree
@@ -198,7 +408,9 @@ run_hook post_cts
 
 # Repair
 repair_timing -setup -setup_margin $setup_repair_margin -skip_last_gasp
-repair_timing -hold -hold_margin $hold_repair_margin
+repair_macro_hold $hold_repair_margin $setup_repair_margin -placement
+repair_timing -hold -hold_margin $hold_repair_margin -setup_margin $setup_repair_margin
+repair_hold_in_modes -placement $hold_repair_margin $setup_repair_margin
 strip_block_output_buffers
 detailed_placement {*}$detail_place_args
 check_placement -verbose

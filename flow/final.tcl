@@ -3,7 +3,6 @@ source $::env(FLOW_DIR)/setup.tcl
 read_db $build/9_route.odb
 design_setup
 set ::clock_tree_built 1
-read_constraints
 
 run_hook pre_fill
 
@@ -19,10 +18,19 @@ write_def $build/10_final.def
 write_verilog $build/10_final.v
 
 # Parasitics and routed timing
+# Sign-off scales the extracted capacitance by corner and keeps the resistance, so each corner reads its own
+# SPEF. The nominal one is handed off.
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
 write_spef $build/10_final.spef
 foreach timing_corner $corners {
-  read_spef -corner $timing_corner $build/10_final.spef
+  set scale [dict get $rc_scale $timing_corner]
+  adjust_rc -cc_factor $scale -gndc_factor $scale
+  write_spef $build/10_final_$timing_corner.spef
+  read_spef -corner $timing_corner $build/10_final_$timing_corner.spef
 }
+
+# The port delays count from the register nearest the mean clock arrival, which is picked as the SDC is read,
+# so the SDC is read once the wires are annotated.
+read_constraints
 write_timing_reports 10_final
 report_design_area

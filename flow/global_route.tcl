@@ -3,7 +3,6 @@ source $::env(FLOW_DIR)/setup.tcl
 read_db $build/7_cts.odb
 design_setup
 set ::clock_tree_built 1
-read_constraints
 
 # Nets across the sites
 # The sites' abstracts block every layer up to TopMetal1, and the channels between them hold no cells. The global
@@ -143,19 +142,29 @@ routing_setup
 file mkdir $build/reports
 global_route {*}$global_route_args -congestion_report_file $build/reports/8_congestion.rpt -verbose
 estimate_parasitics -global_routing
+
+# The port delays count from the register nearest the mean clock arrival, picked as the SDC is read, so the SDC is
+# read once the routed estimate is in.
+read_constraints
 write_timing_reports 8_groute_before_repair
 
 # Repair against the routed estimate
 # Extracted wires read up to a third more capacitance than this estimate (403 fF on a 300 fF limit in run r05), so
 # repair aims below the limits.
+# Nets held by case analysis in this mode (scan enable, test mode) switch in another, so their slew and load are
+# repaired with the case analysis lifted, as at placement.
+unset_case_analysis [all_inputs]
 repair_design -slew_margin $route_electrical_margin -cap_margin $route_electrical_margin
+read_mode_constraints func -global_routing
 strip_block_output_buffers
 global_route -start_incremental
 detailed_placement {*}$detail_place_args
 global_route -end_incremental {*}$global_route_incremental_args -congestion_report_file $build/reports/8_congestion_repair_design.rpt
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $route_setup_margin -skip_last_gasp
-repair_timing -hold -hold_margin $hold_repair_margin
+repair_macro_hold $hold_repair_margin $route_setup_margin -global_routing
+repair_timing -hold -hold_margin $hold_repair_margin -setup_margin $route_setup_margin
+repair_hold_in_modes -global_routing $hold_repair_margin $route_setup_margin
 strip_block_output_buffers
 global_route -start_incremental
 detailed_placement {*}$detail_place_args

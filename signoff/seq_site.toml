@@ -94,6 +94,10 @@ reason = "the scan stage of the flow swaps the flops, ties the clock gates' test
 # The top feeds the site only at the south ends of its TopMetal1 straps, so its current runs north in them.
 # The points follow the strap pitch and offset of the grid script and the outline's width.
 [power]
+# The workload's sustained window, all four sites streaming; the whole run also holds loading and idle time, which
+# put the average at a fifth of the sites' power under load.
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
 sources.VDD = [
   ["TopMetal1", 62.0, 0.8], ["TopMetal1", 136.4, 0.8], ["TopMetal1", 210.8, 0.8], ["TopMetal1", 285.2, 0.8],
   ["TopMetal1", 359.6, 0.8], ["TopMetal1", 434.0, 0.8], ["TopMetal1", 508.4, 0.8], ["TopMetal1", 582.8, 0.8],
