@@ -149,6 +149,7 @@ $(BUILD_DIR)/10_final.stamp: $(BUILD_DIR)/9_route.odb flow/final.tcl $(SDC_INPUT
 FINAL_FILES := $(addprefix $(BUILD_DIR)/10_final.,odb def v spef)
 $(FINAL_FILES) &: $(BUILD_DIR)/10_final.stamp
 	$(call run_stage,10_final,$(TWO_CORNERS) $(OPENROAD) flow/final.tcl)
+	git describe --always --dirty > $(BUILD_DIR)/10_final.commit
 
 # GDS
 KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -272,19 +273,9 @@ ci:
 standby-sim:
 	scripts/standby_sim.sh $(TOP_NETLIST) $(SITE_NETLIST) build/standby_sim
 
-# Every step runs, and the summary counts the failed ones.
-signoff: top
-	scripts/ci_steps.sh \
-	  "signoff_seq_site=signoff run signoff/seq_site.toml" \
-	  "signoff_donghae_seq=signoff run signoff/donghae_seq.toml" \
-	  "scan_sim=$(MAKE) scan-sim" \
-	  "standby_sim=$(MAKE) standby-sim" \
-	  "flat_timing=$(MAKE) flat-timing" \
-	  "clock_report=$(MAKE) clock-report" \
-	  "idle_ratio=$(MAKE) idle-ratio" \
-	  "upf_check=$(MAKE) upf-check" \
-	  "utilisation=$(MAKE) utilisation" \
-	  "ir_maps=$(MAKE) ir-maps"
+# Every step runs, and the summary counts the failed ones. The site's sign-off runs beside the top's flow.
+signoff:
+	MAKE="$(MAKE)" scripts/release_run.sh
 
 #############################################################################
 # Protocol models (outside CI)
@@ -432,3 +423,30 @@ outline: utilisation
 ir-maps:
 	python3 scripts/ir_map.py seq_site $(SIGNOFF_DIR)/seq_site/ir doc/images VDD VSS
 	python3 scripts/ir_map.py donghae_seq $(SIGNOFF_DIR)/donghae_seq/ir doc/images VDD VDD_SITE VSS --sparse VDD_SITE
+
+#############################################################################
+# Hand-off views for the chip top, from the final databases of both levels (outside CI)
+#############################################################################
+
+HANDOFF_DIR ?= build/handoff
+HANDOFF_TOP ?= $(TOP_FINAL)
+HANDOFF_SITE ?= $(SITE_FINAL)
+HANDOFF_SITE_VIEWS ?= $(SITE_VIEWS)
+HANDOFF_SIGNOFF ?= $(SIGNOFF_DIR)
+HANDOFF_REPORTS ?= $(HANDOFF_SIGNOFF)/seq_site/report.json $(HANDOFF_SIGNOFF)/donghae_seq/report.json
+# Full-load power comes from the idle-ratio check's dump of the workload's window with all four sites running.
+HANDOFF_LOAD_VCD ?= $(IDLE_RATIO_DIR)/load.vcd
+# Runs and commits that made the databases, for the manifest
+HANDOFF_TOP_RUN ?= r09
+HANDOFF_TOP_COMMIT ?= $(shell cat $(HANDOFF_TOP).commit 2>/dev/null || echo unrecorded)
+HANDOFF_SITE_RUN ?= r07
+HANDOFF_SITE_COMMIT ?= $(shell cat $(HANDOFF_SITE).commit 2>/dev/null || echo unrecorded)
+HANDOFF_THREADS ?= 2
+
+.PHONY: handoff
+
+handoff:
+	HANDOFF_DIR=$(HANDOFF_DIR) TOP_FINAL=$(HANDOFF_TOP) SITE_FINAL=$(HANDOFF_SITE) SITE_VIEWS=$(HANDOFF_SITE_VIEWS) \
+	  SIGNOFF_DIR=$(HANDOFF_SIGNOFF) REPORTS="$(HANDOFF_REPORTS)" LOAD_VCD=$(HANDOFF_LOAD_VCD) \
+	  TOP_RUN=$(HANDOFF_TOP_RUN) TOP_COMMIT=$(HANDOFF_TOP_COMMIT) SITE_RUN=$(HANDOFF_SITE_RUN) \
+	  SITE_COMMIT=$(HANDOFF_SITE_COMMIT) THREADS=$(HANDOFF_THREADS) scripts/handoff.sh
