@@ -16,7 +16,9 @@ set core_margin 5
 set south_strip 50
 set site_margin 60
 set site_channel 40
-set bus_channel 110
+# The bus channel carries the 256-bit bus and the configuration bus along the whole die, and takes from the north
+# strip what that strip does not use: 110 um overflowed there in run r09.
+set bus_channel 140
 set macro_spine 90
 set macro_gap 200
 set macro_halo 20

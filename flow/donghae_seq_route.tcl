@@ -17,10 +17,10 @@ set route_layer_adjustments {Metal2 0.4 Metal3 0.3 Metal4 0.1 Metal5 0.1 TopMeta
 set route_setup_margin 0.05
 set route_electrical_margin 40
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-# Nets between the spine and the bus channel crossed the lower memory strip over its second macro, where only
-# TopMetal1 runs upright, rather than through the gaps beside it. Twelve extra iterations took the overflow from
-# 1,115 to 267 on the r08 clock-tree database (about 15 minutes more), and the rest is left to the detailed router.
-set global_route_args {-congestion_iterations 12 -allow_congestion}
+# With the taller bus channel and the tree's non-default rules taken off (flow/donghae_seq_hooks.tcl), forty
+# iterations took the r12 clock-tree database to no overflow in under five minutes. Any overflow left is still
+# passed on to the detailed router.
+set global_route_args {-congestion_iterations 40 -allow_congestion}
 set global_route_incremental_args {-allow_congestion -congestion_iterations 2}
 # Antenna repair reroutes with the same overflow left in the bus channel, and without this it iterates on it.
 set antenna_repair_args {-allow_congestion}
