@@ -212,3 +212,43 @@ given). Area is the standard-cell area, macros left out.
      -
      -
      - ``r11_flow_correlation.rst``
+   * - r12
+     - donghae_seq
+     - floorplan to final on the r07 site: 140 um bus channel, reset and test-net trees, site clock-pin buffers
+     - -0.72
+     - -23.02
+     - -0.12
+     - 0
+     - 0
+     -
+     - ``r12_top_closure.rst``
+   * - r13
+     - both
+     - ECO stage on copies of the routed r07 site and r09 top
+     - -0.463 / -0.889
+     - -4.41 / -10.48
+     - +0.050 / +0.011 (shift)
+     -
+     - 0 / 0
+     -
+     - ``r13_eco_stage.rst``
+   * - r14
+     - both
+     - loop-stack corner in the specification, model and bench; surviving mutants
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``r14_loop_stack_and_mutants.rst``
+   * - r15
+     - donghae_seq
+     - VDD grid rebuilt on a copy of r09, OpenROAD's IR analysis against sign-off's
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``r15_top_vdd_grid.rst``
