@@ -135,15 +135,14 @@ $(BUILD_DIR)/9_route.odb: $(BUILD_DIR)/9_route.stamp
 	$(call run_stage,9_route,$(OPENROAD) flow/detail_route.tcl)
 
 # Timing ECO against extracted parasitics, rerouting only what it touched
-# Outside the chain for now: the router stops with DRT-1010 on wires that the extraction left behind (run r05).
-$(BUILD_DIR)/9_eco.stamp: $(BUILD_DIR)/9_route.odb flow/eco.tcl $(SDC_INPUTS) $(ROUTE_INPUTS) FORCE
+$(BUILD_DIR)/9_eco.stamp: $(BUILD_DIR)/9_route.odb flow/eco.tcl $(wildcard flow/eco_*.tcl) $(SDC_INPUTS) $(ROUTE_INPUTS) FORCE
 	$(call content_stamp,$^,ROUTE_THREADS=$(ROUTE_THREADS))
 
 $(BUILD_DIR)/9_eco.odb: $(BUILD_DIR)/9_eco.stamp
 	$(call run_stage,9_eco,$(TWO_CORNERS) $(OPENROAD) flow/eco.tcl)
 
 # Fill, final database, netlist and parasitics
-$(BUILD_DIR)/10_final.stamp: $(BUILD_DIR)/9_route.odb flow/final.tcl $(SDC_INPUTS) $(ROUTE_INPUTS) FORCE
+$(BUILD_DIR)/10_final.stamp: $(BUILD_DIR)/9_eco.odb flow/final.tcl $(SDC_INPUTS) $(ROUTE_INPUTS) FORCE
 	$(call content_stamp,$^)
 
 FINAL_FILES := $(addprefix $(BUILD_DIR)/10_final.,odb def v spef)

@@ -1,0 +1,20 @@
+# Antenna rounds on the ECO's routed database
+source $::env(FLOW_DIR)/setup.tcl
+read_db $::env(ECO_ANTENNA_DB)
+set_thread_count $::env(ROUTE_THREADS)
+routing_setup
+
+# Nets routed again can break the rule that the routed database met. Each round puts diodes on the nets that still
+# break it and routes again, for at most three rounds, as the route stage does.
+set route_args [list -droute_end_iter 64 -save_guide_updates -verbose 1]
+for {set round 1} {$round <= 3} {incr round} {
+  set violations [check_antennas]
+  puts "Antenna round $round: $violations nets over the ratio"
+  if {$violations == 0 || ![repair_antennas $antenna_diode -iterations 1]} {
+    break
+  }
+  global_connect
+  detailed_route -output_drc $build/reports/9_eco_drc_antenna$round.rpt {*}$route_args
+}
+check_antennas -report_file $build/reports/9_eco_antennas.txt
+write_db $build/9_eco.odb
