@@ -10,9 +10,6 @@ proc eco_session {script log args} {
   exec env {*}$args openroad -exit -no_init -threads 2 $::env(FLOW_DIR)/$script >& $::build/logs/$log.log
 }
 set modes {func shift standby}
-proc mode_sdc {mode} {
-  return [string map [list .func.sdc .$mode.sdc] $::env(SDC_FILE)]
-}
 set eco_hold_margin 0.05
 
 # Extraction and timing before the repair
