@@ -437,12 +437,16 @@ Floorplan
 =========
 
 The die is a 1.6:1 rectangle. From south to north it holds a 50 um strip with the site pins, the clamps and port
-buffers; the four sites with 40 um channels between them and 60 um margins at the east and west edges; a 110 um bus
+buffers; the four sites with 40 um channels between them and 60 um margins at the east and west edges; a 140 um bus
 channel with the request queues, the bus drop to the sites and the root clock gates; strip B with bank 1 (four
 macros mirrored, pins up); a 90 um spine with the capture registers, bank mux, bus launch and the arbiter at its
-centre, and the loader at its west end; strip A with bank 0 (four macros, pins down); and an 80 um north strip with
+centre, and the loader at its west end; strip A with bank 0 (four macros, pins down); and a 49 um north strip with
 the register port, power control, BIST and the clock entry. The gaps between the strip B macros carry each column's
 64 bus bits down to the bus channel.
+
+The bus channel was 110 um and the north strip 80 um up to run r09. Nets that found no track in the channel climbed
+over the second macro of strip B, where only TopMetal1 runs upright, and the global route ended with 342 tracks of
+overflow. The north strip held about 12,000 um2 of cells, so 30 um of it went to the channel (run r12).
 
 The trial placement uses a site 950 um wide, so the die is 4,040 by 2,525 um and a site 1,813 um tall. At 890 um, the
 first estimate, the site was already at 54.5% utilisation after placement, before the clock tree and repair. The
