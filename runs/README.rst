@@ -252,3 +252,13 @@ given). Area is the standard-cell area, macros left out.
      -
      -
      - ``r15_top_vdd_grid.rst``
+   * - r16
+     - seq_site
+     - floorplan to GDS and sign-off on the correlated flow, clock bands and pin buffer, hold in every mode
+     - -0.302
+     - -1.93
+     - +0.10 (global route, every mode); sign-off passes
+     - 0
+     - 0
+     -
+     - ``r16_site_closure.rst``
