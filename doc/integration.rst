@@ -241,43 +241,39 @@ the clock that samples it.
 Status
 ======
 
-The block is not signed off. Both levels have reached GDS and had a whole sign-off run in all three modes: the
-site in run r07 and the top in run r09 on that site. The views in ``build/handoff`` come from those databases.
-DRC and LVS are clean at both levels with no waiver, the static drop of each level is within its share at the power
-of sign-off's runs, and the bench, coverage, mutants, the 40-chain shift simulation, the four-state standby
-simulation and the idle ratio (10.68% against 15%) pass. The table lists what is open, and the drop of each chip
-rail as the hand-off measures it.
+The block is not signed off. The last whole sign-off runs are the top's run r09, on the site of run r07, and the
+site's own run r16, which has not yet been built into a top. The views in ``build/handoff`` come from the r09 top
+and the r07 site until the top is rebuilt on r16. DRC and LVS are clean at both levels with no waiver. The table
+lists what is open, and the drop of each chip rail as the hand-off measures it.
 
 =============================  ==============================================================  =============
 Item                           Figure                                                          Measured by
 =============================  ==============================================================  =============
-Site setup and hold            -0.852 ns setup at the slow corner, -0.015 ns hold at the fast  sign-off, r07
-Site clock-pin slew            265 ps at the typical corner (limit 150 ps)                     sign-off, r07
-Site slew                      3 pins on the scan-enable tree, 2.55 ns against 2.507 ns        sign-off, r07
+Site setup                     -0.302 ns at the slow corner on an input-budget path; hold,     sign-off, r16
+                               clock-pin slew and slew pass
 Top setup and recovery         -1.242 ns setup, -0.303 ns recovery at the slow corner          sign-off, r09
 Top shift hold                 -0.199 ns slow (4 scan links), -0.169 ns fast (20 links)        sign-off, r09
 Top port registers             up to 0.532 ns from the mean arrival (limit 0.5 ns)             sign-off, r09
 Top clock-pin slew             395 ps at the typical corner                                    sign-off, r09
 Top slew and capacitance       26 slew pins and 37 capacitance pins at the slow corner         sign-off, r09
 Top antenna                    2 nets over the ratio on Metal3                                 sign-off, r09
+Top ``VDD`` drop               0.619% in the workload's window (limit 0.6%)                    sign-off, r09
 Top level check                open while the site's own run is not a pass                     sign-off, r09
 Flat timing                    setup -1.337 ns, hold -0.062 ns (func) and -0.296 ns (shift)    own check, r09
-Drop of ``VDD``                1.01% at 1.25 times full-load power (limit 2%)                  hand-off
-Drop of ``VDD_SITE``           2.08% at 1.25 times full-load power (limit 2%)                  hand-off
-Drop of ``VSS``                1.87% at 1.25 times full-load power (limit 2%)                  hand-off
+Drop of ``VDD``                1.01% at 1.25 times full-load power (limit 2%)                  hand-off, r09
+Drop of ``VDD_SITE``           2.08% at 1.25 times full-load power (limit 2%)                  hand-off, r09
+Drop of ``VSS``                1.87% at 1.25 times full-load power (limit 2%)                  hand-off, r09
 =============================  ==============================================================  =============
 
-Sign-off's IR runs take the power averaged over the whole workload run, loading and idle time included. With all
-four sites running, a site draws 5.1 to 5.4 times the power of the site's run and the top's own logic 2.3 times
-that of the top's run. Static drop is proportional to current, so the hand-off scales each site's drop by that
-site's ratio and each of the top's runs by the largest ratio among the domains on its net, adds the site's drop to
-the top's drop at that site's pins, and takes 1.25 times the sum. The full-load power comes from the project's own
-power run on the idle-ratio check's dump, not from sign-off, and ``build/handoff/ir/ir_summary.txt`` gives every
-term.
+The hand-off's rail figures were taken from sign-off runs that averaged power over the whole workload run, loading
+and idle time included, scaled by the ratio of each domain's full-load power (the project's own power run on the
+idle-ratio check's dump) to that average. Sign-off now measures power and drop in the workload's sustained window,
+where the site's drop passes at 29.1 mW and the top's ``VDD`` reads 0.619%, so the scaling is close to one on the
+next run. ``build/handoff/ir/ir_summary.txt`` gives every term.
 
-The merged GDS holds every shape of the leaf cells that the top and the sites share twice, on the same spots,
-because the site's GDS is read after the kit's cell layouts. The geometry is unchanged, and the file passed DRC
-and LVS as it is.
+The r09 GDS holds every shape of the leaf cells that the top and the sites share twice, on the same spots, because
+the site's GDS was read after the kit's cell layouts. The geometry is unchanged, and the file passed DRC and LVS as
+it is. The GDS stage now skips a cell that an earlier layout has filled.
 
 At the slow corner ``clk_vec`` reaches the top's registers 4.69 to 5.75 ns after the pin (2.00 to 2.51 ns at the
 fast corner), by the clock report of run r09. In the views, ``site0_code[0]`` leaves 7.77 ns after the ``clk_vec``
