@@ -6,6 +6,7 @@ set data_inputs [delete_from_list [all_inputs] [get_ports {clk_vec clk_reg}]]
 set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports {clk_vec clk_reg}]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X $data_inputs
 set_load 0.020 [all_outputs]
+# Fanout 8 is the kit's Liberty limit, and sign-off holds every net on IHP to it, clocks too.
 set_max_fanout 8 [current_design]
 
 # On-chip variation

@@ -47,7 +47,7 @@ if {[llength $corners] > 1} {
 # Sign-off times the standard cells with the open flow's copy of their Liberty (revision 0.1.3), whose pin
 # capacitances differ from the kit's 0.1.4 and read 0.13 to 0.16 ns less setup delay on the site's worst paths. The
 # flow keeps the kit's: with the copy, the site's placement left 74 nets between the spine and the north band that
-# the global router could only take across the upper data macro (2,232 overflow in run r11).
+# the global router could only take across the upper data macro (2,232 overflow in run r16).
 set cell_libraries $kit/sg13g2_stdcell/lib
 foreach timing_corner $corners {
   set corner_option {}
@@ -179,7 +179,7 @@ proc repair_macro_hold {hold_margin setup_margin parasitics} {
   for {set round 1} {$round <= 4} {incr round} {
     set misses {}
     foreach inst [$block getInsts] {
-      if {![[$inst getMaster] isBlock]} {
+      if {[[$inst getMaster] getName] ni $::macro_masters} {
         continue
       }
       foreach iterm [$inst getITerms] {
