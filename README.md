@@ -56,7 +56,8 @@ Closed since r09:
   1.12 and 0.88 at the slow and fast corners, the SDC read after the parasitics, and layer RC from the extraction
   rules ([runs/r11_flow_correlation.rst](runs/r11_flow_correlation.rst)). The cells stay on the kit's Liberty, which
   reads about 0.15 ns more setup delay than the open flow's copy that sign-off uses.
-- Site (r16): hold in every mode, electrical, routing and antennas pass. Repair keeps `sg13g2_buf_1` out at both
+- Site (r16): hold in every mode, clock-pin slew (113 ps) and port-register skew, electrical, routing, antennas, DRC
+  and LVS pass. Repair keeps `sg13g2_buf_1` out at both
   levels, hold is repaired in shift and standby as well as func, and the clock tree has three bands and a buffer at
   the clock pin.
 - Top (r12, not signed off): global route with no overflow in a third of the time, detailed route in 49 minutes on
