@@ -7,6 +7,10 @@ set cts_cluster_size 8
 set cts_cluster_diameter 60
 set cts_buffer_distance 100
 set hold_repair_margin 0.1
+# The pattern memories share their write data, mask and address drivers, so a delay cell at each macro pin costs
+# eight where repair's one at the driver serves them all: 1,704 of them at the tree stage crowded the bus channel
+# beside the second column (585 global-route overflow in run r18). Macro hold is left to repair_timing here.
+set macro_hold_at_pins 0
 set clock_leaf_reach 100
 
 # routing

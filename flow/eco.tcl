@@ -92,10 +92,304 @@ proc design_is_routed {args} {
   return 0
 }
 est::set_parasitics_src placement
+
+# Wire model of changed nets
+# The layers' capacitance is fitted to global routes, whose detours a placement estimate leaves out. On the routed
+# site the extraction read 1.17 times the placement estimate's wire capacitance over 400 two- and three-pin nets
+# longer than 150 um (run r17), so changed nets are estimated with that much more.
+set eco_wire_scale 1.17
 foreach timing_corner $corners {
-  set_wire_rc -signal -layers {Metal2 Metal3} -corner $timing_corner
-  set_wire_rc -clock -layers {Metal2 Metal3} -corner $timing_corner
+  set scene [sta::find_scene $timing_corner]
+  foreach {kind name} {signal signal clock clk} {
+    set_wire_rc -$kind -layers {Metal2 Metal3} -corner $timing_corner
+    set_wire_rc -$kind -corner $timing_corner -resistance [expr {[est::wire_${name}_resistance $scene] * 1e-9}] \
+      -capacitance [expr {[est::wire_${name}_capacitance $scene] * 1e6 * $eco_wire_scale}]
+  }
+  puts "ECO wire model, $timing_corner: [est::wire_signal_resistance $scene] ohm/m,\
+    [est::wire_signal_capacitance $scene] F/m"
 }
+
+# Weak drivers on long wires
+# Setup misses on the routed site end in single-strength cells that have no larger size (sg13g2_nand4_1,
+# sg13g2_o21ai_1) driving long wires at 0.4 to 1.4 ns of slew, and repair's own buffers stood mid-wire (run r17).
+# The slowest such stage of each missing path gets a strong buffer beside its driver, kept only if the endpoint's
+# slack grows. The step follows repair_timing: run ahead of it, it left the timer's levels stale and the repair
+# stopped (STA-2300).
+proc stage_buffer {driver prefix} {
+  foreach iterm [[$driver getNet] getITerms] {
+    if {[string match "${prefix}*" [[$iterm getInst] getName]]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# Cells destroyed through odb left the timer's levels stale, and the next repair stopped (STA-2300), so the
+# buffer is taken out by remove_buffers. Given no cell, that command strips every buffer in the design.
+proc undo_stage_buffer {buffer} {
+  set cells [get_cells -quiet [$buffer getName]]
+  if {[llength $cells] != 1} {
+    error "slow stage buffer [$buffer getName] not found for removal"
+  }
+  remove_buffers $cells
+}
+
+set slow_stage_count 0
+proc buffer_slow_stages {setup_margin slew_limit buffer_cell} {
+  set block [ord::get_db_block]
+  set treated {}
+  set kept 0
+  set undone 0
+  for {set round 1} {$round <= 3} {incr round} {
+    set inserted 0
+    # The paths are read out before any edit, since an edit invalidates them.
+    set stages {}
+    foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
+                    -slack_max $setup_margin -unique_paths_to_endpoint] {
+      set endpoint [get_full_name [get_property $path endpoint]]
+      set driver ""
+      set worst_slew $slew_limit
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} {
+          continue
+        }
+        set iterm [$block findITerm [get_full_name $pin]]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getName] in $treated} {
+          continue
+        }
+        set slew [get_property $pin slew_max]
+        if {$slew > $worst_slew} {
+          set worst_slew $slew
+          set driver [get_full_name $pin]
+        }
+      }
+      if {$driver ne ""} {
+        lappend stages [list $endpoint $driver $worst_slew]
+      }
+    }
+    foreach stage $stages {
+      lassign $stage endpoint driver_name worst_slew
+      set driver [$block findITerm $driver_name]
+      if {[[$driver getNet] getName] in $treated} {
+        continue
+      }
+      set slack_before [get_property [get_pins $endpoint] slack_max]
+      if {$slack_before >= $setup_margin} {
+        continue
+      }
+      lappend treated [[$driver getNet] getName]
+      set prefix slow_stage_[incr ::slow_stage_count]_
+      lassign [[$driver getInst] getLocation] x y
+      insert_buffer -net [get_nets [[$driver getNet] getName]] -buffer_cell $buffer_cell \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name $prefix -net_name slow_stage_net_${::slow_stage_count}_
+      set buffer [stage_buffer $driver $prefix]
+      if {$buffer eq ""} {
+        error "slow stage at [[$driver getInst] getName]: inserted buffer not found"
+      }
+      lappend treated [[[$buffer findITerm X] getNet] getName] [[$driver getNet] getName]
+      set slack_after [get_property [get_pins $endpoint] slack_max]
+      set line "Slow stage [[$driver getInst] getName]/[[$driver getMTerm] getName] ([format %.3f $worst_slew] ns):\
+        $endpoint [format %.3f $slack_before] -> [format %.3f $slack_after] ns"
+      if {$slack_after > $slack_before} {
+        incr kept
+        incr inserted
+        puts $line
+      } else {
+        undo_stage_buffer $buffer
+        incr undone
+        puts "$line, undone"
+      }
+    }
+    if {$inserted == 0} {
+      break
+    }
+  }
+  puts "Slow stages: $kept buffers kept, $undone undone"
+}
+
+# Clock gates moved by slack
+# The tree builder balances gated branches coarsely. At the top it put the pipeline gate's copies behind chains of up
+# to 30 delay buffers, and the copy that clocks the second macro column came 0.8 to 1.2 ns after the others, so the
+# macros' read paths (6.8 ns of access at the slow corner) missed setup by 0.62 ns (run r18). At the site, the
+# configuration registers behind gate _31503_ are clocked 0.46 ns before the register that the port budgets count
+# from, and the input paths into them miss (run r17). A gate that clocks the start of a missing path may take its
+# clock from an earlier net of the buffer chain above it, and a gate that clocks the end of one may get up to five
+# buffers ahead of its clock pin. Each choice is kept only if the total setup slack grows, the worst setup slack
+# does not fall and the worst hold slack stays above the floor, which the hold repair below then restores.
+proc chain_nets_above {net levels} {
+  set nets {}
+  for {set level 0} {$level < $levels} {incr level} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+    if {$net eq "NULL"} {
+      break
+    }
+    lappend nets $net
+  }
+  return $nets
+}
+
+proc timing_figures {} {
+  return [list [sta::total_negative_slack_cmd max] [sta::worst_slack_cmd max] [sta::worst_slack_cmd min]]
+}
+
+# Gates that clock the start of a path that misses setup, found through the buffers above each start's clock pin
+proc launching_gates {paths} {
+  set gates {}
+  foreach path [find_timing_paths -path_delay max -group_path_count $paths -endpoint_path_count 1 -slack_max 0] {
+    set start [get_property $path startpoint]
+    if {[get_property $start is_port]} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $start]]
+    set net ""
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getName] in {CLK A_CLK B_CLK}} {
+        set net [$iterm getNet]
+        break
+      }
+    }
+    for {set level 0} {$net ne "" && $net ne "NULL" && $level < 12} {incr level} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        break
+      }
+      set cell [$driver getInst]
+      if {[[$cell getMaster] getName] eq $::clock_gate_cell} {
+        if {$cell ni $gates} {
+          lappend gates $cell
+        }
+        break
+      }
+      if {![string match sg13g2_buf_* [[$cell getMaster] getName]]} {
+        break
+      }
+      set net [[$cell findITerm A] getNet]
+    }
+  }
+  return $gates
+}
+
+proc retap_clock_gates {levels hold_floor} {
+  set moved 0
+  set gates [launching_gates 500]
+  puts "Clock gates ahead of setup misses: [llength $gates]"
+  foreach gate $gates {
+    set pin [$gate findITerm CLK]
+    set home [$pin getNet]
+    lassign [timing_figures] best_tns setup_before hold_before
+    if {$setup_before >= 0} {
+      break
+    }
+    set best $home
+    foreach net [chain_nets_above $home $levels] {
+      $pin disconnect
+      $pin connect $net
+      lassign [timing_figures] tns setup hold
+      if {$tns > $best_tns && $setup >= $setup_before && $hold >= min($hold_before, $hold_floor)} {
+        set best_tns $tns
+        set best $net
+      }
+    }
+    $pin disconnect
+    $pin connect $best
+    if {$best ne $home} {
+      incr moved
+      lassign [timing_figures] tns setup hold
+      puts "Clock gate [$gate getName]: clock from [$home getName] to [$best getName], setup\
+        [format %.3f [expr {$setup_before * 1e9}]] -> [format %.3f [expr {$setup * 1e9}]] ns, tns\
+        [format %.2f [expr {$tns * 1e9}]] ns, hold [format %.3f [expr {$hold * 1e9}]] ns"
+    }
+  }
+  puts "Clock gates re-tapped: $moved"
+}
+
+
+# Gates that clock the end of a path that misses setup
+proc capturing_gates {paths} {
+  set gates {}
+  set names {}
+  foreach path [find_timing_paths -path_delay max -group_path_count $paths -endpoint_path_count 1 -slack_max 0] {
+    set end [get_property $path endpoint]
+    if {[get_property $end is_port]} {
+      continue
+    }
+    set pin [get_pins -quiet -of_objects [get_cells -of_objects $end] -filter "lib_pin_name==CLK"]
+    for {set level 0} {[llength $pin] == 1 && $level < 12} {incr level} {
+      set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+      if {[llength $driver] != 1} {
+        break
+      }
+      set cell [get_cells -of_objects $driver]
+      set master [get_property $cell ref_name]
+      if {$master eq $::clock_gate_cell} {
+        if {[get_full_name $cell] ni $names} {
+          lappend names [get_full_name $cell]
+          lappend gates $cell
+        }
+        break
+      }
+      if {![string match sg13g2_buf_* $master]} {
+        break
+      }
+      set pin [get_pins -of_objects $cell -filter "lib_pin_name==A"]
+    }
+  }
+  return $gates
+}
+
+proc clock_pin_driver {pin} {
+  return [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]]
+}
+
+proc delay_capture_gates {buffers buffer_cell hold_floor} {
+  set delayed 0
+  set gates [capturing_gates 500]
+  puts "Clock gates behind setup misses: [llength $gates]"
+  foreach gate $gates {
+    lassign [timing_figures] best_tns setup_before hold_before
+    if {$setup_before >= 0} {
+      break
+    }
+    set pin [get_pins -of_objects $gate -filter "lib_pin_name==CLK"]
+    set added {}
+    set best 0
+    for {set count 1} {$count <= $buffers} {incr count} {
+      insert_buffer -load_pins $pin -buffer_cell $buffer_cell -buffer_name capture_delay_ \
+        -net_name capture_delay_net_
+      lappend added [get_full_name [clock_pin_driver $pin]]
+      lassign [timing_figures] tns setup hold
+      if {$tns > $best_tns && $setup >= $setup_before && $hold >= min($hold_before, $hold_floor)} {
+        set best_tns $tns
+        set best $count
+      }
+    }
+    # The buffers past the best count come out again, nearest the gate first.
+    for {set count $buffers} {$count > $best} {incr count -1} {
+      set cells [get_cells -quiet [clock_pin_driver $pin]]
+      if {[llength $cells] != 1 || [get_full_name $cells] ne [lindex $added [expr {$count - 1}]]} {
+        error "capture delay buffer [lindex $added [expr {$count - 1}]] not found for removal"
+      }
+      remove_buffers $cells
+    }
+    if {$best > 0} {
+      incr delayed
+      lassign [timing_figures] tns setup hold
+      puts "Clock gate [get_full_name $gate]: $best buffers ahead of its clock pin, setup\
+        [format %.3f [expr {$setup_before * 1e9}]] -> [format %.3f [expr {$setup * 1e9}]] ns, tns\
+        [format %.2f [expr {$tns * 1e9}]] ns, hold [format %.3f [expr {$hold * 1e9}]] ns"
+    }
+  }
+  puts "Clock gates delayed: $delayed"
+}
+
+retap_clock_gates 30 -0.3e-9
+delay_capture_gates 5 sg13g2_buf_8 -0.3e-9
 
 # Electrical repair without the antenna diodes
 # The timer counts a diode as a load, which sign-off sets aside, so nets with eight gates and a diode read as fanout
@@ -119,6 +413,8 @@ foreach {iterm net} $diode_pins {
 
 set eco_setup_margin 0.05
 repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp
+buffer_slow_stages $eco_setup_margin 0.3 sg13g2_buf_8
+
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
 rename design_is_routed {}
 rename design_is_routed_checked design_is_routed

@@ -173,7 +173,13 @@ proc repair_hold_in_modes {parasitics hold_margin setup_margin} {
 # A macro's hold requirement is long (0.10 to 0.46 ns at the fast corner), and repair_timing puts its delay cell
 # at the driver, where it can also slow the driver's other loads. Each macro input that misses hold gets its delay
 # cell beside the macro pin instead, when the pin's setup slack can take it.
+if {![info exists macro_hold_at_pins]} {
+  set macro_hold_at_pins 1
+}
 proc repair_macro_hold {hold_margin setup_margin parasitics} {
+  if {!$::macro_hold_at_pins} {
+    return
+  }
   set block [ord::get_db_block]
   set added 0
   for {set round 1} {$round <= 4} {incr round} {
