@@ -474,6 +474,50 @@ proc site_reset_ahead_of_holds {} {
   return $copies
 }
 
+# Hold delay cells on long wires
+# Hold repair puts its delay cell at the driver, and its weak output then drives the whole net. On the routed top of
+# run r18, 66 of the 80 worst setup paths passed through such cells, the worst an sg13g2_dlygate4sd3_1 driving
+# 0.50 pF at 3.14 ns, on a net that runs along the bus channel. A delay cell whose net spans more than
+# hold_cell_reach um (half perimeter of its pins) gets a buf_8 beside it, which takes the wire: the cell's own
+# delay is kept for hold, and the wire is driven by a strong output.
+set hold_cell_reach 150
+proc hold_cells_off_long_wires {} {
+  set block [ord::get_db_block]
+  set long {}
+  foreach inst [$block getInsts] {
+    if {![hold_cell $inst]} {
+      continue
+    }
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      lassign [pin_point $iterm] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    if {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0] > $::hold_cell_reach * 1000} {
+      lappend long [list $inst $net]
+    }
+  }
+  set count 0
+  foreach entry $long {
+    lassign $entry inst net
+    lassign [$inst getLocation] x y
+    insert_buffer -net [get_nets [$net getName]] -buffer_cell sg13g2_buf_8 \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name hold_drive_${count}_ -net_name hold_drive_net_${count}_
+    incr count
+  }
+  puts "Hold delay cells on long wires, buffered: $count"
+  return $count
+}
+
 # Hooks
 
 proc hook_post_global_place {} {
@@ -519,6 +563,7 @@ proc hook_pre_global_route {} {
 proc hook_post_route_repair {} {
   global_route -start_incremental
   site_reset_ahead_of_holds
+  hold_cells_off_long_wires
   global_connect
   detailed_placement {*}$::detail_place_args
   global_route -end_incremental {*}$::global_route_incremental_args

@@ -1,11 +1,15 @@
 # Flow settings of donghae_seq from the clock tree on, by stage
 
 # clock tree
-set cts_buffers {sg13g2_buf_4 sg13g2_buf_8}
+# The top's registers spread along the whole die, and at a buffer every 100 um its tree reached a mean arrival of
+# 4.36 ns at the slow corner, with chains of up to six buf_8 on each branch. With buf_8 and buf_16 every 250 um the
+# mean fell to 3.88 ns and the tree stage's hold cells from 1,604 to 1,483, with the same worst setup (a trial of
+# run r19 at the tree stage).
+set cts_buffers {sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer sg13g2_buf_16
 set cts_cluster_size 8
 set cts_cluster_diameter 60
-set cts_buffer_distance 100
+set cts_buffer_distance 250
 set hold_repair_margin 0.1
 # The pattern memories share their write data, mask and address drivers, so a delay cell at each macro pin costs
 # eight where repair's one at the driver serves them all: 1,704 of them at the tree stage crowded the bus channel
