@@ -479,10 +479,12 @@ proc site_reset_ahead_of_holds {} {
 # run r18, 66 of the 80 worst setup paths passed through such cells, the worst an sg13g2_dlygate4sd3_1 driving
 # 0.50 pF at 3.14 ns, on a net that runs along the bus channel. A delay cell whose net spans more than
 # hold_cell_reach um (half perimeter of its pins) gets a buf_8 beside it, which takes the wire: the cell's own
-# delay is kept for hold, and the wire is driven by a strong output.
+# delay is kept for hold, and the wire is driven by a strong output. The buffers are made through odb, since
+# insert_buffer took about ten seconds a cell with the global router's incremental state open.
 set hold_cell_reach 150
 proc hold_cells_off_long_wires {} {
   set block [ord::get_db_block]
+  set ::top_blocked_boxes [blocked_boxes]
   set long {}
   foreach inst [$block getInsts] {
     if {![hold_cell $inst]} {
@@ -508,10 +510,14 @@ proc hold_cells_off_long_wires {} {
   set count 0
   foreach entry $long {
     lassign $entry inst net
-    lassign [$inst getLocation] x y
-    insert_buffer -net [get_nets [$net getName]] -buffer_cell sg13g2_buf_8 \
-      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-      -buffer_name hold_drive_${count}_ -net_name hold_drive_net_${count}_
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    lassign [pin_point [$inst findITerm X]] x y
+    set buffer [add_buffer sg13g2_buf_8 hold_drive_$count $x $y $net $loads]
     incr count
   }
   puts "Hold delay cells on long wires, buffered: $count"
@@ -563,8 +569,17 @@ proc hook_pre_global_route {} {
 proc hook_post_route_repair {} {
   global_route -start_incremental
   site_reset_ahead_of_holds
-  hold_cells_off_long_wires
+  set hold_drives [hold_cells_off_long_wires]
   global_connect
   detailed_placement {*}$::detail_place_args
   global_route -end_incremental {*}$::global_route_incremental_args
+  # A delay cell that no longer drives the wire is faster, so hold is repaired once more behind the new buffers
+  # (on the tree-stage database of run r19 the buffers took the worst hold from +0.09 to -0.10 ns).
+  if {$hold_drives > 0} {
+    estimate_parasitics -global_routing
+    repair_timing -hold -hold_margin $::hold_repair_margin -setup_margin $::route_setup_margin
+    global_route -start_incremental
+    detailed_placement {*}$::detail_place_args
+    global_route -end_incremental {*}$::global_route_incremental_args
+  }
 }

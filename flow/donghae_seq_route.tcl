@@ -10,6 +10,14 @@ set cts_root_buffer sg13g2_buf_16
 set cts_cluster_size 8
 set cts_cluster_diameter 60
 set cts_buffer_distance 250
+# The tree builder balances each gated branch against the deepest one with chains of delay buffers: 258 of them,
+# up to 18 in a row ahead of a pipeline gate copy, and a pattern memory clocked 1.44 ns after the register that
+# takes its read data. Without that balance the mean arrival fell to 2.72 ns, and after repair at global route
+# setup was -0.066 ns (TNS -0.1 ns) against -0.832 ns (TNS -26.8 ns), and shift hold -0.14 against -0.74 ns. It
+# costs hold cells at the site pins, whose registers now take the clock 1.6 to 2.0 ns after the top's (349 against
+# 138 at the tree), and global route ended with 275 overflowed tracks against 111, in the same two places of the
+# bus channel (trials of run r19 on provisional site views).
+set cts_macro_args {-no_insertion_delay}
 set hold_repair_margin 0.1
 # The pattern memories share their write data, mask and address drivers, so a delay cell at each macro pin costs
 # eight where repair's one at the driver serves them all: 1,704 of them at the tree stage crowded the bus channel
