@@ -241,16 +241,16 @@ the clock that samples it.
 Status
 ======
 
-The block is not signed off. The last whole sign-off runs are the top's run r09, on the site of run r07, and the
-site's own run r16, which has not yet been built into a top. The views in ``build/handoff`` come from the r09 top
-and the r07 site until the top is rebuilt on r16. DRC and LVS are clean at both levels with no waiver. The table
-lists what is open, and the drop of each chip rail as the hand-off measures it.
+The block is not signed off. The site, ``seq_site``, is: run r19 gave SIGNOFF PASS in func, standby and shift at
+all three corners (setup +0.083 ns, hold +0.061 ns, clock-pin slew 113 ps, port registers 0.467 ns, ``VDD`` drop
+0.411%), with DRC and LVS clean and no waiver. The top's last whole sign-off run is r09, on the site of run r07, and
+the top has not yet been signed off on the r19 site. No hand-off views were built from the r19 site, and the views
+of r09 were not kept on the present machine; ``make handoff`` builds them once both final databases exist. The
+table lists what is open at the top, and the drop of each chip rail as the hand-off last measured it.
 
 =============================  ==============================================================  =============
 Item                           Figure                                                          Measured by
 =============================  ==============================================================  =============
-Site setup                     -0.302 ns at the slow corner on an input-budget path; hold,     sign-off, r16
-                               clock-pin slew and slew pass
 Top setup and recovery         -1.242 ns setup, -0.303 ns recovery at the slow corner          sign-off, r09
 Top shift hold                 -0.199 ns slow (4 scan links), -0.169 ns fast (20 links)        sign-off, r09
 Top port registers             up to 0.532 ns from the mean arrival (limit 0.5 ns)             sign-off, r09
@@ -258,7 +258,7 @@ Top clock-pin slew             395 ps at the typical corner                     
 Top slew and capacitance       26 slew pins and 37 capacitance pins at the slow corner         sign-off, r09
 Top antenna                    2 nets over the ratio on Metal3                                 sign-off, r09
 Top ``VDD`` drop               0.619% in the workload's window (limit 0.6%)                    sign-off, r09
-Top level check                open while the site's own run is not a pass                     sign-off, r09
+Top level check                open until the top is rebuilt on the r19 site and signed off    sign-off, r09
 Flat timing                    setup -1.337 ns, hold -0.062 ns (func) and -0.296 ns (shift)    own check, r09
 Drop of ``VDD``                1.01% at 1.25 times full-load power (limit 2%)                  hand-off, r09
 Drop of ``VDD_SITE``           2.08% at 1.25 times full-load power (limit 2%)                  hand-off, r09
@@ -268,8 +268,8 @@ Drop of ``VSS``                1.87% at 1.25 times full-load power (limit 2%)   
 The hand-off's rail figures were taken from sign-off runs that averaged power over the whole workload run, loading
 and idle time included, scaled by the ratio of each domain's full-load power (the project's own power run on the
 idle-ratio check's dump) to that average. Sign-off now measures power and drop in the workload's sustained window,
-where the site's drop passes at 29.1 mW and the top's ``VDD`` reads 0.619%, so the scaling is close to one on the
-next run. ``build/handoff/ir/ir_summary.txt`` gives every term.
+where the site's drop passes at 31.1 mW (r19) and the top's ``VDD`` read 0.619% (r09), so the scaling is close to
+one on the next run. ``build/handoff/ir/ir_summary.txt`` gives every term.
 
 The r09 GDS holds every shape of the leaf cells that the top and the sites share twice, on the same spots, because
 the site's GDS was read after the kit's cell layouts. The geometry is unchanged, and the file passed DRC and LVS as

@@ -262,3 +262,33 @@ given). Area is the standard-cell area, macros left out.
      - 0
      -
      - ``r16_site_closure.rst``
+   * - r17
+     - seq_site
+     - ECO stage on r16's routed database, five attempts (flow's extraction); sign-off met setup (report lost)
+     - -0.056
+     - -0.11
+     - +0.027 (fast)
+     -
+     - 0
+     -
+     - ``r17_site_eco.rst``
+   * - r18
+     - donghae_seq
+     - routed on the r16 site's views, before its ECO (flow's extraction; not signed off)
+     - -2.084
+     - -85.8
+     -
+     - 102
+     - 0
+     -
+     - ``r18_top_on_r16_site.rst``
+   * - r19
+     - seq_site
+     - rebuilt from synthesis on a new machine, ECO, sign-off: SIGNOFF PASS
+     - +0.083
+     - 0
+     - +0.061
+     - 0
+     - 0
+     - 590,270
+     - ``r19_clean_rebuild.rst``
