@@ -53,9 +53,9 @@ Attempts
 
 The wire model of changed nets comes from a measurement on this database. Over the first 400 of its 720 two- and
 three-pin nets longer than 150 um, the extraction read 1.17 times the wire capacitance of the placement estimate
-(28.04 against 23.98 pF at the slow corner), because the layer capacitance is fitted to global routes and a placement estimate has no detours.
-Resizing a cell keeps a net's extracted parasitics, and any change of its pins drops them, so every net that the
-repair touches is estimated.
+(28.04 against 23.98 pF at the slow corner), because the layer capacitance is fitted to global routes and a
+placement estimate has no detours. Resizing a cell keeps a net's extracted parasitics, and any change of its pins
+drops them, so every net that the repair touches is estimated.
 
 .. code-block:: text
 
@@ -71,10 +71,10 @@ Result
 ======
 
 Attempt e went on through the final stage, the GDS and the views. Its first sign-off run (``signoff run
-signoff/seq_site.toml -j 8``), stopped before it ended, had passed every check that had reported except slack,
-whose only failure was that nothing failed under the pending row for the site's setup: sign-off met setup. The row was taken out of ``signoff/pending``
-and a second run with ``--record`` was started, but the machine was replaced before it ended and its report was
-lost, with every database of this run.
+signoff/seq_site.toml -j 8``), stopped before it ended, had passed every check that had reported except slack, whose
+only failure was that nothing failed under the pending row for the site's setup: sign-off met setup. The row was
+taken out of ``signoff/pending`` and a second run with ``--record`` was started, but the machine was replaced before
+it ended and its report was lost, with every database of this run.
 
 The site was then rebuilt from synthesis on the new machine with the same files (run r19), and its ECO stage gave
 attempt e's figures again (``runs/r19_clean_rebuild.rst``).

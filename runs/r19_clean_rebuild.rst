@@ -3,8 +3,9 @@ r19: both levels rebuilt on a new machine, and the top's tree
 ==========================================================
 
 The machine was replaced, and with it every build result, so this run rebuilt ``seq_site`` from synthesis with
-``make abstract`` and ``make LEVEL=seq_site gds`` on the committed flow of commit ``48037ac`` (r16's chain with
-r17's ECO stage), eight detailed-router threads, and signed it off. The top was studied at the tree stage on
+``make abstract`` and ``make LEVEL=seq_site gds``, with the site's flow files as at commit ``48037ac`` (r16's chain
+with r17's ECO stage; its final stage ran at ``d5c4f4c``, which changed only the top's files), eight detailed-router
+threads, and signed it off. The top was studied at the tree stage on
 provisional site views, changed, and rebuilt on the final ones.
 
 The site's chain repeats
@@ -104,16 +105,16 @@ Arrivals are ``arrival_max_rise`` at the registers' clock pins, with the flow's 
      - 1,796
      - -0.154 (10) / -0.15
 
-The delay buffers are the tree builder's balance of the gated branches. In A, the pattern memory
-``u_bank0_col1`` takes its clock at 4.48 ns, behind 18 ``sg13g2_buf_16`` ahead of the pipeline gate's second copy
-and 7 more after it, while the register that captures its read data takes the clock at 3.04 ns: the read path
-starts 1.44 ns late, where the plan (Clocking) allows the memories up to 0.5 ns early. The worst hold before
-repair is at the memories' write data (-1.46 ns at ``u_bank1_col1`` ``A_DIN``) in the base and A. On that pin in A,
-after repair, the loader's register takes the clock 0.32 ns before the memory at the fast corner, the memory's
-hold time is 0.34 ns, and three ``sg13g2_dlygate4sd3_1`` make up the difference. Without the balance (C), setup nearly closes at the
-tree, and the worst hold moves to the site inputs (-1.569 ns at ``u_site0/start``): the site pins take the clock
-at 1.89 to 2.32 ns and the site's registers 2.43 ns after that, about 1.6 to 2.0 ns after the top's mean. Of C's
-hold cells, 349 stand at site pins (138 in A).
+The delay buffers are the tree builder's balance of the gated branches. In A, the pattern memory ``u_bank0_col1``
+takes its clock at 4.48 ns, behind 18 ``sg13g2_buf_16`` ahead of the pipeline gate's second copy and 7 more after
+it, while the register that captures its read data takes the clock at 3.04 ns: the read path starts 1.44 ns late,
+where the plan (Clocking) allows the memories up to 0.5 ns early. The worst hold before repair is at the memories'
+write data (-1.46 ns at ``u_bank1_col1`` ``A_DIN``) in the base and A. On that pin in A, after repair, the loader's
+register takes the clock 0.32 ns before the memory at the fast corner, the memory's hold time is 0.34 ns, and three
+``sg13g2_dlygate4sd3_1`` make up the difference. Without the balance (C), setup nearly closes at the tree, and the
+worst hold moves to the site inputs (-1.569 ns at ``u_site0/start``): the site pins take the clock at 1.89 to 2.32
+ns and the site's registers 2.43 ns after that, about 1.6 to 2.0 ns after the top's mean. Of C's hold cells, 349
+stand at site pins (138 in A).
 
 The site pins in the base took the clock at 2.29 to 2.77 ns, 1.6 to 2.1 ns before the top's mean, so the site's
 registers met the top's within about 0.5 ns there.
@@ -162,6 +163,22 @@ from the floorplan once the site's views were written, beside the site's sign-of
 
    7_cts     wns -0.07  tns -0.13  worst hold +0.09; 824, 115 and 5 hold cells (func, shift, func again)
    8_groute  first global route: overflow 202; before repair wns -1.23, tns -27.39
+             repair_design: 414 slew and 207 capacitance misses, 651 buffers in 420 nets
+             setup repair to wns -0.409 (6 endpoints); hold: 732 endpoints in func, shift left at -0.099 ns
+             (_10156_/SCD); func setup after the modes -0.394 ns (5 endpoints)
+             hook: 427 delay cells on long wires buffered, hold repaired again (35 endpoints, 2 cells)
+             end of stage: wns -0.94, tns -5.49, worst hold -0.21; overflow 328 after the last incremental route;
+             18 electrical misses, the worst a slew of 4.80 ns at antenna diode ANTENNA_9/A; 4,547 s
+
+The stage ended 0.55 ns worse than its own repair had left it. Its worst path at the end starts in ``u_site3``:
+``cfg_rdata[2]`` leaves the site 5.51 ns after its clock pin, which takes the clock at 1.89 ns, as early as the
+capturing register ``_09924_`` (1.89 ns after its edge); the clamp ``sg13g2_and2_2`` drives 0.21 pF and an
+``sg13g2_o21ai_1`` reaches the register's ``D`` at 1.73 ns of slew. The site's registers take the clock about
+2.6 ns after its pin (its mean arrival in sign-off), so the site's outputs start about that much later than the
+port budgets assume, which count both levels from the same mean arrival. Without the tree builder's balance the
+top's mean arrival moved 1.6 ns earlier and the site pins only about 0.4 ns (trials base and C). What moved the
+figure from -0.394 to -0.94 ns between the repair and the end of the stage (the 427 buffers, the antenna diodes or
+the incremental routes) was not separated.
 
 TOP_STAGES
 
