@@ -292,3 +292,14 @@ given). Area is the standard-cell area, macros left out.
      - 0
      - 590,270
      - ``r19_clean_rebuild.rst``
+   * - r19
+     - donghae_seq
+     - tree without the builder's balance, on the r19 site: routed before its antenna rounds (flow's extraction;
+       not signed off)
+     - -1.627
+     - -36.4
+     - -0.157 (fast)
+     - 328
+     - 0
+     -
+     - ``r19_clean_rebuild.rst``

@@ -180,12 +180,36 @@ top's mean arrival moved 1.6 ns earlier and the site pins only about 0.4 ns (tri
 figure from -0.394 to -0.94 ns between the repair and the end of the stage (the 427 buffers, the antenna diodes or
 the incremental routes) was not separated.
 
-TOP_STAGES
+Detailed route and its timing
+-----------------------------
+
+On 14 threads the router reached 0 violations after 11 iterations (18,855 at the first), 54 minutes after the stage
+began, and wrote ``9_route_before_antennas.odb``. The first antenna round found 71 nets over the ratio (r18: 54) and
+was still routing its diodes about 35 minutes later, when the run was stopped; the
+stage never wrote ``9_route.odb``, so neither the ECO nor the final stage ran.
+
+The routed database before the antenna rounds went through the ECO stage's own extraction and timing sessions
+(``flow/eco_extract.tcl`` and ``flow/eco_timing.tcl``, by hand, func only):
+
+.. code-block:: text
+
+   corner     setup      hold setup_tns  hold_tns
+   slow      -1.627    -0.090   -36.367    -0.090
+   fast       2.390    -0.157     0.000    -0.308
+   slew_pins 11   capacitance_pins 5   fanout_pins 4
+
+   r18 at the same point: setup -2.084 ns, TNS -85.8 ns; 49 slew and 14 capacitance pins
+
+The worst path is the global-route stage's: ``u_site3/cfg_rdata[2]`` into ``_09924_``. Of the 20 worst paths of the
+vector clock, 16 start in a site (10 in ``u_site0``, 6 in ``u_site3``). The misses are now mostly where the sites'
+late registers meet the top's early ones, which the top's tree must settle, as the plan (Clocking) asks, by
+balancing to the sites' own leaves.
 
 Wall times
 ==========
 
-On this machine, with the thread counts pinned in the Makefile (four for the stages, eight for the site's router):
+On this machine, with the thread counts pinned in the Makefile (four for the stages, eight for the site's router and
+14 for the top's):
 
 .. code-block:: text
 
@@ -194,4 +218,14 @@ On this machine, with the thread counts pinned in the Makefile (four for the sta
               7_abstract_slow 23 s   7_abstract_typ 21 s   7_abstract_fast 22 s   gds 11 s
               sign-off 2,104 s (beside the top's flow)
    donghae_seq  1_synth 6 s   2_floorplan 2 s   3_scan 0 s   4_pdn 38 s   5_gplace 113 s   6_dplace 10 s
-              7_cts 120 s   TOP_TIMES
+              7_cts 120 s   8_groute 4,547 s   9_route: detailed route 54 min (14 threads), stopped in its first
+              antenna round
+
+Not done or not checked
+=======================
+
+- The top was not signed off, and its ECO and final stages did not run; its figures above are the flow's own.
+- The provisional site views served only the trials; the trials' figures are not the rebuilt top's.
+- What moved the top's figure within its global-route stage was not separated, and the site clocks were not moved.
+- Flat timing, the scan and standby simulations, the idle ratio, the UPF check, the top's IR maps and the hand-off
+  need the top's final netlist and sign-off parasitics, and did not run.

@@ -20,23 +20,23 @@ signoff/seq_site.toml` gave **SIGNOFF PASS** (29 checks passed; frozen, rebuilt,
 applicable), recorded in [runs/signoff.csv](runs/signoff.csv). The top, `donghae_seq`, is not signed off, and
 release 1.0 has not been made. The top's last whole sign-off run is r09 (flow of commit `39cbb8c`, on the older r07
 site); its rows in [signoff/pending](signoff/pending) are r09's figures. Since then the top has been routed on the
-r16 site without sign-off (r18), and run r19 changed its clock tree and rebuilt it on the r19 site
-([runs/r19_clean_rebuild.rst](runs/r19_clean_rebuild.rst)), as far as its record says.
+r16 site without sign-off (r18), and run r19 changed its clock tree and routed it on the r19 site to 0 violations,
+without its antenna rounds, ECO, final stage or sign-off ([runs/r19_clean_rebuild.rst](runs/r19_clean_rebuild.rst)).
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
-| Vector clock, slow corner, 5% OCV, 0.26 ns uncertainty, extracted | 8.574 ns, no negative slack | site: setup +0.083 ns, hold +0.061 ns (fast), recovery +1.372 ns, in func, standby and shift; top (r09): setup -1.242 ns (62 endpoints), recovery -0.303 ns, shift hold -0.199 ns; top (r18, routed on the r16 site, flow's extraction before its ECO, not signed off): setup -2.084 ns | r19, r09, r18 |
+| Vector clock, slow corner, 5% OCV, 0.26 ns uncertainty, extracted | 8.574 ns, no negative slack | site: setup +0.083 ns, hold +0.061 ns (fast), recovery +1.372 ns, in func, standby and shift; top (r09): setup -1.242 ns (62 endpoints), recovery -0.303 ns, shift hold -0.199 ns; top routed on the r16 and r19 sites, flow's extraction before any ECO, not signed off: setup -2.084 ns (r18), -1.627 ns and hold -0.157 ns (r19) | r19, r09, r18 |
 | Flow's routed timing against sign-off's | within a few percent of the path | within 18 ps on every endpoint at both corners, both levels, func and shift (r07 and r09 layouts); on the r19 site the flow read -0.056 ns where sign-off read +0.083 ns, the gap of the kit's Liberty against sign-off's copy | r11, r19 |
-| Detailed route | no violation | site 0 (antenna rounds 13, 2, 0 nets); top r09 0; top r18 0 | r19, r09, r18 |
+| Detailed route | no violation | site 0 (antenna rounds 13, 2, 0 nets); top r09 0; top r18 0; top r19 0 before its antenna rounds (71 nets in the first), which did not finish | r19, r09, r18 |
 | DRC and LVS | clean, no waiver | site clean, LVS matched; top (r09) clean: DRC 862 rules with no marker, LVS matched | r19, r09 |
 | Antenna | no net over the ratio | site 0; top r09 2 nets (742.6 and 252.0) | r19, r09 |
-| Global-route overflow, top | none | r12: 0; r18: 102 after repair; r19 trials on provisional site views: 111 and 275 after repair, beside the second macro column of strip B | r12, r18, r19 |
+| Global-route overflow, top | none | r12: 0; r18: 102 after repair; r19: 328 at the end of the stage (trials on provisional site views: 111 and 275), beside the second macro column of strip B | r12, r18, r19 |
 | Static IR drop, workload window | 1.0% site, 0.6% top | site VDD 0.411%, VSS 0.382% at 31.1 mW; top (r09 layout) VDD 0.619%, VDD_SITE and VSS pass; the r15 grid reads 0.455% on VDD in OpenROAD's analysis | r19, r09, r15 |
 | Utilisation in partitions, final layout | 52% | site 52.70% (cells 590,270 um2 and macros, `make utilisation`'s script); top 46.48% | r19, r09 |
 | Outline for 52% | 1.6:1, 40 um channels | site 954.24 x 1,823.64 um, die 4,056.96 x 2,535.60 um, both within the die-area goals | r07, r09 |
 | Port registers from the mean clock arrival | 0.5 ns with macros | site 0.467 ns; top r09 0.532 ns (6 of 414 over) | r19, r09 |
 | Clock-pin slew at typical | 150 ps | site 113 ps; top r09 395 ps; top r12 138 ps in the flow's report | r19, r09, r12 |
-| Slew and capacitance | the cells' limits | site passes; top r09 26 slew and 37 capacitance pins; top r18 49 slew and 14 capacitance pins before its ECO (flow's extraction) | r19, r09, r18 |
+| Slew and capacitance | the cells' limits | site passes; top r09 26 slew and 37 capacitance pins; top before any ECO (flow's extraction): r18 49 and 14, r19 11 and 5 | r19, r09, r18 |
 | Sustained vector rate (`bench_vector_rate_pct`) | 100% | 100%, RTL and synthesised netlists | bench, `+test=workload` |
 | Refill, miss to buffered line, no contention | at most 8 cycles | 6 (`REFILL_MAX`) | bench |
 | Planned cells (logic, no buffers) | 17,000 a site, 14,000 top | 18,624 site, 6,142 top | r01, synthesis |
@@ -76,7 +76,9 @@ Open, with figures in [signoff/pending](signoff/pending) where `signoff` judges 
   balance of the gated branches behind the top's 4.4 ns mean clock arrival and a pattern memory clocked 1.44 ns
   after its read-data register. Without that balance, a trial's setup after repair at global route read -0.066 ns
   against -0.832 ns, for more hold cells at the site pins and more overflow; the top's tree now goes without it,
-  and hold cells on long wires get a strong buffer.
+  and hold cells on long wires get a strong buffer. Routed on the r19 site, the top reads -1.627 ns (TNS -36.4)
+  before any ECO, and 16 of its 20 worst paths leave a site, whose registers take the clock about 2.6 ns after
+  its pin: the top's tree must now be balanced to the sites' own leaves, as the plan asks.
 - Top global route still overflows beside the second macro column of strip B and across the bus channel below it,
   in every run since r18; the floorplan there is the next fix.
 - Top IR: VDD 0.619% in the workload's window on r09; the r15 grid change is not yet through a sign-off run.
@@ -84,8 +86,9 @@ Open, with figures in [signoff/pending](signoff/pending) where `signoff` judges 
   netlist with it.
 - The release run: `make signoff` from a clean checkout has not been run end to end. Stage times measured on this
   machine in r19: site from synthesis to its views 2 h 26 min (detailed route 104 minutes on 8 threads, ECO 26
-  minutes), site sign-off 35 minutes beside the top's flow; the top's global-route stage about 75 minutes in r19's
-  trials. That is more than the 5.5 hours aimed at once the top's detailed route and sign-off are added.
+  minutes), site sign-off 35 minutes beside the top's flow; the top's global-route stage 76 minutes and its
+  detailed route 54 minutes on 14 threads before the antenna rounds, of which the first took over 35 minutes. That
+  is more than the 5.5 hours aimed at once the top's ECO and sign-off are added.
 - Three top mutants survive (argued equivalent; 92 shown equivalent by a proof script that is not kept), and one
   site mutant (106, argued equivalent). Top 90 needs 2^27 cycles of a counter and is not reached.
 
