@@ -184,12 +184,12 @@ Detailed route and its timing
 -----------------------------
 
 On 14 threads the router reached 0 violations after 11 iterations (18,855 at the first), 54 minutes after the stage
-began, and wrote ``9_route_before_antennas.odb``. The first antenna round found 71 nets over the ratio (r18: 54) and
-was still routing its diodes about 35 minutes later, when the run was stopped; the
+began, and wrote ``9_route_before_antennas.odb``. The first antenna round found 71 nets over the ratio (r18: 54)
+and took 34 minutes to route its diodes; the second found 11, and the run was stopped while it routed them. The
 stage never wrote ``9_route.odb``, so neither the ECO nor the final stage ran.
 
 The routed database before the antenna rounds went through the ECO stage's own extraction and timing sessions
-(``flow/eco_extract.tcl`` and ``flow/eco_timing.tcl``, by hand, func only):
+(``flow/eco_extract.tcl`` and ``flow/eco_timing.tcl``, run outside make, func only):
 
 .. code-block:: text
 

@@ -27,7 +27,7 @@ without its antenna rounds, ECO, final stage or sign-off ([runs/r19_clean_rebuil
 |---|---|---|---|
 | Vector clock, slow corner, 5% OCV, 0.26 ns uncertainty, extracted | 8.574 ns, no negative slack | site: setup +0.083 ns, hold +0.061 ns (fast), recovery +1.372 ns, in func, standby and shift; top (r09): setup -1.242 ns (62 endpoints), recovery -0.303 ns, shift hold -0.199 ns; top routed on the r16 and r19 sites, flow's extraction before any ECO, not signed off: setup -2.084 ns (r18), -1.627 ns and hold -0.157 ns (r19) | r19, r09, r18 |
 | Flow's routed timing against sign-off's | within a few percent of the path | within 18 ps on every endpoint at both corners, both levels, func and shift (r07 and r09 layouts); on the r19 site the flow read -0.056 ns where sign-off read +0.083 ns, the gap of the kit's Liberty against sign-off's copy | r11, r19 |
-| Detailed route | no violation | site 0 (antenna rounds 13, 2, 0 nets); top r09 0; top r18 0; top r19 0 before its antenna rounds (71 nets in the first), which did not finish | r19, r09, r18 |
+| Detailed route | no violation | site 0 (antenna rounds 13, 2, 0 nets); top r09 0; top r18 0; top r19 0 before its antenna rounds (71 nets in the first, 11 in the second), which did not finish | r19, r09, r18 |
 | DRC and LVS | clean, no waiver | site clean, LVS matched; top (r09) clean: DRC 862 rules with no marker, LVS matched | r19, r09 |
 | Antenna | no net over the ratio | site 0; top r09 2 nets (742.6 and 252.0) | r19, r09 |
 | Global-route overflow, top | none | r12: 0; r18: 102 after repair; r19: 328 at the end of the stage (trials on provisional site views: 111 and 275), beside the second macro column of strip B | r12, r18, r19 |
@@ -87,7 +87,7 @@ Open, with figures in [signoff/pending](signoff/pending) where `signoff` judges 
 - The release run: `make signoff` from a clean checkout has not been run end to end. Stage times measured on this
   machine in r19: site from synthesis to its views 2 h 26 min (detailed route 104 minutes on 8 threads, ECO 26
   minutes), site sign-off 35 minutes beside the top's flow; the top's global-route stage 76 minutes and its
-  detailed route 54 minutes on 14 threads before the antenna rounds, of which the first took over 35 minutes. That
+  detailed route 54 minutes on 14 threads before the antenna rounds, of which the first took 34 minutes. That
   is more than the 5.5 hours aimed at once the top's ECO and sign-off are added.
 - Three top mutants survive (argued equivalent; 92 shown equivalent by a proof script that is not kept), and one
   site mutant (106, argued equivalent). Top 90 needs 2^27 cycles of a counter and is not reached.
