@@ -60,7 +60,8 @@ SETTINGS := flow/kit.tcl flow/$(LEVEL).tcl
 LAYOUT_INPUTS := $(SETTINGS) flow/setup.tcl $(wildcard flow/$(LEVEL)_hooks.tcl)
 ROUTE_INPUTS = $(LAYOUT_INPUTS) flow/$(LEVEL)_route.tcl
 ifeq ($(LEVEL),donghae_seq)
-LAYOUT_INPUTS += $(SITE_VIEWS)/seq_site.lef $(SITE_VIEWS)/seq_site_slow.lib
+LAYOUT_INPUTS += $(SITE_VIEWS)/seq_site.lef $(SITE_VIEWS)/seq_site_slow.lib $(SITE_VIEWS)/seq_site_slow.arrival \
+  $(SITE_VIEWS)/seq_site_fast.arrival
 endif
 
 # Synthesis
@@ -174,7 +175,8 @@ $(SITE_VIEWS)/abstract.stamp: $(BUILD_DIR)/10_final.odb $(BUILD_DIR)/10_final.sp
   $(BUILD_DIR)/10_final_fast.spef flow/abstract.tcl $(SDC_INPUTS) $(ROUTE_INPUTS) FORCE
 	$(call content_stamp,$^)
 
-SITE_VIEW_FILES := $(SITE_VIEWS)/seq_site.lef $(foreach corner,slow typ fast,$(SITE_VIEWS)/seq_site_$(corner).lib)
+SITE_VIEW_FILES := $(SITE_VIEWS)/seq_site.lef \
+  $(foreach corner,slow typ fast,$(SITE_VIEWS)/seq_site_$(corner).lib $(SITE_VIEWS)/seq_site_$(corner).arrival)
 $(SITE_VIEW_FILES) &: $(SITE_VIEWS)/abstract.stamp
 	$(call run_stage,7_abstract_slow,CORNER=slow $(OPENROAD) flow/abstract.tcl)
 	$(call run_stage,7_abstract_typ,CORNER=typ $(OPENROAD) flow/abstract.tcl)

@@ -46,6 +46,14 @@ set_timing_derate -early 1.0
 set_timing_derate -late 1.0
 
 write_timing_model -library_name ${level}_$corner -cell_name $level $views/${level}_$corner.lib
+
+# Mean register clock arrival
+# The parent balances its tree so that its registers take the clock when this level's registers do on average, the
+# arrival that both levels' port budgets count from. The view's clock_tree_path arcs give only the earliest and the
+# latest register (2.37 and 3.19 ns at the slow corner in run r19), whose midpoint lies 0.17 ns past that mean.
+set arrival [open $views/${level}_$corner.arrival w]
+puts $arrival "clk_vec [format %.4f [mean_clock_arrival clk_vec]]"
+close $arrival
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/$level.lef
 }

@@ -524,6 +524,153 @@ proc hold_cells_off_long_wires {} {
   return $count
 }
 
+# Site clock lead
+# A site's registers take the clock 2.6 ns after its clk_vec pin on average at the slow corner (its view's mean, run
+# r19), and both levels' port budgets count from the same mean arrival, so the plan (Clocking) balances the top's
+# tree to the sites' leaves. The tree builder does that only through its delay-buffer balance of the gated branches,
+# which put a pattern memory 1.44 ns after its read-data register, and without it the routed top of run r19 clocked
+# the site pins with its own registers: 16 of its 20 worst paths left a site. Before the tree is built, every sink of
+# clk_vec except the sites' root gates, their enable registers and the test clock mux moves behind one buffer
+# (site_lead_0) at the centre of those sinks, so that the tree builder makes a short tree from the port to the root
+# gates and the top's own tree below that buffer. Its net's name ends in clk_vec, as the test clock mux's tap search
+# in the tree stage expects.
+set site_lead_buffer sg13g2_buf_16
+proc site_lead_sinks {net} {
+  set early {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ni $::block_masters} {
+      continue
+    }
+    set driver [[[$inst findITerm clk_vec] getNet] getFirstOutput]
+    if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne $::clock_gate_cell} {
+      error "site clock lead: [$inst getName]/clk_vec is not driven by a root gate"
+    }
+    set gate [$driver getInst]
+    lappend early [$gate findITerm CLK]
+    # The enable register resets to 1, so synthesis keeps it inverted, behind an inverter (and a buffer of
+    # placement's repair at some gates).
+    set enable [[[$gate findITerm GATE] getNet] getFirstOutput]
+    for {set level 0} {$level < 4 && $enable ne "NULL"} {incr level} {
+      set cell [$enable getInst]
+      if {[$cell findITerm CLK] ne "NULL"} {
+        lappend early [$cell findITerm CLK]
+        break
+      }
+      if {![regexp {^sg13g2_(buf|inv)_} [[$cell getMaster] getName]]} {
+        error "site clock lead: the enable of [$gate getName] comes from [$cell getName], not a register"
+      }
+      set enable [[[$cell findITerm A] getNet] getFirstOutput]
+    }
+    if {[llength $early] % 2} {
+      error "site clock lead: no enable register found for [$gate getName]"
+    }
+  }
+  foreach iterm $early {
+    if {[$iterm getNet] ne $net} {
+      error "site clock lead: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] is not on [$net getName]"
+    }
+  }
+  return $early
+}
+
+proc site_lead_split {} {
+  set block [ord::get_db_block]
+  set net [[$block findBTerm clk_vec] getNet]
+  set early [site_lead_sinks $net]
+  set late {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || $iterm in $early} {
+      continue
+    }
+    if {[string match sg13g2_mux2_* [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] eq "A1"} {
+      continue
+    }
+    lappend late [pin_point $iterm]
+  }
+  lassign [free_point {*}[centre $late]] x y
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::site_lead_buffer] site_lead_0]
+  set output [odb::dbNet_create $block top_clk_vec]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $output
+  foreach point $late {
+    set iterm [lindex $point 2]
+    $iterm disconnect
+    $iterm connect $output
+  }
+  $buffer setLocation [expr {$x - [[$buffer getMaster] getWidth] / 2}] $y
+  $buffer setPlacementStatus PLACED
+  puts "Site clock lead: [llength $early] root gate and enable clock pins stay on clk_vec, [llength $late] sinks\
+    behind site_lead_0 at ([expr {$x / 1000.0}], [expr {$y / 1000.0}])"
+}
+
+# Once the tree is built, buffers are added behind site_lead_0, one delay each, until the top's mean register arrival
+# (as the SDC measures it) meets the sites' pins' arrival plus their views' mean insertion at the slow corner, where
+# setup is timed. The arrivals are midway between early and late, as the SDC counts them; the views' mean is written
+# beside each Liberty view by the abstract.
+proc view_insertion {corner} {
+  set input [open $::env(BLOCK_VIEWS)/[lindex $::block_masters 0]_$corner.arrival]
+  lassign [read $input] clock insertion
+  close $input
+  return $insertion
+}
+
+proc pin_arrival {name corner} {
+  set pin [get_pins $name]
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if {![dict exists $times clk_vec $corner]} {
+    error "site clock lead: no clk_vec arrival at $name at the $corner corner"
+  }
+  return [sta::time_sta_ui [dict get $times clk_vec $corner]]
+}
+
+proc site_lead_error {corner} {
+  # Arrivals are read from the timer's paths, which only a timing update brings up to date.
+  sta::worst_slack_cmd max
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] in $::block_masters} {
+      lappend pins [pin_arrival [$inst getName]/clk_vec $corner]
+    }
+  }
+  set site [expr {[tcl::mathop::+ {*}$pins] / [llength $pins] + [view_insertion $corner]}]
+  set top [mean_clock_arrival clk_vec $corner]
+  return [list [expr {$site - $top}] $site $top $pins]
+}
+
+proc site_lead_balance {} {
+  set block [ord::get_db_block]
+  set corner [lindex $::corners 0]
+  lassign [site_lead_error $corner] lead site top pins
+  # The delay of one buffer is read from site_lead_0, which drives the tree's first buffer beside it.
+  set step [expr {[pin_arrival site_lead_0/X $corner] - [pin_arrival site_lead_0/A $corner]}]
+  set count [expr {max(0, int(round($lead / $step)))}]
+  puts [format "Site clock lead, %s: site pins %s ns, site registers %.3f ns, top registers %.3f ns, %.3f ns to\
+    add at %.3f ns a buffer: %d buffers" $corner [join [lmap pin $pins {format %.3f $pin}] " "] $site $top $lead \
+    $step $count]
+  set last [$block findInst site_lead_0]
+  for {set index 1} {$index <= $count} {incr index} {
+    set net [[$last findITerm X] getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    lassign [$last getLocation] x y
+    set last [add_buffer $::site_lead_buffer site_lead_$index [expr {$x + 4000}] $y $net $loads]
+    [[$last findITerm X] getNet] setSigType CLOCK
+  }
+}
+
+proc site_lead_report {} {
+  foreach corner $::corners {
+    lassign [site_lead_error $corner] lead site top pins
+    puts [format "Site clock lead, %s, after: site pins %s ns, site registers %.3f ns, top registers %.3f ns, site\
+      less top %.3f ns" $corner [join [lmap pin $pins {format %.3f $pin}] " "] $site $top $lead]
+  }
+}
+
 # Hooks
 
 proc hook_post_global_place {} {
@@ -546,6 +693,8 @@ proc hook_post_place_repair {} {
 
 proc hook_pre_place_timing_repair {} {
   top_dont_use
+  set ::top_blocked_boxes [blocked_boxes]
+  site_lead_split
 }
 
 proc hook_post_cts {} {
@@ -557,6 +706,13 @@ proc hook_post_cts {} {
   global_connect
   detailed_placement {*}$::detail_place_args
   estimate_parasitics -placement
+  site_lead_balance
+  global_connect
+  detailed_placement {*}$::detail_place_args
+  estimate_parasitics -placement
+  # The port budgets follow the mean arrival that the lead moved.
+  read_mode_constraints func -placement
+  site_lead_report
 }
 
 proc hook_pre_global_route {} {
