@@ -243,23 +243,21 @@ Status
 
 The block is not signed off. The site, ``seq_site``, is: run r19 gave SIGNOFF PASS in func, standby and shift at
 all three corners (setup +0.083 ns, hold +0.061 ns, clock-pin slew 113 ps, port registers 0.467 ns, ``VDD`` drop
-0.411%), with DRC and LVS clean and no waiver. The top's last whole sign-off run is r09, on the site of run r07, and
-the top has not yet been signed off on the r19 site. No hand-off views were built from the r19 site, and the views
-of r09 were not kept on the present machine; ``make handoff`` builds them once both final databases exist. The
-table lists what is open at the top, and the drop of each chip rail as the hand-off last measured it.
+0.411%), with DRC and LVS clean and no waiver. The top's last sign-off run is r21, on the r19 site: no negative
+slack in any mode or corner, with three checks open. No hand-off views were built from the r21 and r19 layouts yet;
+``make handoff`` builds them from both final databases and both sign-off runs. The table lists what is open at the
+top, and the drop of each chip rail as the hand-off last measured it.
 
 =============================  ==============================================================  =============
 Item                           Figure                                                          Measured by
 =============================  ==============================================================  =============
-Top setup and recovery         -1.242 ns setup, -0.303 ns recovery at the slow corner          sign-off, r09
-Top shift hold                 -0.199 ns slow (4 scan links), -0.169 ns fast (20 links)        sign-off, r09
-Top port registers             up to 0.532 ns from the mean arrival (limit 0.5 ns)             sign-off, r09
-Top clock-pin slew             395 ps at the typical corner                                    sign-off, r09
-Top slew and capacitance       26 slew pins and 37 capacitance pins at the slow corner         sign-off, r09
-Top antenna                    2 nets over the ratio on Metal3                                 sign-off, r09
-Top ``VDD`` drop               0.619% in the workload's window (limit 0.6%)                    sign-off, r09
-Top level check                open until the top is rebuilt on the r19 site and signed off    sign-off, r09
-Flat timing                    setup -1.337 ns, hold -0.062 ns (func) and -0.296 ns (shift)    own check, r09
+Top setup and hold             setup +0.109 ns (slow), hold +0.064 ns (fast), every mode       sign-off, r21
+Top port registers             up to 1.397 ns from the mean arrival (limit 0.5 ns)             sign-off, r21
+Top clock-pin slew             passes (limit 150 ps at the typical corner)                     sign-off, r21
+Top slew and capacitance       slew passes; 1 capacitance pin, 754.8 fF against 600            sign-off, r21
+Top antenna                    no net over the ratio                                           sign-off, r21
+Top ``VDD`` drop               passes (limit 0.6%)                                             sign-off, r21
+Top ``VDD_SITE``, ``VSS``      0.909% and 0.756%, read at the sites' centres (limit 0.6%)      sign-off, r21
 Drop of ``VDD``                1.01% at 1.25 times full-load power (limit 2%)                  hand-off, r09
 Drop of ``VDD_SITE``           2.08% at 1.25 times full-load power (limit 2%)                  hand-off, r09
 Drop of ``VSS``                1.87% at 1.25 times full-load power (limit 2%)                  hand-off, r09
@@ -275,8 +273,9 @@ The r09 GDS holds every shape of the leaf cells that the top and the sites share
 the site's GDS was read after the kit's cell layouts. The geometry is unchanged, and the file passed DRC and LVS as
 it is. The GDS stage now skips a cell that an earlier layout has filled.
 
-At the slow corner ``clk_vec`` reaches the top's registers 4.69 to 5.75 ns after the pin (2.00 to 2.51 ns at the
-fast corner), by the clock report of run r09. In the views, ``site0_code[0]`` leaves 7.77 ns after the ``clk_vec``
+At the slow corner ``clk_vec`` reaches the top's port registers 2.56 to 4.48 ns after the pin (1.17 to 2.03 ns at
+the fast corner), by the clock report of run r21; in r09 it was 4.69 to 5.75 ns. In the views of r09,
+``site0_code[0]`` leaves 7.77 ns after the ``clk_vec``
 pin at the slow corner, 4.83 ns at the typical and 3.25 ns at the fast one, at the smallest load. Written without
 the data inputs' driving cell, the slow view's hold constraints would be up to 0.45 ns larger (on ``scan_in``),
 22 ps at the median.

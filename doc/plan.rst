@@ -429,6 +429,13 @@ root gate stands beside the site's clock pin. The top's tree is balanced to the 
 insertion delay of the site's timing view, and hold at the partition ports is checked by flat timing. The macro clock
 pins of the pattern memory may be clocked up to 0.5 ns early to help the read path.
 
+As built, the port drives a short tree of its own to the four root gates and their enable registers, and one buffer
+(``site_lead_0``) in the bus channel, behind which the rest of the top's tree stands. Once the tree is built, the
+flow adds buffers behind that one until the top's mean register arrival meets the sites' pin arrival plus the mean
+register insertion that the site's abstract writes beside each timing view (2.572 ns at the slow corner, 1.194 ns
+at the fast one). On the r19 site the split alone brought the sites' registers to within 0.05 ns of the top's at
+the slow corner; at the fast one they lead by 0.18 ns.
+
 ``clk_reg`` enters at the north edge and clocks only the register port's ``clk_reg`` side. In test mode that side
 takes ``clk_vec`` through the clock mux, whose select ``test_mode`` is constant in every mode. The two clocks are
 asynchronous. Only the synchronised handshake and the held data words cross between them.

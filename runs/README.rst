@@ -303,3 +303,24 @@ given). Area is the standard-cell area, macros left out.
      - 0
      -
      - ``r19_clean_rebuild.rst``
+   * - r20
+     - donghae_seq
+     - the r19 tree through its ECO, final stage and sign-off: SIGNOFF FAIL (open: slack, clocks, electrical, ir)
+     - -0.676
+     - -14.43
+     - -0.651 (slow)
+     - 328
+     - 0
+     - 332,815
+     - ``r20_top_eco_r19.rst``
+   * - r21
+     - donghae_seq
+     - tree balanced to the sites' leaves (site clock lead), floorplan to GDS and sign-off (open: clocks,
+       electrical, ir)
+     - +0.109
+     - 0
+     - +0.064 (fast)
+     - 153
+     - 0
+     - 302,397
+     - ``r21_site_clock_lead.rst``
