@@ -170,6 +170,30 @@ What is left, and its cause
 - IR on VDD_SITE and VSS, as in r20: read at the sites' centres, whose current reaches the top only through the
   sites' own straps to their south edges.
 
+Trial: ungated leaves to the mean
+---------------------------------
+
+In a scratch checkout of ``109cfea``, a step after the site lead gave every leaf net of ``top_clk_vec``'s tree that
+reaches registers through buffers only, and whose registers take the clock more than 0.3 ns before the mean, as
+many ``sg13g2_buf_16`` ahead of its loads as the early time divided by ``site_lead_0``'s delay (0.167 ns). The
+tree stage alone was run:
+
+.. code-block:: text
+
+                                      r21                  trial
+   leaves treated, buffers added      -                    25 leaves, 151 buffers
+   top registers, slow: mean          3.95 ns              4.22 ns
+                        p10 / p90     3.26 / 4.55 ns       3.36 / 5.03 ns
+   sites' registers less the top's    +0.048 ns            -0.218 ns (slow), -0.300 ns (fast)
+   hold cells, func / shift           502 / 129            1,281 / 129
+   shift hold left                    -0.309 ns            -0.67 ns
+
+The leaves' own buffers drive their registers over longer wires than ``site_lead_0`` drives its neighbour, so
+the step undercounts their delay and the late tail grew; the delayed registers take many short paths (scan links
+among them), which cost 779 more hold cells; and the site lead, balanced before the step, was left 0.22 ns off.
+The step was not adopted. A version that measures each leaf after its buffers, and balances the site lead after
+it, is the next attempt.
+
 Own checks on this layout
 =========================
 
@@ -182,6 +206,7 @@ With the sign-off run's parasitics (``make`` targets on the final databases of b
    clock-report  top clk_vec: 412 port registers from 2.556 to 4.476 ns at the slow corner, 1.539 ns off the mean
    scan-sim      pass, 40 chains
    standby-sim   pass
+   idle-ratio    pass, 7.43% (standard cells 9.06 mW idle against 122.0 mW at full load)
    ir-maps       VDD 0.406%, VDD_SITE 0.909% (4 nodes: the sites' centres), VSS 0.756%; pictures in doc/images
    flat-timing   FAIL: func slow setup -0.056 ns (TNS -0.448 ns) at u_site0/_31877_/Q to u_site0/_31490_/GATE, the
                  site's own worst path, read on the kit's Liberty (the site's sign-off, on its Liberty copy, reads

@@ -48,7 +48,7 @@ The run's DRC, level, goal and record checks had not ended when these figures we
 | Planned cells (logic, no buffers) | 17,000 a site, 14,000 top | 18,624 site, 6,142 top | r01, synthesis |
 | Mutants | 85% over all, control 70% | site 30 of 30, control 19 of 20 (18 of 20 without the site's own bench); top 27 of 30, control 18 of 20 | r14, `signoff run` |
 | Coverage, lines and branches | 90% | site 99.26% and 99.21%; top 98.63% and 98.64% | r14 |
-| Idle ratio | at most 15% | 7.34% on the r20 netlists (r19 tree) with sign-off's parasitics; r21 not yet measured | r20, `make idle-ratio` |
+| Idle ratio | at most 15% | 7.43%, r21 top and r19 site netlists with sign-off's parasitics (standard cells 9.06 mW idle against 122.0 mW at full load) | r21, `make idle-ratio` |
 | Scan | eight balanced chains a partition, 40 in all | shift simulation passes 40 of 40 chains on the r21 top and r19 site netlists | r21, `make scan-sim` |
 | Four-state standby simulation | no unknown top output or register; full rate after power-up | passes on the r21 top and r19 site netlists | r21, `make standby-sim` |
 | Flat timing across the hierarchy | no negative slack | r21, on the kit's Liberty: func setup -0.056 ns (slow) inside `u_site0` (`_31877_` to `_31490_/GATE`, the site's own worst path, +0.083 ns in the site's sign-off on its Liberty copy), hold +0.027 ns (fast); partition ports setup +0.062 ns, hold +0.067 ns (fast); standby and shift pass | r21, `make flat-timing` |
