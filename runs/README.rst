@@ -315,8 +315,8 @@ given). Area is the standard-cell area, macros left out.
      - ``r20_top_eco_r19.rst``
    * - r21
      - donghae_seq
-     - tree balanced to the sites' leaves (site clock lead), floorplan to GDS and sign-off (open: clocks,
-       electrical, ir)
+     - tree balanced to the sites' leaves (site clock lead), floorplan to GDS and sign-off: SIGNOFF FAIL on three
+       pending rows left stale (antenna, slack, levels); open: clocks, electrical, ir
      - +0.109
      - 0
      - +0.064 (fast)

@@ -132,9 +132,15 @@ Sign-off
                     1.398 ns in shift against 1.2; clock-pin slew passes
    OPEN  ir         VDD 0.406%; VDD_SITE 0.909% (10.9 mV at u_site1's centre), VSS 0.756% (9.07 mV at u_site0's
                     centre)
-   LVS   matched (11 of 11 items)
+   PASS  lvs, drc (3,441 s), goals
+   FAIL  levels     passes on the r19 site; the pending row for it fails, since nothing fails under it
+   N/A   record     19 figures written to runs/signoff.csv
 
-The DRC, levels, goals and record checks had not ended when this record was written.
+   SIGNOFF FAIL donghae_seq (not signed off): 24 passed; failed: antenna, slack, levels; open: ir, clocks,
+                electrical; not applicable: frozen, rebuilt, faults, record
+
+The three failed checks failed only on their pending rows, under which nothing fails; the rows are removed, so the
+checks that stay open are electrical, clocks and ir.
 
 Worst slack by mode and corner, from the run's timing reports (``build/signoff/donghae_seq/timing``):
 
@@ -220,4 +226,4 @@ Wall times
 
    donghae_seq  2_floorplan 1 s   3_scan 1 s   4_pdn 37 s   5_gplace 72 s   6_dplace 6 s   7_cts 113 s
                 8_groute 2,598 s   9_route 5,159 s (14 threads)   9_eco 3,588 s   10_final 38 s   gds 12 s
-                floorplan to GDS 3 h 14 min; sign-off: every check but the DRC, levels, goals and record within 1,110 s
+                floorplan to GDS 3 h 14 min; sign-off 59 minutes on 12 jobs (DRC 3,441 s)
