@@ -244,9 +244,10 @@ Status
 The block is not signed off. The site, ``seq_site``, is: run r19 gave SIGNOFF PASS in func, standby and shift at
 all three corners (setup +0.083 ns, hold +0.061 ns, clock-pin slew 113 ps, port registers 0.467 ns, ``VDD`` drop
 0.411%), with DRC and LVS clean and no waiver. The top's last sign-off run is r21, on the r19 site: no negative
-slack in any mode or corner, with three checks open. No hand-off views were built from the r21 and r19 layouts yet;
-``make handoff`` builds them from both final databases and both sign-off runs. The table lists what is open at the
-top, and the drop of each chip rail as the hand-off last measured it.
+slack in any mode or corner, DRC and LVS clean, with three checks open. ``make handoff`` built the views from the
+r21 top and the r19 site and their sign-off runs (48 files in the manifest); every step passed but the rail
+summary, which finds ``VDD_SITE`` over its limit. The table lists what is open at the top, and the drop of each
+chip rail as the hand-off measured it.
 
 =============================  ==============================================================  =============
 Item                           Figure                                                          Measured by
@@ -258,16 +259,16 @@ Top slew and capacitance       slew passes; 1 capacitance pin, 754.8 fF against 
 Top antenna                    no net over the ratio                                           sign-off, r21
 Top ``VDD`` drop               passes (limit 0.6%)                                             sign-off, r21
 Top ``VDD_SITE``, ``VSS``      0.909% and 0.756%, read at the sites' centres (limit 0.6%)      sign-off, r21
-Drop of ``VDD``                1.01% at 1.25 times full-load power (limit 2%)                  hand-off, r09
-Drop of ``VDD_SITE``           2.08% at 1.25 times full-load power (limit 2%)                  hand-off, r09
-Drop of ``VSS``                1.87% at 1.25 times full-load power (limit 2%)                  hand-off, r09
+Drop of ``VDD``                0.55% at 1.25 times full-load power (limit 2%)                  hand-off, r21
+Drop of ``VDD_SITE``           2.20% at 1.25 times full-load power (limit 2%)                  hand-off, r21
+Drop of ``VSS``                1.90% at 1.25 times full-load power (limit 2%)                  hand-off, r21
 =============================  ==============================================================  =============
 
-The hand-off's rail figures were taken from sign-off runs that averaged power over the whole workload run, loading
-and idle time included, scaled by the ratio of each domain's full-load power (the project's own power run on the
-idle-ratio check's dump) to that average. Sign-off now measures power and drop in the workload's sustained window,
-where the site's drop passes at 31.1 mW (r19) and the top's ``VDD`` read 0.619% (r09), so the scaling is close to
-one on the next run. ``build/handoff/ir/ir_summary.txt`` gives every term.
+Each rail's figure is the top's drop and the site's own, each from its sign-off run in the workload's window, scaled
+to 1.25 times the full-load power of the project's own power run on the idle-ratio check's dump (top x1.09, sites
+x1.27 to x1.35). At the top, sign-off reads ``VDD_SITE`` and ``VSS`` at each site's centre (10.91 and 9.07 mV), and
+a site's current reaches the top only through the site's own TopMetal1 straps to its south edge, so the sum holds
+the straps' drop from both runs. ``build/handoff/ir/ir_summary.txt`` gives every term.
 
 The r09 GDS holds every shape of the leaf cells that the top and the sites share twice, on the same spots, because
 the site's GDS was read after the kit's cell layouts. The geometry is unchanged, and the file passed DRC and LVS as

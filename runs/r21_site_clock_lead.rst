@@ -139,8 +139,10 @@ Sign-off
    SIGNOFF FAIL donghae_seq (not signed off): 24 passed; failed: antenna, slack, levels; open: ir, clocks,
                 electrical; not applicable: frozen, rebuilt, faults, record
 
-The three failed checks failed only on their pending rows, under which nothing fails; the rows are removed, so the
-checks that stay open are electrical, clocks and ir.
+The three failed checks failed only on their pending rows, under which nothing fails; the rows are removed. Run
+again on the same layout with the new pending file (``--only antenna,slack,levels,electrical,clocks,ir``, its own
+output folder): antenna, slack and levels pass, and electrical, clocks and ir read OPEN, which is the whole run's
+verdict as SIGNOFF OPEN once every other check passes as above.
 
 Worst slack by mode and corner, from the run's timing reports (``build/signoff/donghae_seq/timing``):
 
@@ -197,8 +199,12 @@ tree stage alone was run:
 The leaves' own buffers drive their registers over longer wires than ``site_lead_0`` drives its neighbour, so
 the step undercounts their delay and the late tail grew; the delayed registers take many short paths (scan links
 among them), which cost 779 more hold cells; and the site lead, balanced before the step, was left 0.22 ns off.
-The step was not adopted. A version that measures each leaf after its buffers, and balances the site lead after
-it, is the next attempt.
+The step was not adopted. A second version measured each leaf after every buffer and stopped within half a buffer
+of the mean, then ran the site lead's balance again: 230 buffers in the same 25 leaves, the top's mean at 4.188 ns,
+so that the sites' registers stood 0.318 ns before the top's (slow; the lead adds delay only on the top's side),
+634 and 142 hold cells, shift hold left at -0.97 ns and func setup -0.02 ns after the modes' repair. Not adopted
+either; which paths took the new hold cells and the shift miss was not traced. Bringing the gated branches earlier
+(their gates nearer the root), so that the mean moves toward the ungated registers, is left for the next run.
 
 Own checks on this layout
 =========================
@@ -218,6 +224,22 @@ With the sign-off run's parasitics (``make`` targets on the final databases of b
                  site's own worst path, read on the kit's Liberty (the site's sign-off, on its Liberty copy, reads
                  +0.083 ns there); hold +0.098 ns slow, +0.027 ns fast; partition ports: setup +0.062 ns, hold
                  +0.381 ns slow and +0.067 ns fast; standby and shift without negative slack
+
+Hand-off
+========
+
+``make handoff HANDOFF_TOP_RUN=r21 HANDOFF_SITE_RUN=r19``: every step passed (inputs, GDS of both levels, views,
+LEF, netlists, Liberty at three corners each in its own session, the Liberty check, provenance, SDC of both
+levels, UPF, IR maps, full-load power, and the damaged copies that each check must fail), 48 files in the
+manifest, but the rail summary:
+
+.. code-block:: text
+
+   full-load power: top 50.11 mW (x1.09 of its IR run's 46.00 mW), sites 42.10, 41.74, 40.86, 39.51 mW
+   PASS  VDD        6.63 mV, 0.55% of 1.2 V at 1.25 x full-load power, limit 2.0%
+   FAIL  VDD_SITE  26.34 mV, 2.20%: top VDD_SITE at u_site1 10.910 mV x1.32 + site VDD 4.937 mV x1.34
+   PASS  VSS       22.76 mV, 1.90%: top VSS at u_site0 9.072 mV x1.32 + site VSS 4.578 mV x1.35
+   HANDOFF FAIL: 1 steps failed: ir_summary
 
 Wall times
 ==========

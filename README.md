@@ -28,7 +28,8 @@ routing, antenna, grid, equivalence, placement, crossings and the function check
 pin, the port registers' clock skew and the drop on VDD_SITE and VSS, which stand in
 [signoff/pending](signoff/pending). DRC and LVS are clean. The run's verdict was SIGNOFF FAIL, since the antenna,
 slack and levels checks also failed on their pending rows, under which nothing failed any more; those rows are now
-removed, and its 19 figures are recorded in [runs/signoff.csv](runs/signoff.csv).
+removed (a run of those checks alone on the same layout then gave antenna, slack and levels PASS and the other
+three OPEN), and its 19 figures are recorded in [runs/signoff.csv](runs/signoff.csv).
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
@@ -81,7 +82,10 @@ Closed:
   by slack (r17).
 - The loop-stack corner is settled in the interface specification, and the model and bench agree with the RTL
   ([runs/r14_loop_stack_and_mutants.rst](runs/r14_loop_stack_and_mutants.rst)).
-- `make handoff` builds and checks the views for the chip top, and doc/integration.rst describes them.
+- `make handoff` builds and checks the views for the chip top, and doc/integration.rst describes them. Run on the
+  r21 top and the r19 site, every step passed (GDS, LEF, netlists, Liberty at three corners, SDC, UPF, provenance,
+  IR maps, and the checks' failing copies) but the rail summary: `VDD_SITE` reads 2.20% at 1.25 times full-load
+  power against 2% (VDD 0.55%, VSS 1.90%).
 
 Open, with figures in [signoff/pending](signoff/pending) where `signoff` judges them:
 
