@@ -141,8 +141,8 @@ Sign-off
 
 The three failed checks failed only on their pending rows, under which nothing fails; the rows are removed. Run
 again on the same layout with the new pending file (``--only antenna,slack,levels,electrical,clocks,ir``, its own
-output folder): antenna, slack and levels pass, and electrical, clocks and ir read OPEN, which is the whole run's
-verdict as SIGNOFF OPEN once every other check passes as above.
+output folder): antenna, slack and levels pass, and electrical, clocks and ir read OPEN. Every other check passed
+in the whole run above, so a whole run on this layout should read SIGNOFF OPEN; none was made after the change.
 
 Worst slack by mode and corner, from the run's timing reports (``build/signoff/donghae_seq/timing``):
 
