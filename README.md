@@ -89,10 +89,12 @@ Closed:
 
 Open, with figures in [signoff/pending](signoff/pending) where `signoff` judges them:
 
-- Top clocks: the registers on the top's ungated branches (the start and register-port logic, 22 port registers)
-  take the clock about 1.4 ns before those behind the root and pipeline gates, since the tree builder runs without
-  its delay-buffer balance; the next step is to delay those leaves to the mean, as the site lead does for the
-  sites.
+- Top clocks: the registers on the top's ungated branches (22 port registers, among them the sites' start
+  registers) take the clock about 1.4 ns before those behind the root and pipeline gates, since the tree builder
+  runs without its delay-buffer balance. Two trials at the tree stage that buffered those leaves to the mean cost
+  132 to 779 more hold cells and left shift hold at -0.67 and -0.97 ns, and were not adopted
+  ([runs/r21_site_clock_lead.rst](runs/r21_site_clock_lead.rst)); bringing the gated branches earlier is the next
+  attempt.
 - Top electrical: the bus launch register of `bus_data[84]` drives the broadcast net to all four sites itself;
   broadcast drivers are taken up to `sg13g2_buf_8` only when they are buffers.
 - Top IR: VDD_SITE and VSS read 0.909% and 0.756% at the sites' centres. A site's current reaches the top only
@@ -106,7 +108,8 @@ Open, with figures in [signoff/pending](signoff/pending) where `signoff` judges 
 - The release run: `make signoff` from a clean checkout has not been run end to end. Stage times measured on this
   machine: site from synthesis to its views 2 h 26 min (r19), site sign-off 35 minutes; top (r21) from the
   floorplan to GDS 3 h 14 min (global route 43 minutes, detailed route and its antenna rounds 86 minutes on 14
-  threads, ECO 60 minutes), and its sign-off 59 minutes on 12 jobs (the DRC deck 57 minutes of it). That is more than the 5.5 hours aimed at.
+  threads, ECO 60 minutes), and its sign-off 59 minutes on 12 jobs (the DRC deck 57 minutes of it). That is more
+  than the 5.5 hours aimed at.
 - Three top mutants survive (argued equivalent; 92 shown equivalent by a proof script that is not kept), and one
   site mutant (106, argued equivalent). Top 90 needs 2^27 cycles of a counter and is not reached.
 
