@@ -17,14 +17,15 @@ The change
 - Before the tree (``hook_pre_place_timing_repair``, in detailed placement): every sink of ``clk_vec`` except the
   four sites' root gates, their enable registers and the test clock mux's input moves behind one ``sg13g2_buf_16``
   (``site_lead_0``) at the centre of those sinks. The tree builder then builds a short tree from the port to the
-  root gates (9 sinks) and the top's own tree below that buffer (73 sinks on ``top_clk_vec``, and the gated nets
+  root gates, their enable registers and ``site_lead_0`` (9 sinks), and the top's own tree below that buffer (73 sinks on ``top_clk_vec``, and the gated nets
   below them).
 - After the tree (``hook_post_cts``, after the site pin buffers): buffers of the same kind are added behind
   ``site_lead_0`` until the top's mean register arrival, as the SDC measures it, meets the sites' pin arrival plus
   their views' mean insertion at the slow corner. The views' mean is now written beside each Liberty view by the
   abstract (``flow/abstract.tcl``, ``seq_site_CORNER.arrival``): 2.572 ns slow, 1.694 ns typical, 1.194 ns fast.
   The views' ``clock_tree_path`` arcs give only the earliest and latest register (2.365 and 3.191 ns at the slow
-  corner), whose midpoint is 0.17 ns past the mean.
+  corner), whose midpoint lies 0.21 ns past that mean (0.17 ns past the 2.606 ns that the site's sign-off run
+  measured).
 
 The abstract sessions ran again for the new file; the LEF and the three Liberty views came out byte for byte as
 before.
