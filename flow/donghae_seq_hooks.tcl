@@ -398,6 +398,39 @@ proc broadcast_drivers_up {} {
   puts "Broadcast drivers taken up to sg13g2_buf_8: $count"
 }
 
+# A register or gate that drives pins of two or more sites itself (the launch register of bus_data[84], an
+# sg13g2_sdfrbpq_2, carried 754.8 fF of broadcast net against the limit of 600 at sign-off in run r21) gets an
+# sg13g2_buf_8 beside it, which takes over the site pins; its other loads stay on it.
+proc broadcast_registers_buffered {} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set site_pins {}
+    set sites {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] in $::block_masters} {
+        lappend site_pins $iterm
+        lappend sites [$iterm getInst]
+      }
+    }
+    if {[llength [lsort -unique $sites]] < 2} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [is_buffer [$driver getInst]]} {
+      continue
+    }
+    set box [[$driver getInst] getBBox]
+    add_buffer sg13g2_buf_8 broadcast_buffer_$count [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin] \
+      $net $site_pins
+    incr count
+  }
+  puts "Broadcast registers given a buffer: $count"
+}
+
 # Clock rules
 # The tree builder gives its trunk nets double spacing. Where global route still overflows after its iterations, it
 # takes that rule off one net at a time and starts its iterations again, about two minutes a round (thirteen rounds
@@ -688,6 +721,7 @@ proc hook_post_global_place {} {
 }
 
 proc hook_post_place_repair {} {
+  broadcast_registers_buffered
   broadcast_drivers_up
 }
 

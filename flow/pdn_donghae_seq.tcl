@@ -53,11 +53,24 @@ add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 # Site supply bus
 # VDD_SITE and VSS run the width of the die on TopMetal2 over the sites' south edges, VDD_SITE the lower one.
 # pdngen ties the TopMetal1 stubs below the sites together with a VDD and VSS pair of its own in the south strip.
+# In run r21 the bus was 15 um of each net and overlapped the VDD_SITE taps by 3.8 um, so that each tap joined it
+# through one row of five cuts; that row and the tap gave 70% of the resistive loss on VDD_SITE (10.9 mV at the
+# sites). Both are now 29 um wide: VDD_SITE reaches 14 um further south over the strip's cells, to overlap the taps
+# by 17.8 um, and VSS 14 um further north over the sites, where the sites have no TopMetal2. A VSS strap of its own
+# beside the pair was dropped by pdngen without a message, so the pair stays one stripe. pdngen's own pair in the
+# south strip narrows to 2.5 um in the room left below.
 set bus_offset [expr {$site_bottom + 2.0 - $core_y}]
-add_pdn_stripe -grid core -layer TopMetal2 -width 15.0 -spacing 5.0 -pitch 40.0 -offset $bus_offset \
+add_pdn_stripe -grid core -layer TopMetal2 -width 29.0 -spacing 5.0 -pitch 500.0 -offset [expr {$bus_offset - 7.0}] \
   -number_of_straps 1 -nets {VDD_SITE VSS} -extend_to_boundary
 
-# Sites join the bus where their TopMetal1 supply pins cross it, and nowhere else.
+# VSS across the sites' north edges
+# A VSS strap over the sites' north ends joins their VSS straps there to the channels' VSS straps and so to the
+# north grid and its three VSS pins, so that the sites' ground current no longer leaves through the south bus
+# alone (9.07 mV at u_site0 in run r21).
+add_pdn_stripe -grid core -layer TopMetal2 -width 15.0 -pitch 500.0 -offset [expr {$site_top - 16.0 - $core_y}] \
+  -number_of_straps 1 -nets {VSS} -extend_to_boundary
+
+# Sites join the bus and the north VSS strap where their TopMetal1 supply pins cross them, and nowhere else.
 # The core straps end at a site's halo plus spacing, and with the placement halo on the north edge most VDD
 # straps stopped just short of the channel's lowest VDD rail. A zero halo there lets every strap land on it.
 define_pdn_grid -name site -macro -cells seq_site -grid_over_boundary \
@@ -75,18 +88,50 @@ pdngen -dont_add_pins
 
 # Supply taps
 # VDD_SITE enters at six TopMetal1 stubs from the south edge up to its bus, placed halfway between the straps of
-# the south strip. pdngen then joins them to the bus in a second pass over the existing shapes.
+# the south strip. pdngen then joins them and the VSS stubs below to the buses in a second pass over the existing
+# shapes.
 set tech [[ord::get_db] getTech]
 set top_metal1 [$tech findLayer TopMetal1]
 set bus_bottom [expr {$site_bottom + 2.0 - 7.5}]
 set stub_top [expr {$site_bottom - 1.7}]
 set site_swire [lindex [[$block findNet VDD_SITE] getSWires] 0]
+# Each stub is 30 um wide (10 um in run r21, where one tap carried up to 18.8 mA).
 set site_taps {}
 for {set i 0} {$i < 6} {incr i} {
-  set x [expr {$strap_offset + $core_x + 24.0 + ($strap_pitch - 24.0) / 2 - 5.0 + 6 * $i * $strap_pitch}]
-  set box [list [expr {round($x * $dbu)}] 0 [expr {round(($x + 10.0) * $dbu)}] [expr {round($stub_top * $dbu)}]]
+  set x [expr {$strap_offset + $core_x + 24.0 + ($strap_pitch - 24.0) / 2 - 15.0 + 6 * $i * $strap_pitch}]
+  set box [list [expr {round($x * $dbu)}] 0 [expr {round(($x + 30.0) * $dbu)}] [expr {round($stub_top * $dbu)}]]
   odb::dbSBox_create $site_swire $top_metal1 {*}$box STRIPE
   lappend site_taps $box
+}
+# The three south VSS pins stand on the channels' VSS straps, 10 um wide, which carried about a third of the
+# sites' ground current each down to the south edge. Each gets a 40 um stub east of its strap in the south strip,
+# from the edge up to the sites' halo, joined to the strip's VSS strap on TopMetal2; the pin is the stub's end.
+proc south_strap {net_name x} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set best {}
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox isVia] || [[$sbox getTechLayer] getName] ne "TopMetal1" || [$sbox yMin] != [$die yMin]} {
+        continue
+      }
+      set distance [expr {abs(([$sbox xMin] + [$sbox xMax]) / 2.0 - $x)}]
+      if {$best eq {} || $distance < [lindex $best 0]} {
+        set best [list $distance [$sbox xMin]]
+      }
+    }
+  }
+  return [lindex $best 1]
+}
+set vss_swire [lindex [[$block findNet VSS] getSWires] 0]
+set vss_stub_top [expr {$site_bottom - $site_halo_edge - 1.0}]
+set vss_south_stubs {}
+foreach site [lrange $sites 0 2] {
+  set channel [expr {[[$site getBBox] xMax] + $site_channel * $dbu / 2.0}]
+  set x [south_strap VSS $channel]
+  set box [list $x 0 [expr {$x + round(40.0 * $dbu)}] [expr {round($vss_stub_top * $dbu)}]]
+  odb::dbSBox_create $vss_swire $top_metal1 {*}$box STRIPE
+  lappend vss_south_stubs $box
 }
 pdngen -reset
 set_voltage_domain -name CORE -power VDD -ground VSS -secondary_power VDD_SITE
@@ -95,7 +140,7 @@ add_pdn_connect -grid taps -layers {TopMetal1 TopMetal2}
 pdngen -dont_add_pins
 
 # Supply pins
-# VDD has four taps on the north edge, VSS three there and three on the south edge where its straps leave the
+# VDD has four taps on the north edge, VSS three there and three on the south edge at its stubs beside the
 # channels, and VDD_SITE the six stubs above. Each is a pin on the TopMetal1 strap's end.
 proc supply_pin {net_name box} {
   set block [ord::get_db_block]
@@ -149,9 +194,9 @@ foreach i {1 3 5 7} {
 foreach i {1 3 5} {
   supply_pin VSS [nearest [strap_ends VSS north] [expr {$width * $i / 6.0}]]
 }
-foreach site [lrange $sites 0 2] {
-  set channel [expr {[[$site getBBox] xMax] + $site_channel * $dbu / 2.0}]
-  supply_pin VSS [nearest [strap_ends VSS south] $channel]
+foreach box $vss_south_stubs {
+  lassign $box x1 y1 x2 y2
+  supply_pin VSS [list $x1 0 $x2 2000]
 }
 foreach box $site_taps {
   lassign $box x1 y1 x2 y2
