@@ -78,7 +78,8 @@ the formatters of one site leave from a span about as wide as the site.
 Supplies
 ========
 
-Both rails are 1.2 V. Every supply tap is the end of a 10 um wide TopMetal1 strap at the die edge.
+Both rails are 1.2 V. Every supply tap is the end of a TopMetal1 strap at the die edge: 10 um wide for ``VDD`` and
+the north ``VSS`` taps, 30 um for ``VDD_SITE`` and 40 um for the south ``VSS`` taps.
 
 ============  ====================  =========================================================
 Net           Taps                  Feeds

@@ -470,8 +470,15 @@ supply pins, and TopMetal1 straps (10 um wide at a 74.4 um pitch), which are the
 straps over the standard-cell rows are left out, because the grid generator stops (PDN-0179) where Metal5 runs beside
 the rails. This is a departure from the plan to be resolved in the first full pass. The top routes up to TopMetal2.
 ``VDD`` enters at four taps on the north edge. ``VDD_SITE`` enters at six taps on the south edge, and ``VSS`` has three
-taps on each of those edges. The top carries ``VDD_SITE`` and ``VSS`` along the south strip on TopMetal2 and
-connects each site only along its south edge, so a site's current flows north in its own TopMetal1 straps.
+taps on each of those edges. The top carries ``VDD_SITE`` and ``VSS`` along the south strip on TopMetal2 and, in the
+plan, connects each site only along its south edge, so a site's current flows north in its own TopMetal1 straps.
+
+As built from run r22, that bus is a 29 um strap of each net (15 um in r21), ``VDD_SITE`` the lower one, reaching
+over the south strip's cells so that it overlaps each ``VDD_SITE`` tap by 17.8 um; the taps are 30 um wide. In r21
+each tap joined the bus through one row of five cuts, which with the tap itself gave 70% of the resistive loss on
+``VDD_SITE``. ``VSS`` also joins each site along its north edge, through a 15 um TopMetal2 strap over the sites'
+north ends that meets the channels' ``VSS`` straps and so the north grid, and each south ``VSS`` tap is a 40 um stub
+in the south strip beside its channel strap. The sites' supply pins are unchanged.
 
 Derived sizes and margins
 =========================
