@@ -79,7 +79,8 @@ Supplies
 ========
 
 Both rails are 1.2 V. Every supply tap is the end of a TopMetal1 strap at the die edge: 10 um wide for ``VDD`` and
-the north ``VSS`` taps, 30 um for ``VDD_SITE`` and 40 um for the south ``VSS`` taps.
+the north ``VSS`` taps, 30 um for ``VDD_SITE`` and the south ``VSS`` taps (the south ``VSS`` taps were 40 um in run
+r22).
 
 ============  ====================  =========================================================
 Net           Taps                  Feeds

@@ -477,8 +477,9 @@ As built from run r22, that bus is a 29 um strap of each net (15 um in r21), ``V
 over the south strip's cells so that it overlaps each ``VDD_SITE`` tap by 17.8 um; the taps are 30 um wide. In r21
 each tap joined the bus through one row of five cuts, which with the tap itself gave 70% of the resistive loss on
 ``VDD_SITE``. ``VSS`` also joins each site along its north edge, through a 15 um TopMetal2 strap over the sites'
-north ends that meets the channels' ``VSS`` straps and so the north grid, and each south ``VSS`` tap is a 40 um stub
-in the south strip beside its channel strap. The sites' supply pins are unchanged.
+north ends that meets the channels' ``VSS`` straps and so the north grid, and each south ``VSS`` tap is a stub in the
+south strip beside its channel strap: 40 um in r22, whose DRC found the three over TopMetal1's width without slits
+(30 um), and 30 um in the flow since, not yet built. The sites' supply pins are unchanged.
 
 Derived sizes and margins
 =========================

@@ -104,8 +104,9 @@ for {set i 0} {$i < 6} {incr i} {
   lappend site_taps $box
 }
 # The three south VSS pins stand on the channels' VSS straps, 10 um wide, which carried about a third of the
-# sites' ground current each down to the south edge. Each gets a 40 um stub east of its strap in the south strip,
+# sites' ground current each down to the south edge. Each gets a 30 um stub east of its strap in the south strip,
 # from the edge up to the sites' halo, joined to the strip's VSS strap on TopMetal2; the pin is the stub's end.
+# TopMetal1 wider than 30 um needs slits (Slt.c.TM1): the 40 um stubs of run r22 broke that rule at all three.
 proc south_strap {net_name x} {
   set block [ord::get_db_block]
   set die [$block getDieArea]
@@ -129,7 +130,7 @@ set vss_south_stubs {}
 foreach site [lrange $sites 0 2] {
   set channel [expr {[[$site getBBox] xMax] + $site_channel * $dbu / 2.0}]
   set x [south_strap VSS $channel]
-  set box [list $x 0 [expr {$x + round(40.0 * $dbu)}] [expr {round($vss_stub_top * $dbu)}]]
+  set box [list $x 0 [expr {$x + round(30.0 * $dbu)}] [expr {round($vss_stub_top * $dbu)}]]
   odb::dbSBox_create $vss_swire $top_metal1 {*}$box STRIPE
   lappend vss_south_stubs $box
 }
