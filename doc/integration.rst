@@ -245,22 +245,25 @@ Status
 
 The block is not signed off. The site, ``seq_site``, is: run r19 gave SIGNOFF PASS in func, standby and shift at
 all three corners (setup +0.083 ns, hold +0.061 ns, clock-pin slew 113 ps, port registers 0.467 ns, ``VDD`` drop
-0.411%), with DRC and LVS clean and no waiver. The top's last sign-off run is r21, on the r19 site: no negative
-slack in any mode or corner, DRC and LVS clean, with three checks open. ``make handoff`` built the views from the
-r21 top and the r19 site and their sign-off runs (48 files in the manifest); every step passed but the rail
-summary, which finds ``VDD_SITE`` over its limit. The table lists what is open at the top, and the drop of each
-chip rail as the hand-off measured it.
+0.411%), with DRC and LVS clean and no waiver. The top's last sign-off run is r22, on the r19 site: every rail's
+drop within its limit and LVS clean, with setup, DRC, one net's capacitance and slew and the port registers' clock
+skew open. Run r21 before it met timing and DRC with the drop on ``VDD_SITE`` and ``VSS`` open. ``make handoff``
+built the views from the r21 top and the r19 site and their sign-off runs (48 files in the manifest); every step
+passed but the rail summary, which found ``VDD_SITE`` over its limit; it has not been run on r22. The table lists
+what is open at the top, and the drop of each chip rail as the hand-off measured it.
 
 =============================  ==============================================================  =============
 Item                           Figure                                                          Measured by
 =============================  ==============================================================  =============
-Top setup and hold             setup +0.109 ns (slow), hold +0.064 ns (fast), every mode       sign-off, r21
-Top port registers             up to 1.397 ns from the mean arrival (limit 0.5 ns)             sign-off, r21
-Top clock-pin slew             passes (limit 150 ps at the typical corner)                     sign-off, r21
-Top slew and capacitance       slew passes; 1 capacitance pin, 754.8 fF against 600            sign-off, r21
-Top antenna                    no net over the ratio                                           sign-off, r21
-Top ``VDD`` drop               passes (limit 0.6%)                                             sign-off, r21
-Top ``VDD_SITE``, ``VSS``      0.909% and 0.756%, read at the sites' centres (limit 0.6%)      sign-off, r21
+Top setup and hold             setup -0.287 ns (func, slow; 3 endpoints), hold +0.041 ns       sign-off, r22
+Top setup and hold, r21        setup +0.109 ns (slow), hold +0.064 ns (fast), every mode       sign-off, r21
+Top DRC                        3 of Slt.c.TM1 at the south ``VSS`` stubs (40 um, now 30)       sign-off, r22
+Top port registers             up to 1.372 ns from the mean arrival (limit 0.5 ns)             sign-off, r22
+Top clock-pin slew             passes (limit 150 ps at the typical corner)                     sign-off, r22
+Top slew and capacitance       one net: 525 fF against 300 and 5 slew pins                     sign-off, r22
+Top antenna                    no net over the ratio                                           sign-off, r22
+Top ``VDD`` drop               0.352% (limit 0.6%)                                             sign-off, r22
+Top ``VDD_SITE``, ``VSS``      0.132% and 0.457%, read at the sites' centres (limit 0.6%)      sign-off, r22
 Drop of ``VDD``                0.55% at 1.25 times full-load power (limit 2%)                  hand-off, r21
 Drop of ``VDD_SITE``           2.20% at 1.25 times full-load power (limit 2%)                  hand-off, r21
 Drop of ``VSS``                1.90% at 1.25 times full-load power (limit 2%)                  hand-off, r21
@@ -268,9 +271,9 @@ Drop of ``VSS``                1.90% at 1.25 times full-load power (limit 2%)   
 
 Each rail's figure is the top's drop and the site's own, each from its sign-off run in the workload's window, scaled
 to 1.25 times the full-load power of the project's own power run on the idle-ratio check's dump (top x1.09, sites
-x1.27 to x1.35). At the top, sign-off reads ``VDD_SITE`` and ``VSS`` at each site's centre (10.91 and 9.07 mV), and
-a site's current reaches the top only through the site's own TopMetal1 straps to its south edge, so the sum holds
-the straps' drop from both runs. ``build/handoff/ir/ir_summary.txt`` gives every term.
+x1.27 to x1.35). At the top, sign-off reads ``VDD_SITE`` and ``VSS`` at each site's centre (10.91 and 9.07 mV in
+r21, 1.58 and at most 4.90 mV in r22, where the worst ``VSS`` point, 5.48 mV, is no longer at a site), so the sum
+holds the sites' straps' drop from both runs. ``build/handoff/ir/ir_summary.txt`` gives every term.
 
 The r09 GDS holds every shape of the leaf cells that the top and the sites share twice, on the same spots, because
 the site's GDS was read after the kit's cell layouts. The geometry is unchanged, and the file passed DRC and LVS as

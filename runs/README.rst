@@ -324,3 +324,14 @@ given). Area is the standard-cell area, macros left out.
      - 0
      - 302,397
      - ``r21_site_clock_lead.rst``
+   * - r22
+     - donghae_seq
+     - the sites' supply feeds and broadcast register buffers, grid stage to GDS and sign-off: SIGNOFF FAIL (failed:
+       drc on three south VSS stubs, slack; ir on its stale pending row; open: clocks, electrical); IR passes
+     - -0.287
+     - -0.32
+     - +0.041 (fast)
+     - 161
+     - 3
+     - 296,230
+     - ``r22_supply_feeds.rst``

@@ -10,7 +10,7 @@ clamped in the top. The specification is [doc/plan.rst](doc/plan.rst), the ports
 
 ![donghae_seq routed: the four seq_site partitions below, the two pattern memory strips above](doc/images/donghae_seq_final.png)
 
-*donghae_seq after its ECO and final stages, run r21 (commit `109cfea`), Metal2 to TopMetal2 drawn from its GDS
+*donghae_seq after its ECO and final stages, run r22 (commit `9ff34f9`), Metal2 to TopMetal2 drawn from its GDS
 (flow/gds_image.py), with the four sites of run r19. The signed-off site alone is in
 [doc/images/seq_site_final.png](doc/images/seq_site_final.png).*
 
@@ -20,45 +20,49 @@ clamped in the top. The specification is [doc/plan.rst](doc/plan.rst), the ports
 signoff/seq_site.toml` gave **SIGNOFF PASS** (29 checks passed; frozen, rebuilt, levels, faults and record not
 applicable), recorded in [runs/signoff.csv](runs/signoff.csv).
 
-The top, `donghae_seq`, is not signed off, and release 1.0 has not been made. Run r21 (flow of commit `109cfea`)
-balanced the top's clock tree to the sites' own leaves and built the top from the floorplan to GDS on the r19
-site ([runs/r21_site_clock_lead.rst](runs/r21_site_clock_lead.rst)). Its `signoff run` meets setup, hold, recovery
-and removal in func, standby and shift at every corner (worst setup +0.109 ns, worst hold +0.064 ns), and passes
-routing, antenna, grid, equivalence, placement, crossings and the function checks; it leaves open one capacitance
-pin, the port registers' clock skew and the drop on VDD_SITE and VSS, which stand in
-[signoff/pending](signoff/pending). DRC and LVS are clean. The run's verdict was SIGNOFF FAIL, since the antenna,
-slack and levels checks also failed on their pending rows, under which nothing failed any more; those rows are now
-removed (a run of those checks alone on the same layout then gave antenna, slack and levels PASS and the other
-three OPEN), and its 19 figures are recorded in [runs/signoff.csv](runs/signoff.csv).
+The top, `donghae_seq`, is not signed off, and release 1.0 has not been made. Run r22 (flow of commit `9ff34f9`)
+changed the top's supply grid so that the sites' supply reaches them through wider taps and bus and, for VSS, along
+their north edges too, and buffered every register that drives pins of two or more sites
+([runs/r22_supply_feeds.rst](runs/r22_supply_feeds.rst)). Its `signoff run` passes IR on every rail (VDD 0.352%,
+VDD_SITE 0.132%, VSS 0.457% against 0.6%), LVS, antenna, routing, grid, equivalence, crossings and the function
+checks, and gave SIGNOFF FAIL: DRC found TopMetal1 over its width without slits at the three new south VSS stubs
+(40 um; the flow's stubs are 30 um since commit `e859f74`, not yet built), setup misses by 0.287 ns in func and
+0.033 ns in standby at the slow corner after the ECO stage's hold cells and rerouting took back its setup repair,
+one net that the router took on a detour is over the capacitance and slew limits, and the port registers' clock
+skew is 1.372 ns; these stand in [signoff/pending](signoff/pending). Run r21's layout (flow of commit `109cfea`)
+met timing at sign-off (setup +0.109 ns, hold +0.064 ns) and passed DRC, with IR, one capacitance pin and the same
+clock skew open ([runs/r21_site_clock_lead.rst](runs/r21_site_clock_lead.rst)). r22's 19 figures are recorded in
+[runs/signoff.csv](runs/signoff.csv).
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
-| Vector clock, slow corner, 5% OCV, 0.26 ns uncertainty, extracted | 8.574 ns, no negative slack | site: setup +0.083 ns, hold +0.061 ns (fast), recovery +1.372 ns, in func, standby and shift; top: setup +0.109 ns (func, slow; +0.248 ns in standby), hold +0.064 ns (fast; +0.125 ns typical, +0.264 ns slow), recovery and removal pass, in func, standby and shift | r19, r21 |
-| Flow's routed timing against sign-off's | within a few percent of the path | within 18 ps on every endpoint at both corners, both levels, func and shift (r07 and r09 layouts); on the r19 site the flow read -0.056 ns where sign-off read +0.083 ns, and on the r21 top +0.059 ns where sign-off read +0.109 ns: the gap of the kit's Liberty against sign-off's copy | r11, r19, r21 |
-| Detailed route | no violation | site 0 (antenna rounds 13, 2, 0 nets); top r21 0 (antenna rounds 43, 9, 1 nets, then 4 and 0 after the ECO) | r19, r21 |
-| DRC and LVS | clean, no waiver | site clean, LVS matched; top r20 (r19 tree) clean: DRC passes, LVS matched; top r21 clean: DRC passes, LVS matched | r19, r20, r21 |
-| Antenna | no net over the ratio | site 0; top 0 (r20 and r21) | r19, r21 |
-| Global-route overflow, top | none | r21: 74 at the first route, 153 at the end of the stage (r19: 202 and 328), in columns at the second macro column's west edge and in the bus channel; a trial at a placement density of 0.50 gave 83 at the first route and 5.8 ns of setup before repair | r21 |
-| Static IR drop, workload window | 1.0% site, 0.6% top | site VDD 0.411%, VSS 0.382% at 31.1 mW; top VDD 0.406%; top VDD_SITE 0.909% and VSS 0.756%, read at the sites' centres | r19, r21 |
-| Utilisation in partitions, final layout | 52% | site 52.70% (cells 590,270 um2 and macros, `make utilisation`'s script); top 46.62% (cells 302,397 um2) | r19, r21 |
+| Vector clock, slow corner, 5% OCV, 0.26 ns uncertainty, extracted | 8.574 ns, no negative slack | site: setup +0.083 ns, hold +0.061 ns (fast), recovery +1.372 ns, in func, standby and shift; top r22: setup -0.287 ns in func (`u_site3/busy` to `_10204_/D`, 2 endpoints) and -0.033 ns in standby, +21.8 ns in shift, hold +0.041 ns (shift, fast); top r21: setup +0.109 ns, hold +0.064 ns, in every mode | r19, r21, r22 |
+| Flow's routed timing against sign-off's | within a few percent of the path | within 18 ps on every endpoint at both corners, both levels, func and shift (r07 and r09 layouts); on the r19 site the flow read -0.056 ns where sign-off read +0.083 ns, and on the r21 top +0.059 ns where sign-off read +0.109 ns, on r22 -0.309 ns where sign-off read -0.287 ns: the gap of the kit's Liberty against sign-off's copy | r11, r19, r21, r22 |
+| Detailed route | no violation | site 0 (antenna rounds 13, 2, 0 nets); top r22 0 after 14 iterations (antenna rounds 48, 7, 1 nets, then 13, 2, 0 after the ECO) | r19, r22 |
+| DRC and LVS | clean, no waiver | site clean, LVS matched; top r21 clean: DRC passes, LVS matched; top r22: 3 of Slt.c.TM1 at the three 40 um south VSS stubs (30 um in the flow since `e859f74`, not built), LVS matched | r19, r21, r22 |
+| Antenna | no net over the ratio | site 0; top 0 (r20, r21, r22) | r19, r22 |
+| Global-route overflow, top | none | r22: 75 at the first route, 161 at the end of the stage (r21: 74 and 153), in columns at the second macro column's west edge and in the bus channel; the clock-group trial of r22's record: 4 and 41 | r21, r22 |
+| Static IR drop, workload window | 1.0% site, 0.6% top | site VDD 0.411%, VSS 0.382% at 31.1 mW; top r22 VDD 0.352%, VDD_SITE 0.132%, VSS 0.457% (r21: 0.406%, 0.909%, 0.756%) | r19, r22 |
+| Utilisation in partitions, final layout | 52% | site 52.70% (cells 590,270 um2 and macros, `make utilisation`'s script); top 46.43% (cells 296,230 um2) | r19, r22 |
 | Outline for 52% | 1.6:1, 40 um channels | site 954.24 x 1,823.64 um, die 4,056.96 x 2,535.60 um, both within the die-area goals | r07, r09 |
-| Port registers from the mean clock arrival | 0.5 ns with macros | site 0.467 ns; top 1.397 ns (22 of 415 over; the top's ungated registers 1.4 ns early) | r19, r21 |
+| Port registers from the mean clock arrival | 0.5 ns with macros | site 0.467 ns; top r22 1.372 ns (19 of 415 over; the top's ungated registers 1.4 ns early); the clock-group trial of r22's record 0.536 ns (slow) and 0.392 ns (fast) on a placement estimate, not routed | r19, r22 |
 | Clock-pin slew at typical | 150 ps | site 113 ps; top passes | r19, r21 |
-| Slew and capacitance | the cells' limits | site passes; top slew passes, 1 capacitance pin (a bus launch register, 754.8 fF against 600) | r19, r21 |
+| Slew and capacitance | the cells' limits | site passes; top r22: one net that the router took on a detour, 525 fF against 300 at its driver and 5 slew pins (r21: the launch register of `bus_data[84]`, 754.8 fF against 600, now buffered) | r19, r22 |
 | Sustained vector rate (`bench_vector_rate_pct`) | 100% | 100%, RTL and synthesised netlists | bench, `+test=workload` |
 | Refill, miss to buffered line, no contention | at most 8 cycles | 6 (`REFILL_MAX`) | bench |
 | Planned cells (logic, no buffers) | 17,000 a site, 14,000 top | 18,624 site, 6,142 top | r01, synthesis |
 | Mutants | 85% over all, control 70% | site 30 of 30, control 19 of 20 (18 of 20 without the site's own bench); top 27 of 30, control 18 of 20 | r14, `signoff run` |
 | Coverage, lines and branches | 90% | site 99.26% and 99.21%; top 98.63% and 98.64% | r14 |
 | Idle ratio | at most 15% | 7.43%, r21 top and r19 site netlists with sign-off's parasitics (standard cells 9.06 mW idle against 122.0 mW at full load) | r21, `make idle-ratio` |
-| Scan | eight balanced chains a partition, 40 in all | shift simulation passes 40 of 40 chains on the r21 top and r19 site netlists | r21, `make scan-sim` |
-| Four-state standby simulation | no unknown top output or register; full rate after power-up | passes on the r21 top and r19 site netlists | r21, `make standby-sim` |
+| Scan | eight balanced chains a partition, 40 in all | shift simulation passes 40 of 40 chains on the r22 top and r19 site netlists | r22, `make scan-sim` |
+| Four-state standby simulation | no unknown top output or register; full rate after power-up | passes on the r22 top and r19 site netlists | r22, `make standby-sim` |
 | Flat timing across the hierarchy | no negative slack | r21, on the kit's Liberty: func setup -0.056 ns (slow) inside `u_site0` (`_31877_` to `_31490_/GATE`, the site's own worst path, +0.083 ns in the site's sign-off on its Liberty copy), hold +0.027 ns (fast); partition ports setup +0.062 ns, hold +0.067 ns (fast); standby and shift pass | r21, `make flat-timing` |
 | Protocol models | no error or deadlock | bus 1.72 M states, refill 59 k states, both pass | `make model` |
 
 The site's figures come from its sign-off run of r19 on the layout built by commit `d5c4f4c`; the top's from run
-r21's sign-off run on the layout built by commit `109cfea`, and the older rows from the runs named, whose records
-in [runs/](runs/README.rst) give their commits.
+r22's sign-off run on the layout built by commit `9ff34f9` where r22 is named, from r21's on the layout of commit
+`109cfea` where r21 is named (flat timing and the idle ratio were not run on r22), and the older rows from the runs
+named, whose records in [runs/](runs/README.rst) give their commits.
 
 ## Closed and open
 
@@ -68,12 +72,14 @@ Closed:
   stage in the chain. The chain repeats: rebuilt from synthesis on a new machine at eight router threads, it gave
   r16's stage figures and r17's ECO result line for line ([runs/r17_site_eco.rst](runs/r17_site_eco.rst),
   [runs/r19_clean_rebuild.rst](runs/r19_clean_rebuild.rst)).
-- Top timing (r21): no negative slack in any mode or corner at sign-off. The top's own sinks stand behind one
-  buffer below the port, and the sites' root gates take the clock from a short tree of their own, so that the
-  sites' registers meet the top's (within 0.048 ns at the slow corner at the tree stage). Global route then ended
-  with timing met, and the ECO stage closed the routed top's last paths.
-- Top antenna, routing, grid, equivalence and the crossings check pass (r20 and r21); the top passed the levels
-  check on the r19 site (r20, r21).
+- Top IR (r22): every rail within 0.6% at sign-off. In r21 each `VDD_SITE` tap joined its bus through one row of
+  five cuts, which with the tap gave 70% of the rail's resistive loss; the bus is now 29 um of each net, the taps
+  30 um, and `VSS` also joins the sites along their north edges to the north grid.
+- Top timing was met at sign-off in r21 (setup +0.109 ns, hold +0.064 ns in every mode and corner): the top's own
+  sinks stand behind one buffer below the port, and the sites' root gates take the clock from a short tree of their
+  own, so that the sites' registers meet the top's. r22, on the same clock tree, misses setup (below).
+- Top antenna, routing, grid, equivalence, LVS and the crossings check pass (r20, r21, r22); the top passed the
+  levels check on the r19 site (r20, r21, r22).
 - The flow's routed timing, its global-route estimate and its ECO use sign-off's corners
   ([runs/r11_flow_correlation.rst](runs/r11_flow_correlation.rst)). The cells stay on the kit's Liberty, which
   reads about 0.05 to 0.15 ns more setup delay than the open flow's copy that sign-off uses.
@@ -84,32 +90,40 @@ Closed:
   ([runs/r14_loop_stack_and_mutants.rst](runs/r14_loop_stack_and_mutants.rst)).
 - `make handoff` builds and checks the views for the chip top, and doc/integration.rst describes them. Run on the
   r21 top and the r19 site, every step passed (GDS, LEF, netlists, Liberty at three corners, SDC, UPF, provenance,
-  IR maps, and the checks' failing copies) but the rail summary: `VDD_SITE` reads 2.20% at 1.25 times full-load
-  power against 2% (VDD 0.55%, VSS 1.90%).
+  IR maps, and the checks' failing copies) but the rail summary: `VDD_SITE` read 2.20% at 1.25 times full-load
+  power against 2% (VDD 0.55%, VSS 1.90%). It was not run on r22, whose top drop is 0.132% on `VDD_SITE` and
+  0.457% on `VSS`.
 
 Open, with figures in [signoff/pending](signoff/pending) where `signoff` judges them:
 
-- Top clocks: the registers on the top's ungated branches (22 port registers, among them the sites' start
-  registers) take the clock about 1.4 ns before those behind the root and pipeline gates, since the tree builder
-  runs without its delay-buffer balance. Two trials at the tree stage that buffered those leaves to the mean cost
-  132 to 779 more hold cells and left shift hold at -0.67 and -0.97 ns, and were not adopted
-  ([runs/r21_site_clock_lead.rst](runs/r21_site_clock_lead.rst)); bringing the gated branches earlier is the next
-  attempt.
-- Top electrical: the bus launch register of `bus_data[84]` drives the broadcast net to all four sites itself;
-  broadcast drivers are taken up to `sg13g2_buf_8` only when they are buffers.
-- Top IR: VDD_SITE and VSS read 0.909% and 0.756% at the sites' centres. A site's current reaches the top only
-  along its south edge, through the site's own TopMetal1 straps, whose drop the site's own run (0.411%) already
-  counts; feeding the sites from above as well, which the plan's supply scheme does not provide, is the layout's
-  answer.
+- Top DRC (r22): the three south VSS stubs, 40 um wide, break TopMetal1's width without slits (30 um). The flow
+  makes them 30 um since commit `e859f74`, like the `VDD_SITE` taps that pass; that grid has not been built.
+- Top setup (r22): -0.287 ns in func and -0.033 ns in standby at the slow corner, 3 endpoints, on the path from
+  site 3's `busy` into its root gate's enable register (r21: +0.109 ns on the same path). The ECO stage's setup
+  repair reached +0.067 ns, and its hold cells and rerouting took it back to -0.309 ns. A second ECO round on the
+  first round's database reached +0.050 ns in its repair, but its detailed route stood at 96 violations for more
+  than 25 minutes and was stopped; it is not in the flow ([runs/r22_supply_feeds.rst](runs/r22_supply_feeds.rst)).
+- Top electrical (r22): one net, `u_arbiter/write_line[4]`, whose driver and loads lie within 250 um, was routed
+  east to x = 1,921 um and back: 525 fF against 300 and five slew pins. r21's pin, the launch register of
+  `bus_data[84]`, now drives one `sg13g2_buf_8` (170 such registers and gates at placement).
+- Top clocks: the registers on the top's ungated branches (19 port registers in r22, among them the sites' start
+  registers) take the clock about 1.4 ns before those behind the root and pipeline gates (1.372 ns off the mean).
+  Three attempts are recorded. Two trials in r21 buffered the early leaves to the mean and cost hold. The third
+  (r22's record, tree stage and global route only) moved the ungated registers behind buffers of their own and
+  balanced each group of port registers with a chain ahead of its gate: 0.536 ns (slow) and 0.392 ns (fast) off
+  the mean on a placement estimate, 4 overflowed tracks at the first global route, setup and hold met at the end of
+  global route once the test clock mux was joined again after the chains; one register on a stretched leaf of the
+  free branch's own tree stays late. It was not routed, and its flow is not in the project.
 - Flat timing (own check, on the kit's Liberty) reads -0.056 ns inside a site, on the site's own worst path, which
   the site's sign-off on its Liberty copy meets by 0.083 ns; the partition ports meet in every mode and corner.
-- Top global route still overflows (153 tracks) beside the second macro column of strip B and across the bus
-  channel; the detailed router clears it in 16 iterations.
+- Top global route still overflows (161 tracks in r22) beside the second macro column of strip B and across the bus
+  channel; the detailed router clears it in 14 iterations.
 - The release run: `make signoff` from a clean checkout has not been run end to end. Stage times measured on this
-  machine: site from synthesis to its views 2 h 26 min (r19), site sign-off 35 minutes; top (r21) from the
-  floorplan to GDS 3 h 14 min (global route 43 minutes, detailed route and its antenna rounds 86 minutes on 14
-  threads, ECO 60 minutes), and its sign-off 59 minutes on 12 jobs (the DRC deck 57 minutes of it). That is more
-  than the 5.5 hours aimed at.
+  machine: site from synthesis to its views 2 h 26 min (r19), site sign-off 35 minutes; top (r22) from the
+  floorplan to GDS 2 h 17 min (global route 42 minutes, detailed route and its antenna rounds 58 minutes on 14
+  threads, ECO 31 minutes), and its sign-off 50 minutes on 12 jobs (the DRC deck 49 minutes of it). Site, then top,
+  then the top's sign-off make 5 h 33 min on these stage times, just over the 5.5 hours aimed at; not measured end
+  to end.
 - Three top mutants survive (argued equivalent; 92 shown equivalent by a proof script that is not kept), and one
   site mutant (106, argued equivalent). Top 90 needs 2^27 cycles of a counter and is not reached.
 
