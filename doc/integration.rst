@@ -248,9 +248,9 @@ all three corners (setup +0.083 ns, hold +0.061 ns, clock-pin slew 113 ps, port 
 0.411%), with DRC and LVS clean and no waiver. The top's last sign-off run is r22, on the r19 site: every rail's
 drop within its limit and LVS clean, with setup, DRC, one net's capacitance and slew and the port registers' clock
 skew open. Run r21 before it met timing and DRC with the drop on ``VDD_SITE`` and ``VSS`` open. ``make handoff``
-built the views from the r21 top and the r19 site and their sign-off runs (48 files in the manifest); every step
-passed but the rail summary, which found ``VDD_SITE`` over its limit; it has not been run on r22. The table lists
-what is open at the top, and the drop of each chip rail as the hand-off measured it.
+built the views from the r22 top and the r19 site and their sign-off runs (48 files in the manifest), and every
+step passed, the rail summary among them (on r21 it found ``VDD_SITE`` over its limit). The table lists what is
+open at the top, and the drop of each chip rail as the hand-off measured it.
 
 =============================  ==============================================================  =============
 Item                           Figure                                                          Measured by
@@ -264,9 +264,9 @@ Top slew and capacitance       one net: 525 fF against 300 and 5 slew pins      
 Top antenna                    no net over the ratio                                           sign-off, r22
 Top ``VDD`` drop               0.352% (limit 0.6%)                                             sign-off, r22
 Top ``VDD_SITE``, ``VSS``      0.132% and 0.457%, read at the sites' centres (limit 0.6%)      sign-off, r22
-Drop of ``VDD``                0.55% at 1.25 times full-load power (limit 2%)                  hand-off, r21
-Drop of ``VDD_SITE``           2.20% at 1.25 times full-load power (limit 2%)                  hand-off, r21
-Drop of ``VSS``                1.90% at 1.25 times full-load power (limit 2%)                  hand-off, r21
+Drop of ``VDD``                0.48% at 1.25 times full-load power (limit 2%)                  hand-off, r22
+Drop of ``VDD_SITE``           0.91% at 1.25 times full-load power (limit 2%; r21 2.20%)       hand-off, r22
+Drop of ``VSS``                1.32% at 1.25 times full-load power (limit 2%)                  hand-off, r22
 =============================  ==============================================================  =============
 
 Each rail's figure is the top's drop and the site's own, each from its sign-off run in the workload's window, scaled

@@ -141,10 +141,32 @@ in the checkout, no flow file), 50 minutes, the DRC deck 2,940 s:
 - Slack: the two func endpoints are ``_10204_/D`` (from ``u_site3/busy``, -0.287 ns) and one more; standby misses
   at ``_10082_/D`` by 0.033 ns.
 
-Own checks on r22's final netlists with its sign-off parasitics: upf-check, utilisation (top 46.43%), scan-sim
-(40 chains), standby-sim and clock-report (top clk_vec port registers 2.623 to 4.273 ns at the slow corner, 1.357 ns
-off the mean) pass. Flat timing and the idle ratio were stopped unfinished, to leave the cores to the second ECO
-round below, and were not run on r22.
+Own checks on r22's final netlists with its sign-off parasitics (``make`` targets in r22's checkout): upf-check,
+utilisation (top 46.43%), scan-sim (40 chains), standby-sim and clock-report (top clk_vec port registers 2.623 to
+4.273 ns at the slow corner, 1.357 ns off the mean) pass, and the idle ratio is 7.41%. Flat timing fails:
+
+.. code-block:: text
+
+   mode     corner     setup      hold port_setup port_hold  setup_tns   hold_tns
+   func     slow     -0.341     0.098    -0.341     0.272     -1.018      0.000
+   standby  slow     -0.109     0.141      none      none     -0.230      0.000
+   shift    slow     21.841     0.098    25.185     0.281      0.000      0.000
+   func     fast      2.994     0.017     3.223     0.017      0.000      0.000
+   standby  fast      3.036     0.055      none      none      0.000      0.000
+   shift    fast     22.961    -0.057    27.884     0.018      0.000     -0.212
+
+``make handoff HANDOFF_TOP_RUN=r22 HANDOFF_SITE_RUN=r19`` on r22's final databases: HANDOFF PASS, 48 files in the
+manifest, every step passed, the rail summary among them (r21 failed it on ``VDD_SITE``):
+
+.. code-block:: text
+
+   PASS  VDD        5.75 mV, 0.48% of 1.2 V at 1.25 x full-load power, limit 2.0%: top VDD worst 4.227 mV x1.09
+   PASS  VDD_SITE  10.90 mV, 0.91% of 1.2 V at 1.25 x full-load power, limit 2.0%: top VDD_SITE at u_site1
+                   1.581 mV x1.32 + site VDD 4.937 mV x1.34
+   PASS  VSS       15.85 mV, 1.32% of 1.2 V at 1.25 x full-load power, limit 2.0%: top VSS at u_site0 4.897 mV
+                   x1.32 + site VSS 4.578 mV x1.35
+
+The provenance names the top's commit as the final stage recorded it, ``9ff34f9-dirty``.
 
 Second ECO round (not finished)
 ===============================

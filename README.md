@@ -53,15 +53,15 @@ clock skew open ([runs/r21_site_clock_lead.rst](runs/r21_site_clock_lead.rst)). 
 | Planned cells (logic, no buffers) | 17,000 a site, 14,000 top | 18,624 site, 6,142 top | r01, synthesis |
 | Mutants | 85% over all, control 70% | site 30 of 30, control 19 of 20 (18 of 20 without the site's own bench); top 27 of 30, control 18 of 20 | r14, `signoff run` |
 | Coverage, lines and branches | 90% | site 99.26% and 99.21%; top 98.63% and 98.64% | r14 |
-| Idle ratio | at most 15% | 7.43%, r21 top and r19 site netlists with sign-off's parasitics (standard cells 9.06 mW idle against 122.0 mW at full load) | r21, `make idle-ratio` |
+| Idle ratio | at most 15% | 7.41%, r22 top and r19 site netlists with sign-off's parasitics (standard cells 9.04 mW idle); r21 7.43% | r22, `make idle-ratio` |
 | Scan | eight balanced chains a partition, 40 in all | shift simulation passes 40 of 40 chains on the r22 top and r19 site netlists | r22, `make scan-sim` |
 | Four-state standby simulation | no unknown top output or register; full rate after power-up | passes on the r22 top and r19 site netlists | r22, `make standby-sim` |
-| Flat timing across the hierarchy | no negative slack | r21, on the kit's Liberty: func setup -0.056 ns (slow) inside `u_site0` (`_31877_` to `_31490_/GATE`, the site's own worst path, +0.083 ns in the site's sign-off on its Liberty copy), hold +0.027 ns (fast); partition ports setup +0.062 ns, hold +0.067 ns (fast); standby and shift pass | r21, `make flat-timing` |
+| Flat timing across the hierarchy | no negative slack | r22, on the kit's Liberty: func setup -0.341 ns (slow) at the partition ports (TNS -1.02 ns), standby setup -0.109 ns, shift hold -0.057 ns (fast), the rest met; r21: func setup -0.056 ns (slow) inside `u_site0` (the site's own worst path, +0.083 ns in the site's sign-off on its Liberty copy), partition ports met, standby and shift pass | r21, r22, `make flat-timing` |
 | Protocol models | no error or deadlock | bus 1.72 M states, refill 59 k states, both pass | `make model` |
 
 The site's figures come from its sign-off run of r19 on the layout built by commit `d5c4f4c`; the top's from run
 r22's sign-off run on the layout built by commit `9ff34f9` where r22 is named, from r21's on the layout of commit
-`109cfea` where r21 is named (flat timing and the idle ratio were not run on r22), and the older rows from the runs
+`109cfea` where r21 is named, and the older rows from the runs
 named, whose records in [runs/](runs/README.rst) give their commits.
 
 ## Closed and open
@@ -89,10 +89,10 @@ Closed:
 - The loop-stack corner is settled in the interface specification, and the model and bench agree with the RTL
   ([runs/r14_loop_stack_and_mutants.rst](runs/r14_loop_stack_and_mutants.rst)).
 - `make handoff` builds and checks the views for the chip top, and doc/integration.rst describes them. Run on the
-  r21 top and the r19 site, every step passed (GDS, LEF, netlists, Liberty at three corners, SDC, UPF, provenance,
-  IR maps, and the checks' failing copies) but the rail summary: `VDD_SITE` read 2.20% at 1.25 times full-load
-  power against 2% (VDD 0.55%, VSS 1.90%). It was not run on r22, whose top drop is 0.132% on `VDD_SITE` and
-  0.457% on `VSS`.
+  r22 top and the r19 site (`make handoff HANDOFF_TOP_RUN=r22 HANDOFF_SITE_RUN=r19`), every step passed: GDS, LEF,
+  netlists, Liberty at three corners, SDC, UPF, provenance, IR maps, the checks' failing copies, and the rail
+  summary, VDD 0.48%, `VDD_SITE` 0.91% and VSS 1.32% at 1.25 times full-load power against 2% (r21: 0.55%, 2.20%,
+  1.90%). The views are of a layout that is not signed off.
 
 Open, with figures in [signoff/pending](signoff/pending) where `signoff` judges them:
 
@@ -114,8 +114,9 @@ Open, with figures in [signoff/pending](signoff/pending) where `signoff` judges 
   the mean on a placement estimate, 4 overflowed tracks at the first global route, setup and hold met at the end of
   global route once the test clock mux was joined again after the chains; one register on a stretched leaf of the
   free branch's own tree stays late. It was not routed, and its flow is not in the project.
-- Flat timing (own check, on the kit's Liberty) reads -0.056 ns inside a site, on the site's own worst path, which
-  the site's sign-off on its Liberty copy meets by 0.083 ns; the partition ports meet in every mode and corner.
+- Flat timing (own check, on the kit's Liberty) on r22 misses setup at the partition ports by 0.341 ns (the same
+  path as sign-off's), standby setup by 0.109 ns and shift hold by 0.057 ns; on r21 it read -0.056 ns only inside a
+  site, on the site's own worst path, which the site's sign-off on its Liberty copy meets by 0.083 ns.
 - Top global route still overflows (161 tracks in r22) beside the second macro column of strip B and across the bus
   channel; the detailed router clears it in 14 iterations.
 - The release run: `make signoff` from a clean checkout has not been run end to end. Stage times measured on this
