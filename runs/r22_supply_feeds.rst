@@ -177,7 +177,7 @@ so that the site's stamps stay unchanged) and run in a scratch checkout. It bega
 end, reproduced), repaired setup to +0.050 ns, inserted 43 hold cells and 27 mode delay cells and rerouted 75 nets;
 its detailed route then went from 986 violations to 96 and stood in its 8th guides-tiles iteration, at 50% and 96
 violations, for more than 25 minutes on one thread. It was stopped, since sign-off of its result could no longer
-finish in the session; the stage is not in the project.
+finish in the time left; the stage is not in the project.
 
 
 Trial: clock groups (third attempt at the port registers' skew)
@@ -227,7 +227,7 @@ tree net whose arrival best matches, before the level's hook runs (``flow/clock_
 repair had no setup room in shift to add 1.3 ns. The group balance also adds one buffer at a time to groups within
 half a buffer of a mean that each such buffer raises, so it crept by 0.05 to 0.09 ns a round and did not converge.
 
-That version was stopped at the end of global route, since one top could be routed and signed off in this session
+That version was stopped at the end of global route, since only one top could be routed and signed off in the time left
 and r22's checkout carried the changes whose outcome was known. A fourth version then
 ran to the end of global route on two cores beside r22's routing: the hook joins the test clock mux again once the
 chains stand, by the tree stage's own rule, and a group gets a chain only when it is a whole buffer (0.1 ns) early.
@@ -252,7 +252,7 @@ in ``free_lead_0``'s tree it hangs on a leaf buffer that the hook added beside i
 long-wire buffer of the tree (``wire9232``) that also drives a leaf 1.3 mm away; the other five port registers of
 that branch lie within 0.05 ns of each other, 3.89 to 3.94 ns. The next step there is the branch's tree itself
 (clusters that span the bus channel). This version was not routed: routing, the ECO and sign-off of the top take
-about three hours, more than was left in the session. Its flow is not in the project; what landed is r22's.
+about three hours, more than was left. Its flow is not in the project; what landed is r22's.
 
 Wall times
 ==========
