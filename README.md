@@ -111,9 +111,10 @@ Open, with figures in [signoff/pending](signoff/pending) where `signoff` judges 
   Three attempts are recorded. Two trials in r21 buffered the early leaves to the mean and cost hold. The third
   (r22's record, tree stage and global route only) moved the ungated registers behind buffers of their own and
   balanced each group of port registers with a chain ahead of its gate: 0.536 ns (slow) and 0.392 ns (fast) off
-  the mean on a placement estimate, 4 overflowed tracks at the first global route, setup and hold met at the end of
-  global route once the test clock mux was joined again after the chains; one register on a stretched leaf of the
-  free branch's own tree stays late. It was not routed, and its flow is not in the project.
+  the mean on a placement estimate, 4 overflowed tracks at the first global route, and func setup and hold met at
+  the end of global route (shift hold -0.149 ns left, as in r21) once the test clock mux was joined again after the
+  chains; one register on a stretched leaf of the free branch's own tree stays late. It was not routed, and its
+  flow is not in the project.
 - Flat timing (own check, on the kit's Liberty) on r22 misses setup at the partition ports by 0.341 ns (the same
   path as sign-off's), standby setup by 0.109 ns and shift hold by 0.057 ns; on r21 it read -0.056 ns only inside a
   site, on the site's own worst path, which the site's sign-off on its Liberty copy meets by 0.083 ns.
