@@ -80,7 +80,7 @@ Supplies
 
 Both rails are 1.2 V. Every supply tap is the end of a TopMetal1 strap at the die edge: 10 um wide for ``VDD`` and
 the north ``VSS`` taps, 30 um for ``VDD_SITE`` and the south ``VSS`` taps (the south ``VSS`` taps were 40 um in run
-r22).
+r22, over the width that TopMetal1 allows without slits; 30 um since r23).
 
 ============  ====================  =========================================================
 Net           Taps                  Feeds
@@ -243,36 +243,37 @@ the clock that samples it.
 Status
 ======
 
-The block is not signed off. The site, ``seq_site``, is: run r19 gave SIGNOFF PASS in func, standby and shift at
-all three corners (setup +0.083 ns, hold +0.061 ns, clock-pin slew 113 ps, port registers 0.467 ns, ``VDD`` drop
-0.411%), with DRC and LVS clean and no waiver. The top's last sign-off run is r22, on the r19 site: every rail's
-drop within its limit and LVS clean, with setup, DRC, one net's capacitance and slew and the port registers' clock
-skew open. Run r21 before it met timing and DRC with the drop on ``VDD_SITE`` and ``VSS`` open. ``make handoff``
-built the views from the r22 top and the r19 site and their sign-off runs (48 files in the manifest), and every
-step passed, the rail summary among them (on r21 it found ``VDD_SITE`` over its limit). The table lists what is
-open at the top, and the drop of each chip rail as the hand-off measured it.
+The block is not signed off. The site, ``seq_site``, is: runs r19 and r23 (the same layout, rebuilt on a new
+machine) gave SIGNOFF PASS in func, standby and shift at all three corners (setup +0.083 ns, hold +0.061 ns,
+clock-pin slew 113 ps, port registers 0.467 ns, ``VDD`` drop 0.411%), with DRC and LVS clean and no waiver. The
+top's last sign-off run is r23, on the r23 site: DRC and LVS clean and every rail's drop within its limit, with
+setup, one net's capacitance and slew and the port registers' clock skew open. Run r21 met timing and DRC with the
+drop on ``VDD_SITE`` and ``VSS`` open. ``make handoff`` built the views from the r23 top and site and their sign-off
+runs (48 files in the manifest), and every step passed, the rail summary among them. The table lists what is open at the top, and the drop of each chip rail as the hand-off
+measured it.
 
 =============================  ==============================================================  =============
 Item                           Figure                                                          Measured by
 =============================  ==============================================================  =============
-Top setup and hold             setup -0.287 ns (func, slow; 3 endpoints), hold +0.041 ns       sign-off, r22
+Top setup and hold             setup -0.194 ns (func) and -0.139 ns (standby), slow; hold      sign-off, r23
+                               +0.069 ns
 Top setup and hold, r21        setup +0.109 ns (slow), hold +0.064 ns (fast), every mode       sign-off, r21
-Top DRC                        3 of Slt.c.TM1 at the south ``VSS`` stubs (40 um, now 30)       sign-off, r22
-Top port registers             up to 1.372 ns from the mean arrival (limit 0.5 ns)             sign-off, r22
-Top clock-pin slew             passes (limit 150 ps at the typical corner)                     sign-off, r22
-Top slew and capacitance       one net: 525 fF against 300 and 5 slew pins                     sign-off, r22
-Top antenna                    no net over the ratio                                           sign-off, r22
-Top ``VDD`` drop               0.352% (limit 0.6%)                                             sign-off, r22
-Top ``VDD_SITE``, ``VSS``      0.132% and 0.457%, read at the sites' centres (limit 0.6%)      sign-off, r22
-Drop of ``VDD``                0.48% at 1.25 times full-load power (limit 2%)                  hand-off, r22
-Drop of ``VDD_SITE``           0.91% at 1.25 times full-load power (limit 2%; r21 2.20%)       hand-off, r22
-Drop of ``VSS``                1.32% at 1.25 times full-load power (limit 2%)                  hand-off, r22
+Top DRC                        clean (the south ``VSS`` stubs 30 um since r23)                 sign-off, r23
+Top port registers             up to 1.360 ns from the mean arrival (limit 0.5 ns)             sign-off, r23
+Top clock-pin slew             passes (limit 150 ps at the typical corner)                     sign-off, r23
+Top slew and capacitance       one net: 517 fF against 300 and 5 slew pins                     sign-off, r23
+Top antenna                    no net over the ratio                                           sign-off, r23
+Top ``VDD`` drop               0.353% (limit 0.6%)                                             sign-off, r23
+Top ``VDD_SITE``, ``VSS``      0.132% and 0.468% (limit 0.6%)                                  sign-off, r23
+Drop of ``VDD``                0.48% at 1.25 times full-load power (limit 2%)                  hand-off, r23
+Drop of ``VDD_SITE``           0.91% at 1.25 times full-load power (limit 2%; r21 2.20%)       hand-off, r23
+Drop of ``VSS``                1.35% at 1.25 times full-load power (limit 2%)                  hand-off, r23
 =============================  ==============================================================  =============
 
 Each rail's figure is the top's drop and the site's own, each from its sign-off run in the workload's window, scaled
 to 1.25 times the full-load power of the project's own power run on the idle-ratio check's dump (top x1.09, sites
 x1.27 to x1.35). At the top, sign-off reads ``VDD_SITE`` and ``VSS`` at each site's centre (10.91 and 9.07 mV in
-r21, 1.58 and at most 4.90 mV in r22, where the worst ``VSS`` point, 5.48 mV, is no longer at a site), so the sum
+r21, 1.58 and at most 4.90 mV in r22 (5.09 mV in r23), where the worst ``VSS`` point, 5.48 mV, is no longer at a site), so the sum
 holds the sites' straps' drop from both runs. ``build/handoff/ir/ir_summary.txt`` gives every term.
 
 The r09 GDS holds every shape of the leaf cells that the top and the sites share twice, on the same spots, because

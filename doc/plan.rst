@@ -479,7 +479,7 @@ each tap joined the bus through one row of five cuts, which with the tap itself 
 ``VDD_SITE``. ``VSS`` also joins each site along its north edge, through a 15 um TopMetal2 strap over the sites'
 north ends that meets the channels' ``VSS`` straps and so the north grid, and each south ``VSS`` tap is a stub in the
 south strip beside its channel strap: 40 um in r22, whose DRC found the three over TopMetal1's width without slits
-(30 um), and 30 um in the flow since, not yet built. The sites' supply pins are unchanged.
+(30 um), and 30 um since run r23, whose DRC is clean. The sites' supply pins are unchanged.
 
 Derived sizes and margins
 =========================

@@ -335,3 +335,24 @@ given). Area is the standard-cell area, macros left out.
      - 3
      - 296,230
      - ``r22_supply_feeds.rst``
+   * - r23
+     - seq_site
+     - rebuilt from synthesis on a new machine (flow of ``a8bdfaa``), sign-off: SIGNOFF PASS, every figure r19's
+     - +0.083
+     - 0
+     - +0.061
+     - 0
+     - 0
+     - 590,270
+     - ``r23_clean_rebuild.rst``
+   * - r23
+     - donghae_seq
+     - rebuilt from synthesis on the r23 site with 30 um south VSS stubs, sign-off: SIGNOFF FAIL (failed: drc on its
+       stale pending row, the deck clean; open: slack, clocks, electrical)
+     - -0.194
+     - -0.33
+     - +0.069 (fast)
+     - 75
+     - 0
+     - 296,243
+     - ``r23_clean_rebuild.rst``
