@@ -136,7 +136,7 @@ $(BUILD_DIR)/9_route.odb: $(BUILD_DIR)/9_route.stamp
 	$(call run_stage,9_route,$(OPENROAD) flow/detail_route.tcl)
 
 # Timing ECO against extracted parasitics, rerouting only what it touched
-$(BUILD_DIR)/9_eco.stamp: $(BUILD_DIR)/9_route.odb flow/eco.tcl $(wildcard flow/eco_*.tcl) $(SDC_INPUTS) $(ROUTE_INPUTS) FORCE
+$(BUILD_DIR)/9_eco.stamp: $(BUILD_DIR)/9_route.odb flow/eco.tcl $(wildcard flow/eco_*.tcl) $(wildcard flow/$(LEVEL)_eco.tcl) $(SDC_INPUTS) $(ROUTE_INPUTS) FORCE
 	$(call content_stamp,$^,ROUTE_THREADS=$(ROUTE_THREADS))
 
 $(BUILD_DIR)/9_eco.odb: $(BUILD_DIR)/9_eco.stamp

@@ -10,7 +10,28 @@ proc eco_session {script log args} {
   exec env {*}$args openroad -exit -no_init -threads 2 $::env(FLOW_DIR)/$script >& $::build/logs/$log.log
 }
 set modes {func shift standby}
+
+# Settings
+# A level's own ECO file (flow/LEVEL_eco.tcl, read only where it exists) may change these and define the steps
+# eco_after_electrical and eco_after_setup, which run after the electrical and the setup repair.
 set eco_hold_margin 0.05
+set eco_wire_scale 1.17
+set eco_electrical_margin 10
+set eco_setup_margin 0.05
+set eco_level_file $::env(FLOW_DIR)/$::env(LEVEL)_eco.tcl
+if {[file exists $eco_level_file]} {
+  puts "ECO level settings: $eco_level_file"
+  source $eco_level_file
+}
+if {![info exists eco_slow_stage_margin]} {
+  set eco_slow_stage_margin $eco_setup_margin
+}
+proc eco_level_step {name} {
+  if {[info procs ::$name] ne ""} {
+    puts "ECO level step: $name"
+    ::$name
+  }
+}
 
 # Extraction and timing before the repair
 eco_session eco_extract.tcl 9_eco_extract_before ECO_EXTRACT_DB=$build/9_route.odb ECO_EXTRACT_SPEF=$eco_dir/9_route
@@ -96,8 +117,7 @@ est::set_parasitics_src placement
 # Wire model of changed nets
 # The layers' capacitance is fitted to global routes, whose detours a placement estimate leaves out. On the routed
 # site the extraction read 1.17 times the placement estimate's wire capacitance over 400 two- and three-pin nets
-# longer than 150 um (run r17), so changed nets are estimated with that much more.
-set eco_wire_scale 1.17
+# longer than 150 um (run r17), so changed nets are estimated with that much more (eco_wire_scale, set above).
 foreach timing_corner $corners {
   set scene [sta::find_scene $timing_corner]
   foreach {kind name} {signal signal clock clk} {
@@ -405,15 +425,15 @@ foreach inst [$block getInsts] {
     }
   }
 }
-set eco_electrical_margin 10
 repair_design -slew_margin $eco_electrical_margin -cap_margin $eco_electrical_margin
 foreach {iterm net} $diode_pins {
   $iterm connect $net
 }
+eco_level_step eco_after_electrical
 
-set eco_setup_margin 0.05
 repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp
-buffer_slow_stages $eco_setup_margin 0.3 sg13g2_buf_8
+buffer_slow_stages $eco_slow_stage_margin 0.3 sg13g2_buf_8
+eco_level_step eco_after_setup
 
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
 rename design_is_routed {}

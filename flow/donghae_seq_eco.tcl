@@ -1,0 +1,97 @@
+# donghae_seq settings and steps of the timing ECO (flow/eco.tcl)
+# Read by the ECO stage only, so that a change here reruns the top's ECO and nothing before it.
+
+# Wire model of changed nets
+# On the top's ECO of run r23, the wires of the buffers that the ECO inserted or moved came out 29 to 38% heavier
+# after rerouting than the placement estimate scaled by the site's 1.17 (place7656 0.190 against 0.246 pF,
+# place7586 0.144 against 0.187, _08091_ 0.029 against 0.040): the top's routes cross the bus channel and the
+# strips, where the site's are short. Changed nets are estimated with 1.17 times 1.3.
+set eco_wire_scale 1.5
+
+# Margins
+# The same run met setup on its estimate with +0.096 ns and read -0.219 ns once rerouted and extracted. The setup
+# repair now asks for 0.1 ns, and the slow-stage step (a strong buffer beside a weak driver of a long wire) acts on
+# every path within 0.3 ns, not only those that still miss after repair: r23's standby path kept the stage of
+# _08474_ (sg13g2_nand2_2 on 0.225 pF, 0.884 ns), which the step never saw since repair had met the path.
+set eco_setup_margin 0.1
+set eco_slow_stage_margin 0.3
+
+# Loads over the limits on extracted wires
+# repair_design sizes a net's load from its own estimate of the wire, so it cannot see a routed detour. In runs r22
+# and r23 the first detailed route took u_arbiter/write_line[4] (driver and four loads within 250 um) east to
+# x = 1,921 um and back: 517 fF against the driver's 300 at the slow corner, and five load pins at 3.5 ns of slew
+# against 2.507, after repair_design had passed it. Every driver that the timer, on the extracted wires, finds over
+# its capacitance limit, or whose loads are over their slew limit, gets an sg13g2_buf_8 beside it, which takes the
+# whole net; the net is rerouted with the ECO's other changed nets.
+proc eco_limit_pins {kind} {
+  sta::redirect_string_begin
+  report_check_types -$kind -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {![string match "*(VIOLATED)*" $line]} {
+      continue
+    }
+    set name [lindex [split [string trim $line]] 0]
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq ""} {
+      if {[[ord::get_db_block] findBTerm $name] eq "NULL"} {
+        error "ECO limits: no pin or port '$name' in the $kind report line '$line'"
+      }
+      continue
+    }
+    lappend pins $name
+  }
+  return [lsort -unique $pins]
+}
+
+proc eco_after_electrical {} {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach kind {max_capacitance max_slew} {
+    set pins [eco_limit_pins $kind]
+    puts "ECO limits: [llength $pins] pins over $kind on the extracted wires: $pins"
+    foreach name $pins {
+      lassign [sta::sta_to_db_pin [sta::find_pin $name]] iterm bterm
+      if {$iterm eq "NULL" || $iterm eq ""} {
+        if {$bterm eq "NULL" || $bterm eq ""} {
+          error "ECO limits: pin $name is neither an instance pin nor a port"
+        }
+        puts "ECO limits: $name is a port, left to repair_design"
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getName] in $nets} {
+        continue
+      }
+      lappend nets [$net getName]
+    }
+  }
+  set index 0
+  foreach name $nets {
+    set net [$block findNet $name]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      puts "ECO limits: net $name has no cell driver, left to repair_design"
+      continue
+    }
+    lassign [[$driver getInst] getLocation] x y
+    set prefix limit_buffer_${index}_
+    insert_buffer -net [get_nets $name] -buffer_cell sg13g2_buf_8 \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name $prefix -net_name limit_net_${index}_
+    set buffer ""
+    foreach iterm [[$driver getNet] getITerms] {
+      if {[string match "${prefix}*" [[$iterm getInst] getName]]} {
+        set buffer [$iterm getInst]
+      }
+    }
+    if {$buffer eq ""} {
+      error "ECO limits: the buffer on $name was not found after insert_buffer"
+    }
+    puts "ECO limits: [$buffer getName] (sg13g2_buf_8) beside [[$driver getInst] getName]/[[$driver getMTerm] getName]\
+      takes net $name"
+    incr index
+  }
+  puts "ECO limits: $index buffers"
+}
