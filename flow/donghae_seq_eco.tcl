@@ -22,7 +22,9 @@ set eco_slow_stage_margin 0.3
 # x = 1,921 um and back: 517 fF against the driver's 300 at the slow corner, and five load pins at 3.5 ns of slew
 # against 2.507, after repair_design had passed it. Every driver that the timer, on the extracted wires, finds over
 # its capacitance limit, or whose loads are over their slew limit, gets an sg13g2_buf_8 beside it, which takes the
-# whole net; the net is rerouted with the ECO's other changed nets.
+# whole net; the net is rerouted with the ECO's other changed nets. The step runs ahead of repair_design: run after
+# it in run r24, it found no pin over a limit where the extraction had 16 slew and 3 capacitance pins, and one of
+# them (_04836_/Y, an sg13g2_o21ai_1 driving 300 um to _09698_/D at 2.96 ns) was still over after the ECO.
 proc eco_limit_pins {kind} {
   sta::redirect_string_begin
   report_check_types -$kind -violators
@@ -45,7 +47,7 @@ proc eco_limit_pins {kind} {
   return [lsort -unique $pins]
 }
 
-proc eco_after_electrical {} {
+proc eco_extracted_limits {} {
   set block [ord::get_db_block]
   set nets {}
   foreach kind {max_capacitance max_slew} {

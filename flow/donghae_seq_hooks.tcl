@@ -704,6 +704,117 @@ proc site_lead_report {} {
   }
 }
 
+
+# Port register clock balance
+# The port budgets count from the mean arrival of the top's registers, and each port register must take the clock
+# within 0.5 ns of the port registers' mean. The registers on no clock gate take clk_vec about 1.4 ns before those
+# behind the root and pipeline gates (1.360 ns off the mean at sign-off in run r23, 19 of 415 over 0.5 ns). Once the
+# tree and the site lead stand, each group of port registers that is more than port_clock_early ns before the mean at
+# the slow corner, grouped by the net that clocks them, gets a chain of sg13g2_buf_8 ahead of its clock pins, one
+# buffer for each port_clock_step ns of the gap, at the group's centre. Only port registers move: delaying whole
+# leaves of the free branch (a trial of run r21) moved 151 buffers' worth of internal registers and tripled the
+# tree stage's hold cells. Rounds repeat, with placement in between, until no group is that early.
+set port_clock_early 0.3
+set port_clock_buffer sg13g2_buf_8
+proc port_register_clock_pins {} {
+  set cells {}
+  foreach pin [get_fanout -from [all_inputs -no_clocks] -endpoints_only -flat -trace_arcs enabled] {
+    if {[get_property $pin lib_pin_name] eq "D"} {
+      dict set cells [get_full_name [get_cells -of_objects $pin]] 1
+    }
+  }
+  foreach pin [get_fanin -to [all_outputs] -startpoints_only -flat -trace_arcs enabled] {
+    if {![get_property $pin is_port]} {
+      dict set cells [get_full_name [get_cells -of_objects $pin]] 1
+    }
+  }
+  set pins {}
+  foreach cell [dict keys $cells] {
+    set master [get_property [get_cells $cell] ref_name]
+    if {![string match sg13g2_*df* $master]} {
+      continue
+    }
+    set pin [get_pins -quiet $cell/CLK]
+    if {[llength $pin] != 1} {
+      continue
+    }
+    if {[lsearch -exact [lmap clock [get_property $pin clocks] {get_name $clock}] clk_vec] < 0} {
+      continue
+    }
+    lappend pins [get_full_name $pin]
+  }
+  return $pins
+}
+
+proc port_clock_arrivals {pins corner} {
+  sta::worst_slack_cmd max
+  set arrivals {}
+  foreach pin $pins {
+    dict set arrivals $pin [pin_arrival $pin $corner]
+  }
+  return $arrivals
+}
+
+proc port_clock_summary {label pins} {
+  foreach corner $::corners {
+    set arrivals [port_clock_arrivals $pins $corner]
+    set values [dict values $arrivals]
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    set earliest [tcl::mathfunc::min {*}$values]
+    set latest [tcl::mathfunc::max {*}$values]
+    set over 0
+    foreach value $values {
+      if {abs($value - $mean) > 0.5} {
+        incr over
+      }
+    }
+    puts [format "Port register clocks, %s, %s: %d registers, %.3f to %.3f ns, mean %.3f, off the mean %.3f ns, %d over\
+      0.5 ns" $label $corner [llength $values] $earliest $latest $mean [expr {max($latest - $mean, $mean - $earliest)}] $over]
+  }
+}
+
+proc port_clock_balance {} {
+  set block [ord::get_db_block]
+  set corner [lindex $::corners 0]
+  set pins [port_register_clock_pins]
+  port_clock_summary before $pins
+  set added 0
+  for {set round 1} {$round <= 4} {incr round} {
+    set arrivals [port_clock_arrivals $pins $corner]
+    set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+    set groups {}
+    dict for {pin arrival} $arrivals {
+      if {$mean - $arrival > $::port_clock_early} {
+        set net [get_full_name [get_nets -of_objects [get_pins $pin]]]
+        dict lappend groups $net $pin
+      }
+    }
+    if {[dict size $groups] == 0} {
+      break
+    }
+    set step [expr {[pin_arrival site_lead_0/X $corner] - [pin_arrival site_lead_0/A $corner]}]
+    dict for {net group} $groups {
+      set gap [expr {$mean - [tcl::mathop::+ {*}[lmap pin $group {dict get $arrivals $pin}]] / [llength $group]}]
+      set count [expr {max(1, int(round($gap / $step)))}]
+      set points [lmap pin $group {pin_point [lindex [sta::sta_to_db_pin [get_pins $pin]] 0]}]
+      lassign [free_point {*}[centre $points]] x y
+      for {set index 0} {$index < $count} {incr index} {
+        insert_buffer -load_pins [get_pins $group] -buffer_cell $::port_clock_buffer -buffer_name port_clock_ \
+          -net_name port_clock_net_ -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+        [[lindex [sta::sta_to_db_pin [get_pins [lindex $group 0]]] 0] getNet] setSigType CLOCK
+        incr added
+      }
+      puts [format "Port register clocks, round %d: %d registers on %s, %.3f ns early, %d buffers" $round \
+        [llength $group] $net $gap $count]
+    }
+    global_connect
+    detailed_placement {*}$::detail_place_args
+    estimate_parasitics -placement
+  }
+  puts "Port register clocks: $added buffers"
+  port_clock_summary after $pins
+}
+
 # Hooks
 
 proc hook_post_global_place {} {
@@ -744,6 +855,7 @@ proc hook_post_cts {} {
   global_connect
   detailed_placement {*}$::detail_place_args
   estimate_parasitics -placement
+  port_clock_balance
   # The port budgets follow the mean arrival that the lead moved.
   read_mode_constraints func -placement
   site_lead_report

@@ -13,7 +13,7 @@ set modes {func shift standby}
 
 # Settings
 # A level's own ECO file (flow/LEVEL_eco.tcl, read only where it exists) may change these and define the steps
-# eco_after_electrical and eco_after_setup, which run after the electrical and the setup repair.
+# eco_extracted_limits and eco_after_setup, which run ahead of the electrical repair and after the setup repair.
 set eco_hold_margin 0.05
 set eco_wire_scale 1.17
 set eco_electrical_margin 10
@@ -411,6 +411,8 @@ proc delay_capture_gates {buffers buffer_cell hold_floor} {
 retap_clock_gates 30 -0.3e-9
 delay_capture_gates 5 sg13g2_buf_8 -0.3e-9
 
+eco_level_step eco_extracted_limits
+
 # Electrical repair without the antenna diodes
 # The timer counts a diode as a load, which sign-off sets aside, so nets with eight gates and a diode read as fanout
 # misses, and buffering them put cells on setup paths. The diodes are taken off their nets for repair_design
@@ -429,7 +431,6 @@ repair_design -slew_margin $eco_electrical_margin -cap_margin $eco_electrical_ma
 foreach {iterm net} $diode_pins {
   $iterm connect $net
 }
-eco_level_step eco_after_electrical
 
 repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp
 buffer_slow_stages $eco_slow_stage_margin 0.3 sg13g2_buf_8
