@@ -295,7 +295,19 @@ proc launching_gates {paths} {
   return $gates
 }
 
+set eco_max_fanout 8
+proc net_loads {net} {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  return $loads
+}
+
 proc retap_clock_gates {levels hold_floor} {
+  global eco_max_fanout
   set moved 0
   set gates [launching_gates 500]
   puts "Clock gates ahead of setup misses: [llength $gates]"
@@ -308,6 +320,11 @@ proc retap_clock_gates {levels hold_floor} {
     }
     set best $home
     foreach net [chain_nets_above $home $levels] {
+      # A net that already drives the kit's fanout limit takes no more loads: a gate re-tapped onto a full net of
+      # the top's tree left its driver at 9 loads against 8 at sign-off (run r24).
+      if {[net_loads $net] >= $eco_max_fanout} {
+        continue
+      }
       $pin disconnect
       $pin connect $net
       lassign [timing_figures] tns setup hold
