@@ -356,3 +356,47 @@ given). Area is the standard-cell area, macros left out.
      - 0
      - 296,243
      - ``r23_clean_rebuild.rst``
+   * - r24
+     - seq_site
+     - release steps from a clean clone outside the project's folder (flow of ``03c6ca5``, lock not compared):
+       SIGNOFF PASS, every figure r19's
+     - +0.083
+     - 0
+     - +0.061
+     - 0
+     - 0
+     - 590,270
+     - ``r24_eco_limits.rst``
+   * - r24
+     - donghae_seq
+     - the ECO on its own wire model and margins, with extracted-limit buffers: SIGNOFF FAIL (failed: slack on its
+       stale pending row, setup and hold met; open: clocks 1.403 ns, electrical on one net's slew and one fanout of
+       the ECO's re-tap)
+     - +0.206
+     - 0
+     - +0.045 (fast)
+     - 84
+     - 0
+     - 297,355
+     - ``r24_eco_limits.rst``
+   * - r25
+     - seq_site
+     - release run from a clean clone of ``54f3d63``: SIGNOFF PASS, lock compared, every figure r19's
+     - +0.083
+     - 0
+     - +0.061
+     - 0
+     - 0
+     - 590,270
+     - ``r25_release.rst``
+   * - r25
+     - donghae_seq
+     - release run with the port registers' clock balance: stopped in global route (EST-0104 in the setup repair);
+       port registers 0.336 ns off the mean at the tree stage
+     -
+     -
+     -
+     - 75
+     -
+     -
+     - ``r25_release.rst``
