@@ -400,3 +400,14 @@ given). Area is the standard-cell area, macros left out.
      -
      -
      - ``r25_release.rst``
+   * - r26
+     - donghae_seq
+     - the port registers' clock balance routed, from r25's scratch clone (flow files of ``7651a35``); flow's own
+       figures after the ECO, no sign-off run: port registers 1.022 ns off the mean (slow), 0.383 ns (fast)
+     - -0.440
+     - -1.13
+     - -0.127 (slow)
+     - 75
+     - 0
+     -
+     - ``r26_clock_balance_route.rst``

@@ -77,5 +77,5 @@ files' times), wrote the site's final files again after it, and gave the site's 
 Wall times: ``make ci`` 401 s; ``make signoff`` 4,242 s (site flow 3,123 s, its sign-off 905 s beside the top's
 flow, top flow 807 s to the stop); ``make handoff`` 29 s.
 
-The release was not made: no run of the top came out of this one. Run r26 takes the scratch clone's global route
-to the end of the chain and sign-off.
+The release was not made: no run of the top came out of this one. Run r26 took the scratch clone's global route
+through detailed routing and the ECO (``runs/r26_clock_balance_route.rst``).

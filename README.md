@@ -45,7 +45,7 @@ r23's pending row, under which nothing failed. r24's figures are recorded in [ru
 | Static IR drop, workload window | 1.0% site, 0.6% top | site VDD 0.411%, VSS 0.382% at 31.1 mW; top r24 VDD 0.366%, VDD_SITE 0.132%, VSS 0.465% | r25, r24 |
 | Utilisation in partitions, final layout | 52% | site 52.70% (cells 590,270 um2 and macros, `make utilisation`'s script); top 46.46% (cells 297,355 um2) | r24 |
 | Outline for 52% | 1.6:1, 40 um channels | site 954.24 x 1,823.64 um, die 4,056.96 x 2,535.60 um, both within the die-area goals | r07, r09 |
-| Port registers from the mean clock arrival | 0.5 ns with macros (1.2 ns in shift) | site 0.467 ns; top r24 1.403 ns (20 of 415 over), 1.401 ns in shift; with the port registers' clock balance: 0.336 ns (slow) and 0.300 ns (fast) at the tree stage on the placement estimate (r25), not yet routed | r25, r24 |
+| Port registers from the mean clock arrival | 0.5 ns with macros (1.2 ns in shift) | site 0.467 ns; top r24 1.403 ns (20 of 415 over), 1.401 ns in shift; with the port registers' clock balance: 0.336 ns (slow) and 0.300 ns (fast) at the tree stage on the placement estimate (r25); routed in r26, 1.022 ns (slow) and 0.383 ns (fast) on the flow's extraction after an ECO that moved four clock gates' clocks, no sign-off run | r25, r24, r26 |
 | Clock-pin slew at typical | 150 ps | site 113 ps; top passes | r25, r24 |
 | Slew, capacitance and fanout | the cells' limits | site passes; top r24: 4 slew pins on one net (`_09698_/D` 2.963 ns against 2.507) and one clock buffer at fanout 9 against 8 after the ECO re-tapped a gate onto it | r24 |
 | Sustained vector rate (`bench_vector_rate_pct`) | 100% | 100%, RTL and synthesised netlists | bench, `+test=workload` |
@@ -61,7 +61,8 @@ r23's pending row, under which nothing failed. r24's figures are recorded in [ru
 
 The site's figures come from its sign-off runs of r19 (layout built by commit `d5c4f4c`) and r25 (commit `54f3d63`),
 which are equal. The top's come from run r24's sign-off run and own checks on the layout built by commit `03c6ca5`,
-from r25's tree stage (commit `54f3d63`) where r25 is named, and the older rows from the runs named, whose records
+from r25's tree stage (commit `54f3d63`) and r26's flow figures (flow files of commit `7651a35`) where those are
+named, and the older rows from the runs named, whose records
 in [runs/](runs/README.rst) give their commits.
 
 ## Closed and open
@@ -91,12 +92,16 @@ Open, with figures in [signoff/pending](signoff/pending) where `signoff` judges 
 - Top clocks (r24): the registers on the top's ungated branches take the clock about 1.4 ns before those behind the
   root and pipeline gates (1.403 ns off the mean, 20 of 415 port registers over 0.5 ns; 1.401 ns in shift against
   1.2). Commit `54f3d63` puts a chain of buffers ahead of each early group of port registers' clock pins once the
-  tree stands: 0.336 ns at the tree stage on the placement estimate, at no cost in hold cells. No top with it has
-  been routed: r25 stopped before.
+  tree stands: 0.336 ns at the tree stage on the placement estimate, at no cost in hold cells. r25 stopped before
+  routing; r26 routed it from r25's scratch clone (flow files of commit `7651a35`) and read 1.022 ns (slow) and
+  0.383 ns (fast) on the flow's extraction after its ECO, which re-tapped two clock gates and delayed two more after
+  the balance, and missed setup (-0.440 ns) and hold (-0.127 ns) on its own figures; no sign-off run was made
+  ([runs/r26_clock_balance_route.rst](runs/r26_clock_balance_route.rst)).
 - Top electrical (r24): the ECO's extracted-limit step ran after `repair_design`, which had estimated the nets again,
   and left `_00523_` (an `sg13g2_o21ai_1` driving 300 um, 2.963 ns of slew against 2.507) as it was; commit `54f3d63`
   runs it ahead. The ECO re-tapped a clock gate onto a tree net that already drove eight loads; commit `7651a35`
-  stops that. Neither has been built into a routed top.
+  stops that. Both were in r26's ECO (6 limit buffers, no re-tap onto a full net), which ended with 1 slew pin on
+  the flow's figures; r26 had no sign-off run.
 - Flat timing (own check, on the kit's Liberty) on r24 misses setup by 0.056 ns inside `u_site0`, on the site's own
   worst path, which the site's sign-off on its Liberty copy meets by 0.083 ns; the partition ports meet.
 - The release: `make signoff` from a clean clone (r25) stopped in the top's global-route stage (EST-0104, cause not
