@@ -97,3 +97,23 @@ proc eco_extracted_limits {} {
   }
   puts "ECO limits: $index buffers"
 }
+
+# Port registers' clocks
+# Sign-off holds every register on a port path within 0.5 ns of those registers' mean clock arrival. The tree stage
+# balances them (port_clock_balance), but in run r26 the ECO then re-tapped two clock gates and put buffers ahead of
+# two more, and the port registers ended 1.022 ns off the mean at the slow corner against 0.336 ns at the tree
+# stage. A clock gate's move is now kept only if it leaves the port registers within 0.45 ns of their mean, or no
+# further from it than before the move. The registers are found once, on the functional constraints.
+set eco_clock_spread_limit 0.45
+proc eco_clock_spread {} {
+  if {![info exists ::eco_port_clock_pins]} {
+    set ::eco_port_clock_pins [port_register_clock_pins]
+    if {[llength $::eco_port_clock_pins] == 0} {
+      error "ECO clock spread: no port registers found"
+    }
+    puts "ECO clock spread: [llength $::eco_port_clock_pins] port registers"
+  }
+  set values [dict values [port_clock_arrivals $::eco_port_clock_pins [lindex $::corners 0]]]
+  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  return [expr {max([tcl::mathfunc::max {*}$values] - $mean, $mean - [tcl::mathfunc::min {*}$values])}]
+}

@@ -198,7 +198,13 @@ proc distribution_nets {} {
       lappend nets $net
     }
   }
-  return [lsort -unique $nets]
+  # By name: the handles' order is their addresses, which differ between runs (r24, r25 and r26 built the trees in
+  # three orders from the same netlist, and their placements and global routes differed).
+  set by_name {}
+  foreach net $nets {
+    dict set by_name [$net getName] $net
+  }
+  return [lmap name [lsort [dict keys $by_name]] {dict get $by_name $name}]
 }
 
 proc build_tree {net prefix} {

@@ -258,6 +258,24 @@ proc timing_figures {} {
   return [list [sta::total_negative_slack_cmd max] [sta::worst_slack_cmd max] [sta::worst_slack_cmd min]]
 }
 
+# Clock spread that a gate's move may not widen
+# A level may define eco_clock_spread, which returns the spread (ns) of the registers whose clocks it holds within
+# eco_clock_spread_limit. A move is then kept only if that spread stays within the limit or within its value before
+# the move. Without the proc every move passes this test.
+proc clock_spread {} {
+  if {[info procs ::eco_clock_spread] eq ""} {
+    return 0.0
+  }
+  return [::eco_clock_spread]
+}
+proc clock_spread_kept {before} {
+  if {[info procs ::eco_clock_spread] eq ""} {
+    return 1
+  }
+  set after [::eco_clock_spread]
+  return [expr {$after <= max($before, $::eco_clock_spread_limit)}]
+}
+
 # Gates that clock the start of a path that misses setup, found through the buffers above each start's clock pin
 proc launching_gates {paths} {
   set gates {}
@@ -318,6 +336,7 @@ proc retap_clock_gates {levels hold_floor} {
     if {$setup_before >= 0} {
       break
     }
+    set spread_before [clock_spread]
     set best $home
     foreach net [chain_nets_above $home $levels] {
       # A net that already drives the kit's fanout limit takes no more loads: a gate re-tapped onto a full net of
@@ -328,7 +347,8 @@ proc retap_clock_gates {levels hold_floor} {
       $pin disconnect
       $pin connect $net
       lassign [timing_figures] tns setup hold
-      if {$tns > $best_tns && $setup >= $setup_before && $hold >= min($hold_before, $hold_floor)} {
+      if {$tns > $best_tns && $setup >= $setup_before && $hold >= min($hold_before, $hold_floor)
+          && [clock_spread_kept $spread_before]} {
         set best_tns $tns
         set best $net
       }
@@ -340,7 +360,8 @@ proc retap_clock_gates {levels hold_floor} {
       lassign [timing_figures] tns setup hold
       puts "Clock gate [$gate getName]: clock from [$home getName] to [$best getName], setup\
         [format %.3f [expr {$setup_before * 1e9}]] -> [format %.3f [expr {$setup * 1e9}]] ns, tns\
-        [format %.2f [expr {$tns * 1e9}]] ns, hold [format %.3f [expr {$hold * 1e9}]] ns"
+        [format %.2f [expr {$tns * 1e9}]] ns, hold [format %.3f [expr {$hold * 1e9}]] ns, clock spread\
+        [format %.3f $spread_before] -> [format %.3f [clock_spread]] ns"
     }
   }
   puts "Clock gates re-tapped: $moved"
@@ -394,6 +415,7 @@ proc delay_capture_gates {buffers buffer_cell hold_floor} {
       break
     }
     set pin [get_pins -of_objects $gate -filter "lib_pin_name==CLK"]
+    set spread_before [clock_spread]
     set added {}
     set best 0
     for {set count 1} {$count <= $buffers} {incr count} {
@@ -401,7 +423,8 @@ proc delay_capture_gates {buffers buffer_cell hold_floor} {
         -net_name capture_delay_net_
       lappend added [get_full_name [clock_pin_driver $pin]]
       lassign [timing_figures] tns setup hold
-      if {$tns > $best_tns && $setup >= $setup_before && $hold >= min($hold_before, $hold_floor)} {
+      if {$tns > $best_tns && $setup >= $setup_before && $hold >= min($hold_before, $hold_floor)
+          && [clock_spread_kept $spread_before]} {
         set best_tns $tns
         set best $count
       }
@@ -419,7 +442,8 @@ proc delay_capture_gates {buffers buffer_cell hold_floor} {
       lassign [timing_figures] tns setup hold
       puts "Clock gate [get_full_name $gate]: $best buffers ahead of its clock pin, setup\
         [format %.3f [expr {$setup_before * 1e9}]] -> [format %.3f [expr {$setup * 1e9}]] ns, tns\
-        [format %.2f [expr {$tns * 1e9}]] ns, hold [format %.3f [expr {$hold * 1e9}]] ns"
+        [format %.2f [expr {$tns * 1e9}]] ns, hold [format %.3f [expr {$hold * 1e9}]] ns, clock spread\
+        [format %.3f $spread_before] -> [format %.3f [clock_spread]] ns"
     }
   }
   puts "Clock gates delayed: $delayed"

@@ -249,41 +249,44 @@ proc routing_setup {} {
 # its loads go back to the site's net. (A don't-touch on these nets stops the resizer with ODB-0373 instead, and
 # remove_buffers given names that it does not match strips every buffer in the design.)
 proc strip_block_output_buffers {} {
+  # The buffers go out through remove_buffers, which keeps the resizer's parasitics in step. Taken out through odb (as
+  # up to commit 3985cec), a removed buffer's net stayed on the resizer's list of stale parasitics after it was
+  # destroyed, and the next repair_timing stopped with EST-0104 (run r25's global route, which took one buffer out
+  # just ahead of its setup repair; those of r24 and r26 took none there).
+  set block [ord::get_db_block]
   set removed 0
-  foreach inst [[ord::get_db_block] getInsts] {
+  foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ni $::block_masters} {
       continue
     }
     foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$iterm getIoType] ne "OUTPUT"} {
+      if {[$iterm getNet] eq "NULL" || [$iterm getIoType] ne "OUTPUT"} {
         continue
       }
-      set pending [list $net]
-      while {[llength $pending] > 0} {
-        set site_net [lindex $pending 0]
-        set pending [lrange $pending 1 end]
-        foreach load [$site_net getITerms] {
-          set buffer [$load getInst]
-          if {![regexp {^sg13g2_(buf|dlygate)} [[$buffer getMaster] getName]]} {
-            continue
+      while {1} {
+        set buffer ""
+        foreach load [[$iterm getNet] getITerms] {
+          if {[regexp {^sg13g2_(buf|dlygate)} [[[$load getInst] getMaster] getName]]} {
+            set buffer [$load getInst]
+            break
           }
-          set output [[$buffer findITerm X] getNet]
-          if {[llength [$output getBTerms]] > 0} {
-            error "buffer [$buffer getName] on a partition output drives a port"
-          }
-          foreach moved [$output getITerms] {
-            if {[$moved getInst] ne $buffer} {
-              $moved disconnect
-              $moved connect $site_net
-            }
-          }
-          odb::dbInst_destroy $buffer
-          odb::dbNet_destroy $output
-          incr removed
-          lappend pending $site_net
+        }
+        if {$buffer eq ""} {
           break
         }
+        set name [$buffer getName]
+        if {[llength [[[$buffer findITerm X] getNet] getBTerms]] > 0} {
+          error "buffer $name on a partition output drives a port"
+        }
+        set cells [get_cells -quiet $name]
+        if {[llength $cells] != 1} {
+          error "buffer $name on a partition output not found by the timer"
+        }
+        remove_buffers $cells
+        if {[$block findInst $name] ne "NULL"} {
+          error "buffer $name on a partition output was not removed"
+        }
+        incr removed
       }
     }
   }
