@@ -105,7 +105,7 @@ proc eco_extracted_limits {} {
 # stage. A clock gate's move is now kept only if it leaves the port registers within 0.45 ns of their mean, or no
 # further from it than before the move. The registers are found once, on the functional constraints.
 set eco_clock_spread_limit 0.45
-proc eco_clock_spread {} {
+proc eco_port_pins {} {
   if {![info exists ::eco_port_clock_pins]} {
     set ::eco_port_clock_pins [port_register_clock_pins]
     if {[llength $::eco_port_clock_pins] == 0} {
@@ -113,7 +113,66 @@ proc eco_clock_spread {} {
     }
     puts "ECO clock spread: [llength $::eco_port_clock_pins] port registers"
   }
-  set values [dict values [port_clock_arrivals $::eco_port_clock_pins [lindex $::corners 0]]]
+  return $::eco_port_clock_pins
+}
+proc eco_clock_spread {} {
+  set values [dict values [port_clock_arrivals [eco_port_pins] [lindex $::corners 0]]]
   set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
   return [expr {max([tcl::mathfunc::max {*}$values] - $mean, $mean - [tcl::mathfunc::min {*}$values])}]
+}
+
+# Re-tap onto buffered nets only
+# In the trial of commit 13f96f8 on r25's site views, the ECO re-tapped clock gate _08504__copy2 onto
+# g_queue[0].u_queue/clk_copy1, the output net of pipeline gate copy u_gate_pipe/u_gate/u_cell_copy1 (an
+# sg13g2_slgcp_1), whose only load had been the root buffer beside it. The gate then drove 0.106 pF at 0.667 ns of
+# slew at the slow corner (0.687 ns of delay, against 0.223 ns at the uncopied gate, which drives one buffer), and
+# the ECO ended with func hold at -0.170 ns (slow) on paths into that branch. In r26's final database the same gate
+# output had two loads at 0.63 ns of slew. At the top a gate is re-tapped only onto a net that a buffer drives.
+set eco_retap_buffered_only 1
+
+# Port registers' clock balance on the extracted wires
+# The tree stage balances the port registers on the placement estimate, which prices a long clock wire at the
+# layers' mean RC. In the trial of commit 13f96f8 the tree stage left them 0.336 ns off the mean, and the extraction
+# before the ECO read 1.047 ns: _10418_ and _10007_, at the die's south edge, take the clock over two wires of about
+# 1,850 and 1,450 um (clkbuf_4_0_0_top_clk_vec to wire9239 to clock_leaf_41), which the estimate put at 0.876 and
+# 0.589 ns and the extraction at 0.431 and 0.275 ns, so that they came 0.73 ns earlier than the tree stage had
+# balanced them (3.201 ns against a mean of 4.249). After the clock gates' moves, each group of port registers that
+# is more than port_clock_early ns before the mean on the extracted wires gets a chain of port_clock_buffer ahead of
+# its clock pins, as at the tree stage, in up to four rounds; the setup and hold repairs follow.
+proc eco_clock_balance {} {
+  set block [ord::get_db_block]
+  set corner [lindex $::corners 0]
+  set pins [eco_port_pins]
+  set ::top_blocked_boxes [blocked_boxes]
+  port_clock_summary "ECO before" $pins
+  set step [expr {[pin_arrival site_lead_0/X $corner] - [pin_arrival site_lead_0/A $corner]}]
+  set added 0
+  for {set round 1} {$round <= 4} {incr round} {
+    set arrivals [port_clock_arrivals $pins $corner]
+    set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+    set groups {}
+    dict for {pin arrival} $arrivals {
+      if {$mean - $arrival > $::port_clock_early} {
+        dict lappend groups [get_full_name [get_nets -of_objects [get_pins $pin]]] $pin
+      }
+    }
+    if {[dict size $groups] == 0} {
+      break
+    }
+    dict for {net group} $groups {
+      set gap [expr {$mean - [tcl::mathop::+ {*}[lmap pin $group {dict get $arrivals $pin}]] / [llength $group]}]
+      set count [expr {max(1, int(round($gap / $step)))}]
+      lassign [free_point {*}[centre [lmap pin $group {pin_point [lindex [sta::sta_to_db_pin [get_pins $pin]] 0]}]]] x y
+      for {set index 0} {$index < $count} {incr index} {
+        insert_buffer -load_pins [get_pins $group] -buffer_cell $::port_clock_buffer -buffer_name eco_port_clock_ \
+          -net_name eco_port_clock_net_ -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+        [[lindex [sta::sta_to_db_pin [get_pins [lindex $group 0]]] 0] getNet] setSigType CLOCK
+        incr added
+      }
+      puts [format "ECO port register clocks, round %d: %d registers on %s, %.3f ns early, %d buffers" $round \
+        [llength $group] $net $gap $count]
+    }
+  }
+  puts "ECO port register clocks: $added buffers"
+  port_clock_summary "ECO after" $pins
 }

@@ -13,7 +13,8 @@ set modes {func shift standby}
 
 # Settings
 # A level's own ECO file (flow/LEVEL_eco.tcl, read only where it exists) may change these and define the steps
-# eco_extracted_limits and eco_after_setup, which run ahead of the electrical repair and after the setup repair.
+# eco_clock_balance, eco_extracted_limits and eco_after_setup, which run after the clock gates' moves, ahead of the
+# electrical repair and after the setup repair.
 set eco_hold_margin 0.05
 set eco_wire_scale 1.17
 set eco_electrical_margin 10
@@ -314,6 +315,9 @@ proc launching_gates {paths} {
 }
 
 set eco_max_fanout 8
+if {![info exists eco_retap_buffered_only]} {
+  set eco_retap_buffered_only 0
+}
 proc net_loads {net} {
   set loads 0
   foreach iterm [$net getITerms] {
@@ -343,6 +347,14 @@ proc retap_clock_gates {levels hold_floor} {
       # the top's tree left its driver at 9 loads against 8 at sign-off (run r24).
       if {[net_loads $net] >= $eco_max_fanout} {
         continue
+      }
+      # With eco_retap_buffered_only set, only a net that a buffer drives takes the gate; a clock gate's own output
+      # (sg13g2_slgcp_1) does not.
+      if {$::eco_retap_buffered_only} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+          continue
+        }
       }
       $pin disconnect
       $pin connect $net
@@ -451,6 +463,7 @@ proc delay_capture_gates {buffers buffer_cell hold_floor} {
 
 retap_clock_gates 30 -0.3e-9
 delay_capture_gates 5 sg13g2_buf_8 -0.3e-9
+eco_level_step eco_clock_balance
 
 eco_level_step eco_extracted_limits
 
