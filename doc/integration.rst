@@ -243,32 +243,31 @@ the clock that samples it.
 Status
 ======
 
-The block is not signed off. The site, ``seq_site``, is: runs r19, r23, r24 and r25 (rebuilt from synthesis each
+The block is not signed off. The site, ``seq_site``, is: runs r19 and r23 to r28 (rebuilt from synthesis each
 time, with the same figures) gave SIGNOFF PASS in func, standby and shift at all three corners (setup +0.083 ns,
 hold +0.061 ns, clock-pin slew 113 ps, port registers 0.467 ns, ``VDD`` drop 0.411%), with DRC and LVS clean and no
-waiver. The top's last sign-off run is r24, on the r24 site: setup and hold met in every mode and corner, DRC and
-LVS clean and every rail's drop within its limit, with one net's slew, one clock buffer's fanout and the port
-registers' clock skew open. The release run, r25, stopped in the top's global route and made no top. ``make
-handoff`` built the views from the r24 top and site and their sign-off runs (48 files in the manifest), and every
-step passed, the rail summary among them. The table lists the top's figures, and the drop of each chip rail as the
-hand-off measured it.
+waiver. The views come from release 1.0, run r28 (commit ``359908a``), whose top is not signed off: one setup
+endpoint (-0.110 ns, ``u_site3/busy`` to ``_10204_/D``, func, slow), one scan link's hold in shift (-0.010 ns,
+fast) and the port registers' clock arrival (up to 0.606 ns from the mean against 0.5) are open. DRC and LVS are
+clean, slew, capacitance and fanout pass, and every rail's drop is within its limit. ``make handoff`` built the views
+from the r28 top and site and their sign-off runs, and every step passed, the rail summary among them. The table
+lists the top's figures, and the drop of each chip rail as the hand-off measured it.
 
 =============================  ==============================================================  =============
 Item                           Figure                                                          Measured by
 =============================  ==============================================================  =============
-Top setup and hold             setup +0.206 ns (func and standby, slow), hold +0.045 ns        sign-off, r24
-                               (shift, fast); every mode and corner met
-Top DRC and LVS                clean, matched                                                  sign-off, r24
-Top port registers             up to 1.403 ns from the mean arrival (limit 0.5 ns)             sign-off, r24
-Top clock-pin slew             passes (limit 150 ps at the typical corner)                     sign-off, r24
-Top slew, capacitance, fanout  4 slew pins on one net (2.963 ns against 2.507); one clock      sign-off, r24
-                               buffer at fanout 9 against 8
-Top antenna                    no net over the ratio                                           sign-off, r24
-Top ``VDD`` drop               0.366% (limit 0.6%)                                             sign-off, r24
-Top ``VDD_SITE``, ``VSS``      0.132% and 0.465% (limit 0.6%)                                  sign-off, r24
-Drop of ``VDD``                0.50% at 1.25 times full-load power (limit 2%)                  hand-off, r24
-Drop of ``VDD_SITE``           0.91% at 1.25 times full-load power (limit 2%; r21 2.20%)       hand-off, r24
-Drop of ``VSS``                1.35% at 1.25 times full-load power (limit 2%)                  hand-off, r24
+Top setup and hold             setup -0.110 ns on one endpoint (func, slow), hold -0.010 ns    sign-off, r28
+                               on one scan link (shift, fast); the other items met
+Top DRC and LVS                clean, matched                                                  sign-off, r28
+Top port registers             up to 0.606 ns from the mean arrival (limit 0.5 ns)             sign-off, r28
+Top clock-pin slew             passes (limit 150 ps at the typical corner)                     sign-off, r28
+Top slew, capacitance, fanout  pass                                                            sign-off, r28
+Top antenna                    no net over the ratio                                           sign-off, r28
+Top ``VDD`` drop               0.362% (limit 0.6%)                                             sign-off, r28
+Top ``VDD_SITE``, ``VSS``      0.132% and 0.482% (limit 0.6%)                                  sign-off, r28
+Drop of ``VDD``                0.49% at 1.25 times full-load power (limit 2%)                  hand-off, r28
+Drop of ``VDD_SITE``           0.91% at 1.25 times full-load power (limit 2%)                  hand-off, r28
+Drop of ``VSS``                1.35% at 1.25 times full-load power (limit 2%)                  hand-off, r28
 =============================  ==============================================================  =============
 
 Each rail's figure is the top's drop and the site's own, each from its sign-off run in the workload's window, scaled

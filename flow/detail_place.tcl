@@ -8,6 +8,10 @@ detailed_placement {*}$detail_place_args
 estimate_parasitics -placement
 
 run_hook pre_place_timing_repair
+# A hook's edits through odb leave their nets' parasitics stale, and the resizer then stops with EST-0104 as soon as
+# the repair has an endpoint to work on (the trial of the fixed north clamps, whose placement left ten), so the
+# nets are estimated again first.
+estimate_parasitics -placement
 
 # Setup repair
 # Paths are repaired to a margin that leaves room for the clock tree's skew and the routed wires. Hold is left

@@ -411,3 +411,47 @@ given). Area is the standard-cell area, macros left out.
      - 0
      -
      - ``r26_clock_balance_route.rst``
+   * - r27
+     - seq_site
+     - release run from a clean clone of ``13f96f8``: SIGNOFF PASS, lock compared, every figure r19's
+     - +0.083
+     - 0
+     - +0.061
+     - 0
+     - 0
+     - 590,270
+     - ``r27_release.rst``
+   * - r27
+     - donghae_seq
+     - release run: the top repeats (trees in name order) and its global route passes (EST-0104 traced to a buffer
+       removed through odb); SIGNOFF FAIL on slack and clocks, electrical passes; port registers 0.793 ns off the
+       mean; make handoff passed
+     - -0.116
+     - -0.116
+     - -0.111 (slow)
+     - 79
+     - 0
+     - 298,663
+     - ``r27_release.rst``
+   * - r28
+     - seq_site
+     - release 1.0, from a clean clone of ``359908a``: SIGNOFF PASS, lock compared, every figure r19's
+     - +0.083
+     - 0
+     - +0.061
+     - 0
+     - 0
+     - 590,270
+     - ``r28_release.rst``
+   * - r28
+     - donghae_seq
+     - release 1.0: the ECO re-taps gates only onto buffered nets and balances the port registers on the extraction;
+       SIGNOFF FAIL on slack (one setup endpoint, one shift hold link) and clocks (0.606 ns, late side); make
+       handoff passed
+     - -0.110
+     - -0.110
+     - -0.010 (fast)
+     - 79
+     - 0
+     - 299,156
+     - ``r28_release.rst``

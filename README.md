@@ -10,104 +10,107 @@ clamped in the top. The specification is [doc/plan.rst](doc/plan.rst), the ports
 
 ![donghae_seq routed: the four seq_site partitions below, the two pattern memory strips above](doc/images/donghae_seq_final.png)
 
-*donghae_seq after its ECO and final stages, run r24 (commit `03c6ca5`), Metal2 to TopMetal2 drawn from its GDS
-(flow/gds_image.py), with the four sites of the same run. The signed-off site alone is in
+*donghae_seq after its ECO and final stages, run r28 (release 1.0, commit `359908a`), Metal2 to TopMetal2 drawn from
+its GDS (flow/gds_image.py), with the four sites of the same run. The signed-off site alone is in
 [doc/images/seq_site_final.png](doc/images/seq_site_final.png).*
 
 ## Status
 
+**Release 1.0 is commit `359908a`, run r28** ([runs/r28_release.rst](runs/r28_release.rst)): `make ci`, `make
+signoff` and `make handoff` from a clean clone in an empty build folder, as this README gives them. It is not signed
+off at the top.
+
 `seq_site` is signed off. Run r19 rebuilt it from synthesis with the flow of commit `d5c4f4c`, and `signoff run
-signoff/seq_site.toml` gave **SIGNOFF PASS** (setup +0.083 ns, hold +0.061 ns). Runs r23, r24 and r25 rebuilt it
-from synthesis on later flows (commits `a8bdfaa`, `03c6ca5`, `54f3d63`) and gave SIGNOFF PASS with the same
-figures; r25's run compared the lock too (29 checks passed).
+signoff/seq_site.toml` gave **SIGNOFF PASS** (setup +0.083 ns, hold +0.061 ns). Runs r23 to r28 rebuilt it from
+synthesis on later flows and gave SIGNOFF PASS with the same figures; r25, r27 and r28 compared the lock too (29
+checks passed).
 
-The top, `donghae_seq`, is not signed off, and release 1.0 has not been made. The release run r25 (`make ci`,
-`make signoff`, `make handoff` from a clean clone of commit `54f3d63`) signed the site off again, and then stopped
-in the top's global-route stage with an error of the timing repair (EST-0104), so it made no top
-([runs/r25_release.rst](runs/r25_release.rst)).
+The top, `donghae_seq`, is **not signed off**. In r28 its `signoff run` gave SIGNOFF FAIL with 28 checks passed and
+two failed, both listed in [signoff/pending](signoff/pending):
 
-The top's last complete run is r24 (commit `03c6ca5`), the same release steps from a clone that could not compare
-the lock ([runs/r24_eco_limits.rst](runs/r24_eco_limits.rst)). Its `signoff run` met setup and hold in every mode
-and corner (setup +0.206 ns, hold +0.045 ns), passed DRC, LVS, antenna, routing, grid, IR on every rail,
-equivalence, crossings, levels and the function checks, and gave SIGNOFF FAIL with two items open in
-[signoff/pending](signoff/pending): the port registers' clock skew (1.403 ns against 0.5) and electrical (one net's
-slew, and one clock buffer at fanout 9 after the ECO re-tapped a gate onto it). Its `slack` check failed only on
-r23's pending row, under which nothing failed. r24's figures are recorded in [runs/signoff.csv](runs/signoff.csv).
+- `slack`: setup -0.110 ns on one endpoint in func at the slow corner (`u_site3/busy` to `_10204_/D`), and hold
+  -0.010 ns on one scan link in shift at the fast corner (`_10148_/Q` to `_08670_/SCD`);
+- `clocks`: port registers up to 0.606 ns from their mean clock arrival (limit 0.5) in func and standby.
+
+Electrical, DRC, LVS, antenna, routing, grid, IR on every rail, equivalence, crossings, levels and the function
+checks pass. r28's figures are recorded in [runs/signoff.csv](runs/signoff.csv).
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
-| Vector clock, slow corner, 5% OCV, 0.26 ns uncertainty, extracted | 8.574 ns, no negative slack | site: setup +0.083 ns, hold +0.061 ns (fast), recovery +1.372 ns, in func, standby and shift; top r24: setup +0.206 ns (func and standby), hold +0.045 ns (shift, fast), every mode and corner met | r19, r25, r24 |
-| Flow's routed timing against sign-off's | within a few percent of the path | within 18 ps on every endpoint at both corners, both levels, func and shift (r07 and r09 layouts); after the ECO the flow read -0.056 ns on the r19 site where sign-off read +0.083 ns, and at the top +0.117 ns where sign-off read +0.206 ns (r24), -0.219 where it read -0.194 (r23): the kit's Liberty against sign-off's copy | r11, r19, r23, r24 |
-| Detailed route | no violation | site 0 (antenna rounds 13, 2, 0 nets); top r24 0 (antenna rounds 49, 6, 0 nets, then 8, 0 after the ECO) | r19, r24 |
-| DRC and LVS | clean, no waiver | site clean, LVS matched; top r24 clean, LVS matched | r25, r24 |
-| Antenna | no net over the ratio | site 0; top 0 | r25, r24 |
-| Global-route overflow, top | none | 75, 84 and 75 tracks at the first route in r23, r24 and r25 on the same flow (the stage does not repeat between runs), in columns at the second macro column's west edge and in the bus channel; the detailed router clears them | r23, r24, r25 |
-| Static IR drop, workload window | 1.0% site, 0.6% top | site VDD 0.411%, VSS 0.382% at 31.1 mW; top r24 VDD 0.366%, VDD_SITE 0.132%, VSS 0.465% | r25, r24 |
-| Utilisation in partitions, final layout | 52% | site 52.70% (cells 590,270 um2 and macros, `make utilisation`'s script); top 46.46% (cells 297,355 um2) | r24 |
+| Vector clock, slow corner, 5% OCV, 0.26 ns uncertainty, extracted | 8.574 ns, no negative slack | site: setup +0.083 ns, hold +0.061 ns (fast), recovery +1.372 ns, in func, standby and shift; top r28: setup -0.110 ns on one endpoint (func, slow), hold -0.010 ns on one scan link (shift, fast), the other 55 mode, corner and check items met; top r24 met every mode and corner (setup +0.206 ns, hold +0.045 ns) | r19, r28, r24 |
+| Flow's routed timing against sign-off's | within a few percent of the path | within 18 ps on every endpoint at both corners, both levels, func and shift (r07 and r09 layouts); after the top's ECO the flow read -0.132 ns where sign-off read -0.110 ns (r28), +0.117 where it read +0.206 (r24); the site's flow -0.056 ns where sign-off read +0.083 ns: the kit's Liberty against sign-off's copy | r11, r19, r24, r28 |
+| Detailed route | no violation | site 0 (antenna rounds 13, 2, 0 nets); top r28 0 (antenna rounds 42, 3, 0 nets, then 9, 1, 0 after the ECO) | r19, r28 |
+| DRC and LVS | clean, no waiver | site clean, LVS matched; top r28 clean, LVS matched | r28 |
+| Antenna | no net over the ratio | site 0; top 0 | r28 |
+| Global-route overflow, top | none | 79 tracks at the first route in r27 and r28, the same in both since the top repeats (75 and 84 in earlier runs, when it did not); the detailed router clears them | r27, r28 |
+| Static IR drop, workload window | 1.0% site, 0.6% top | site VDD 0.411%, VSS 0.382% at 31.1 mW; top r28 VDD 0.362%, VDD_SITE 0.132%, VSS 0.482% | r28 |
+| Utilisation in partitions, final layout | 52% | site 52.70% (cells 590,270 um2 and macros, `make utilisation`'s script); top 46.52% (cells 299,156 um2) | r28 |
 | Outline for 52% | 1.6:1, 40 um channels | site 954.24 x 1,823.64 um, die 4,056.96 x 2,535.60 um, both within the die-area goals | r07, r09 |
-| Port registers from the mean clock arrival | 0.5 ns with macros (1.2 ns in shift) | site 0.467 ns; top r24 1.403 ns (20 of 415 over), 1.401 ns in shift; with the port registers' clock balance: 0.336 ns (slow) and 0.300 ns (fast) at the tree stage on the placement estimate (r25); routed in r26, 1.022 ns (slow) and 0.383 ns (fast) on the flow's extraction after an ECO that moved four clock gates' clocks, no sign-off run | r25, r24, r26 |
-| Clock-pin slew at typical | 150 ps | site 113 ps; top passes | r25, r24 |
-| Slew, capacitance and fanout | the cells' limits | site passes; top r24: 4 slew pins on one net (`_09698_/D` 2.963 ns against 2.507) and one clock buffer at fanout 9 against 8 after the ECO re-tapped a gate onto it | r24 |
+| Port registers from the mean clock arrival | 0.5 ns with macros (1.2 ns in shift) | site 0.467 ns; top r28 0.606 ns at the slow corner in func and standby (late side: `_09560_/CLK` 4.584 ns against a mean of 3.977; 7 of 415 over), shift passes; r27 0.793 ns, r24 1.403 ns | r25, r28, r27, r24 |
+| Clock-pin slew at typical | 150 ps | site 113 ps; top passes (sign-off's `clock_slew_ps` 77) | r25, r28 |
+| Slew, capacitance and fanout | the cells' limits | site passes; top passes (r27 and r28) | r25, r28 |
 | Sustained vector rate (`bench_vector_rate_pct`) | 100% | 100%, RTL and synthesised netlists | bench, `+test=workload` |
 | Refill, miss to buffered line, no contention | at most 8 cycles | 6 (`REFILL_MAX`) | bench |
 | Planned cells (logic, no buffers) | 17,000 a site, 14,000 top | 18,624 site, 6,142 top | r01, synthesis |
 | Mutants | 85% over all, control 70% | site 30 of 30, control 19 of 20 (18 of 20 without the site's own bench); top 27 of 30, control 18 of 20 | r14, `signoff run` |
 | Coverage, lines and branches | 90% | site 99.26% and 99.21%; top 98.63% and 98.64% | r14 |
-| Idle ratio | at most 15% | 7.41%, r24 netlists with sign-off's parasitics | r24, `make idle-ratio` |
-| Scan | eight balanced chains a partition, 40 in all | shift simulation passes 40 of 40 chains on the r24 netlists | r24, `make scan-sim` |
-| Four-state standby simulation | no unknown top output or register; full rate after power-up | passes on the r24 netlists | r24, `make standby-sim` |
-| Flat timing across the hierarchy | no negative slack | r24, on the kit's Liberty: func setup -0.056 ns (slow) inside `u_site0`, on the site's own worst path (+0.083 ns in the site's sign-off on its Liberty copy); the partition ports meet by 0.315 ns (setup) and 0.054 ns (hold), and standby and shift meet | r24, `make flat-timing` |
+| Idle ratio | at most 15% | 8.00%, r28 netlists with sign-off's parasitics | r28, `make idle-ratio` |
+| Scan | eight balanced chains a partition, 40 in all | shift simulation passes 40 of 40 chains on the r28 netlists | r28, `make scan-sim` |
+| Four-state standby simulation | no unknown top output or register; full rate after power-up | passes on the r28 netlists | r28, `make standby-sim` |
+| Flat timing across the hierarchy | no negative slack | r28, on the kit's Liberty: func setup -0.167 ns (slow) at a partition port (`u_site3/busy`, sign-off's setup miss), standby setup -0.003 ns (slow), shift hold -0.053 ns (fast, sign-off's hold miss); the ports' hold meets (+0.032 ns at the worst) | r28, `make flat-timing` |
 | Protocol models | no error or deadlock | bus 1.72 M states, refill 59 k states, both pass | `make model` |
 
-The site's figures come from its sign-off runs of r19 (layout built by commit `d5c4f4c`) and r25 (commit `54f3d63`),
-which are equal. The top's come from run r24's sign-off run and own checks on the layout built by commit `03c6ca5`,
-from r25's tree stage (commit `54f3d63`) and r26's flow figures (flow files of commit `7651a35`) where those are
-named, and the older rows from the runs named, whose records
-in [runs/](runs/README.rst) give their commits.
+The site's figures come from its sign-off runs of r19 (layout built by commit `d5c4f4c`) and r28 (commit `359908a`),
+which are equal. The top's come from r28, the release run of commit `359908a` (sign-off and own checks), where a
+row names r28; from r27 (commit `13f96f8`) and r24 (commit `03c6ca5`) where those are named; and the older rows
+from the runs named, whose records in [runs/](runs/README.rst) give their commits.
 
 ## Closed and open
 
 Closed:
 
 - Site: SIGNOFF PASS in func, standby and shift at all three corners, at the locked outline, with the ECO stage in
-  the chain (r19); rebuilt from synthesis in r23, r24 and r25 with every figure equal, the chain repeating line for
-  line at eight router threads ([runs/r19_clean_rebuild.rst](runs/r19_clean_rebuild.rst)).
-- Top setup and hold (r24): met at sign-off in every mode and corner (setup +0.206 ns, hold +0.045 ns). The top's ECO
-  now has its own wire model (1.5 times the placement estimate, measured on r23's reroute), a 0.1 ns setup margin,
-  and its slow-stage buffers on every path within 0.3 ns; r23's ECO had met setup on its estimate and missed by
-  0.194 ns at sign-off ([runs/r24_eco_limits.rst](runs/r24_eco_limits.rst)).
-- Top DRC, LVS, antenna, routing, grid, IR on every rail, equivalence, crossings and levels pass (r24).
+  the chain (r19); rebuilt from synthesis in r23 to r28 with every figure equal
+  ([runs/r19_clean_rebuild.rst](runs/r19_clean_rebuild.rst)).
+- The release run fits a session: r28's `make signoff` took 2 h 46 min from an empty build folder beside another
+  run (site flow 50 min, top flow 68 min with the site's sign-off beside it, top sign-off 24 min, own checks), and
+  r27's 2 h 33 min. Both ran to the end, and `make handoff` passed on both.
+- The top repeats: its distribution trees are built in name order (they had been built in the order of their
+  handles' addresses, so r24, r25 and r26 placed one netlist three ways), and r27 and r28 gave the same global route
+  (79 tracks) and, through the ECO, the same figures as their scratch trials to the picosecond
+  ([runs/r27_release.rst](runs/r27_release.rst)).
+- EST-0104 in the top's global route (r25): a buffer on a partition output was taken out through odb, and its net
+  stayed on the resizer's list of stale parasitics; `remove_buffers` now takes it out. Shown by a short test that
+  fails with the old removal and passes with the new.
+- Top electrical (r27, r28): slew, capacitance and fanout pass at every corner; the ECO's extracted-limit step runs
+  ahead of `repair_design`, and a clock gate is re-tapped only onto a net below the fanout limit that a buffer
+  drives.
+- Top DRC, LVS, antenna, routing, grid, IR on every rail, equivalence, crossings and levels pass (r28).
 - The flow's routed timing, its global-route estimate and its ECO use sign-off's corners
   ([runs/r11_flow_correlation.rst](runs/r11_flow_correlation.rst)). The cells stay on the kit's Liberty, which
   reads about 0.05 to 0.15 ns more setup delay than the open flow's copy that sign-off uses.
 - The loop-stack corner is settled in the interface specification, and the model and bench agree with the RTL
   ([runs/r14_loop_stack_and_mutants.rst](runs/r14_loop_stack_and_mutants.rst)).
-- `make handoff` builds and checks the views for the chip top, and doc/integration.rst describes them. On r24's top
-  and site (`make handoff HANDOFF_TOP_RUN=r24 HANDOFF_SITE_RUN=r24`) every step passed, the rail summary among them:
-  VDD 0.50%, `VDD_SITE` 0.91% and VSS 1.35% at 1.25 times full-load power against 2%. The views are of a layout
-  that is not signed off.
+- `make handoff` builds and checks the views for the chip top, and doc/integration.rst describes them; on r28 every
+  step passed. The views are of a layout that is not signed off at the top.
 
 Open, with figures in [signoff/pending](signoff/pending) where `signoff` judges them:
 
-- Top clocks (r24): the registers on the top's ungated branches take the clock about 1.4 ns before those behind the
-  root and pipeline gates (1.403 ns off the mean, 20 of 415 port registers over 0.5 ns; 1.401 ns in shift against
-  1.2). Commit `54f3d63` puts a chain of buffers ahead of each early group of port registers' clock pins once the
-  tree stands: 0.336 ns at the tree stage on the placement estimate, at no cost in hold cells. r25 stopped before
-  routing; r26 routed it from r25's scratch clone (flow files of commit `7651a35`) and read 1.022 ns (slow) and
-  0.383 ns (fast) on the flow's extraction after its ECO, which re-tapped two clock gates and delayed two more after
-  the balance, and missed setup (-0.440 ns) and hold (-0.127 ns) on its own figures; no sign-off run was made
-  ([runs/r26_clock_balance_route.rst](runs/r26_clock_balance_route.rst)).
-- Top electrical (r24): the ECO's extracted-limit step ran after `repair_design`, which had estimated the nets again,
-  and left `_00523_` (an `sg13g2_o21ai_1` driving 300 um, 2.963 ns of slew against 2.507) as it was; commit `54f3d63`
-  runs it ahead. The ECO re-tapped a clock gate onto a tree net that already drove eight loads; commit `7651a35`
-  stops that. Both were in r26's ECO (6 limit buffers, no re-tap onto a full net), which ended with 1 slew pin on
-  the flow's figures; r26 had no sign-off run.
-- Flat timing (own check, on the kit's Liberty) on r24 misses setup by 0.056 ns inside `u_site0`, on the site's own
-  worst path, which the site's sign-off on its Liberty copy meets by 0.083 ns; the partition ports meet.
-- The release: `make signoff` from a clean clone (r25) stopped in the top's global-route stage (EST-0104, cause not
-  traced), and the top's global-route stage does not repeat between runs on the same inputs. On this machine r24's
-  `make signoff` took 2 h 30 min from an empty build folder (site 50 min, top 1 h, top sign-off 20 min, own checks
-  21 min), within the 5.5 hours aimed at.
+- Top setup (r28): -0.110 ns on one endpoint, `u_site3/busy` to `_10204_/D`. The clamp of that site output,
+  `u_clamp_site3/g_bit[44].u_and`, stands 1,968 um west of the site pin, beside its loads, so the site's output drives
+  0.67 pF of unbuffered wire (3.72 ns in its view); 36 of site 3's 53 north clamps stand 1.2 to 1.9 mm from their
+  pins. Fixing each north clamp in the bus channel above its pin was tried in a scratch clone (global route 33
+  overflowed tracks against 79, but -1.95 ns at the end of global route against -0.97, and a slow first detailed
+  route); it did not reach the ECO in this session and is not in the flow.
+- Top hold (r28): -0.010 ns on one scan link in shift at the fast corner (`_10148_/Q` to `_08670_/SCD`), which met
+  the ECO's margin before the ECO and missed after its reroute: the ECO reads the other modes' misses only before
+  its edits.
+- Top clocks (r28): port registers up to 0.606 ns from the mean in func and standby, now on the late side
+  (`_09560_/CLK`); the ECO's balance on the extracted wires (commit `359908a`) brought the early side in (r27
+  0.793 ns, r24 1.403 ns), but it balances against the flow's mean, which lies 0.15 to 0.27 ns above sign-off's.
+  Fifth attempt; earlier ones in runs r21 to r27.
+- Flat timing (own check) on r28 misses where sign-off does; see the run record.
+- Global route overflows 79 tracks before detailed routing (the detailed router clears them).
 - Three top mutants survive (argued equivalent; 92 shown equivalent by a proof script that is not kept), and one
   site mutant (106, argued equivalent). Top 90 needs 2^27 cycles of a counter and is not reached.
 
