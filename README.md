@@ -18,7 +18,7 @@ its GDS (flow/gds_image.py), with the four sites of the same run. The signed-off
 
 **Release 1.0 is commit `359908a`, run r28** ([runs/r28_release.rst](runs/r28_release.rst)): `make ci`, `make
 signoff` and `make handoff` from a clean clone in an empty build folder, as this README gives them. It is not signed
-off at the top.
+off at the top, so `signoff run --release` was not run at either level.
 
 `seq_site` is signed off. Run r19 rebuilt it from synthesis with the flow of commit `d5c4f4c`, and `signoff run
 signoff/seq_site.toml` gave **SIGNOFF PASS** (setup +0.083 ns, hold +0.061 ns). Runs r23 to r28 rebuilt it from
