@@ -99,11 +99,12 @@ proc eco_extracted_limits {} {
 }
 
 # Port registers' clocks
-# Sign-off holds every register on a port path within 0.5 ns of those registers' mean clock arrival. The tree stage
-# balances them (port_clock_balance), but in run r26 the ECO then re-tapped two clock gates and put buffers ahead of
-# two more, and the port registers ended 1.022 ns off the mean at the slow corner against 0.336 ns at the tree
-# stage. A clock gate's move is now kept only if it leaves the port registers within 0.45 ns of their mean, or no
-# further from it than before the move. The registers are found once, on the functional constraints.
+# Sign-off holds every register on a port path within 0.5 ns of the mean clock arrival of the top's registers (see
+# the balance below). The tree stage balances them (port_clock_balance), but in run r26 the ECO then re-tapped two
+# clock gates and put buffers ahead of two more, and the port registers ended 1.022 ns off the mean at the slow
+# corner against 0.336 ns at the tree stage. A clock gate's move is now kept only if it leaves the port registers
+# within 0.45 ns of the mean, or no further from it than before the move. The registers are found once, on the
+# functional constraints.
 set eco_clock_spread_limit 0.45
 proc eco_port_pins {} {
   if {![info exists ::eco_port_clock_pins]} {
@@ -116,9 +117,7 @@ proc eco_port_pins {} {
   return $::eco_port_clock_pins
 }
 proc eco_clock_spread {} {
-  set values [dict values [port_clock_arrivals [eco_port_pins] [lindex $::corners 0]]]
-  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-  return [expr {max([tcl::mathfunc::max {*}$values] - $mean, $mean - [tcl::mathfunc::min {*}$values])}]
+  return [lindex [eco_port_offsets [eco_port_pins] [lindex $::corners 0]] 3]
 }
 
 # Re-tap onto buffered nets only
@@ -136,23 +135,266 @@ set eco_retap_buffered_only 1
 # before the ECO read 1.047 ns: _10418_ and _10007_, at the die's south edge, take the clock over two wires of about
 # 1,850 and 1,450 um (clkbuf_4_0_0_top_clk_vec to wire9239 to clock_leaf_41), which the estimate put at 0.876 and
 # 0.589 ns and the extraction at 0.431 and 0.275 ns, so that they came 0.73 ns earlier than the tree stage had
-# balanced them (3.201 ns against a mean of 4.249). After the clock gates' moves, each group of port registers that
-# is more than port_clock_early ns before the mean on the extracted wires gets a chain of port_clock_buffer ahead of
-# its clock pins, as at the tree stage, in up to four rounds; the setup and hold repairs follow.
-proc eco_clock_balance {} {
+# balanced them (3.201 ns against a mean of 4.249). After the clock gates' moves, the port registers are balanced
+# again on the extracted wires; the setup and hold repairs follow.
+#
+# The mean that the port registers are held to
+# Sign-off holds each port register within 0.5 ns of the mean clock arrival of all the top's registers, as the SDC
+# helper measures it (mean_clock_arrival: every register but the macros and the clock gates, midway between the
+# early and the late arrival), which is also the arrival that the port delays count from. Up to run r28 the flow
+# balanced them against their own mean instead: r28's ECO left them 0.297 ns off their own mean of 4.133 ns, and
+# sign-off read 0.606 ns against the registers' mean of 3.977 ns (_09560_ at 4.584 ns, late; 7 of 415 over). The
+# port registers' own mean lay 0.27 ns above the registers' mean (4.249 against 3.976 ns on r28's final layout,
+# 412 port registers among 1,816), since the tree stage had delayed the early ones up to their own mean. The
+# balance below holds them to the registers' mean: a late group's clock gate takes its clock from an earlier net of
+# the buffer chain above it, and an early group gets buffers ahead of its clock pins.
+#
+# The extraction is read again
+# The ECO's edits leave its view of the wires wrong in two ways, both reproduced on r28's route. The trials of
+# delay_capture_gates that are undone, and the antenna diodes that the electrical repair takes off their nets and
+# puts back, leave those nets on the resizer's placement estimates: on r28's route the undone trials put the loader
+# gate's branch 0.105 ns early (clkbuf_0_loader_clk_copy1/X at 3.194 ns against 3.299 ns extracted), and _09560_
+# 0.15 ns earlier than sign-off read it; with the diodes put back, the setup repair read u_site3/busy to _10204_/D
+# (0.67 pF on the site pin's net, which holds a diode) as met, where the extraction after the ECO read -0.136 ns.
+# And a net that gains a pin by a re-tap keeps its extracted network, in which the new pin has no wire, so the
+# gate's load and wire are missed: the loader branch's re-taps of trial A put three gates on
+# clknet_0_loader_clk_copy1, which the ECO read as free, and once routed they took clkbuf_1_1_0_loader_clk_copy1
+# from 3.572 to 3.755 ns and the registers behind it 0.18 ns later. est::estimate_parasitic_net leaves a net that a
+# SPEF annotates as it is, so such a net is estimated by the resizer's own route: a buffer goes on the whole net and
+# comes out again, and the net keeps its name and type. The estimate stands within 0.06 ns of the extraction at
+# the registers behind that net (trial A's routed ECO: _09570_/CLK at 4.384 ns estimated, 4.442 ns extracted).
+# So the SPEF files are read again, and each net whose pins the ECO has changed is estimated.
+set port_clock_late 0.3
+proc eco_estimate_net {name} {
   set block [ord::get_db_block]
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "ECO estimate: no net $name"
+  }
+  set driver [$net getFirstOutput]
+  # A net that a port drives, or that reaches a port, is left on its extracted network: a buffer there would not
+  # come out again.
+  if {$driver eq "NULL" || [llength [$net getBTerms]] > 0} {
+    return 0
+  }
+  set type [$net getSigType]
+  set driver_pin "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
+  lassign [[$driver getInst] getLocation] x y
+  insert_buffer -net [get_nets $name] -buffer_cell sg13g2_buf_2 \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name eco_estimate_ \
+    -net_name eco_estimate_net_
+  set probe ""
+  foreach iterm [[[$block findITerm $driver_pin] getNet] getITerms] {
+    if {[string match eco_estimate_* [[$iterm getInst] getName]]} {
+      set probe [$iterm getInst]
+    }
+  }
+  if {$probe eq ""} {
+    error "ECO estimate: the buffer on $name was not found after insert_buffer"
+  }
+  set probe_name [$probe getName]
+  # remove_buffers given nothing strips every buffer, so the cell must be found first.
+  set cells [get_cells -quiet $probe_name]
+  if {[llength $cells] != 1} {
+    error "ECO estimate: buffer $probe_name on $name not found by the timer"
+  }
+  remove_buffers $cells
+  if {[$block findInst $probe_name] ne "NULL"} {
+    error "ECO estimate: buffer $probe_name on $name was not removed"
+  }
+  set net [[$block findITerm $driver_pin] getNet]
+  if {[$net getName] ne $name} {
+    $net rename $name
+  }
+  $net setSigType $type
+  return 1
+}
+# A resized or moved cell keeps its wires, so only the instance and pin names count as a change.
+proc eco_pin_names {pins} {
+  return [lsort [lmap pin $pins {lrange $pin 0 1}]]
+}
+proc eco_extraction_again {} {
+  foreach timing_corner $::corners {
+    read_spef -corner $timing_corner $::eco_dir/9_route.$timing_corner.spef
+  }
+  set changed {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set name [$net getName]
+    if {[dict exists $::before $name]
+        && [eco_pin_names [dict get $::before $name]] ne [eco_pin_names [net_pins $net]]} {
+      lappend changed $name
+    }
+  }
+  set estimated 0
+  foreach name $changed {
+    incr estimated [eco_estimate_net $name]
+  }
+  puts "ECO extraction read again: $estimated of [llength $changed] changed nets estimated"
+}
+
+# Port registers' arrivals against the registers' mean: {target latest earliest worst_offset over}
+proc eco_port_offsets {pins corner} {
+  set target [mean_clock_arrival clk_vec $corner]
+  set values [dict values [port_clock_arrivals $pins $corner]]
+  set latest [tcl::mathfunc::max {*}$values]
+  set earliest [tcl::mathfunc::min {*}$values]
+  set over 0
+  foreach value $values {
+    if {abs($value - $target) > 0.5} {
+      incr over
+    }
+  }
+  return [list $target $latest $earliest [expr {max($latest - $target, $target - $earliest)}] $over]
+}
+proc eco_port_report {label pins} {
+  foreach corner $::corners {
+    lassign [eco_port_offsets $pins $corner] target latest earliest offset over
+    puts [format "Port register clocks against the registers' mean, %s, %s: %d registers, %.3f to %.3f ns, mean of all\
+      registers %.3f ns, %.3f ns off it, %d over 0.5 ns" $label $corner [llength $pins] $earliest $latest $target \
+      $offset $over]
+  }
+}
+
+# Clock gates on a register's clock path, nearest first, through buffers and gates
+proc eco_gates_above {pin} {
+  set gates {}
+  set net [[lindex [sta::sta_to_db_pin [get_pins $pin]] 0] getNet]
+  for {set level 0} {$net ne "NULL" && $level < 40} {incr level} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set cell [$driver getInst]
+    set master [[$cell getMaster] getName]
+    if {$master eq $::clock_gate_cell} {
+      lappend gates $cell
+      set net [[$cell findITerm CLK] getNet]
+    } elseif {[string match sg13g2_buf_* $master]} {
+      set net [[$cell findITerm A] getNet]
+    } else {
+      break
+    }
+  }
+  return $gates
+}
+
+# Late groups: each clock gate on the clock path of a port register that is more than port_clock_late ns after the
+# registers' mean may take its clock from an earlier net of the buffer chain above it, up to three buffers up (a
+# net that a buffer drives and that has room under the fanout limit). Each candidate net is estimated without and
+# with the gate, with the gate's own net estimated each time as well, and the change that the move brings is added
+# to the figures before it, so that the estimate's own error on those nets cancels. A move is judged by the latest
+# port register against the mean, since the early groups get their buffers after it: in a trial judged by the
+# worst offset on either side, the early side (3.212 ns against a mean of 3.983) hid every late move. The move that
+# brings the latest port register nearest the mean is kept, by 0.02 ns at least, if it leaves the worst setup slack
+# no lower, the total no more than 10% lower, and the worst hold slack above the floor, which the hold repair then
+# restores. The extraction is then read again, and the nets that moved gates left or joined are estimated.
+proc eco_move_figures {pins corner} {
+  lassign [timing_figures] tns setup hold
+  lassign [eco_port_offsets $pins $corner] target latest
+  return [list [expr {$latest - $target}] $tns $setup $hold]
+}
+proc eco_clock_late {levels hold_floor} {
   set corner [lindex $::corners 0]
   set pins [eco_port_pins]
-  set ::top_blocked_boxes [blocked_boxes]
-  port_clock_summary "ECO before" $pins
+  set moved 0
+  for {set round 1} {$round <= 3} {incr round} {
+    lassign [eco_port_offsets $pins $corner] target
+    set gates {}
+    dict for {pin arrival} [port_clock_arrivals $pins $corner] {
+      if {$arrival - $target > $::port_clock_late} {
+        foreach gate [eco_gates_above $pin] {
+          if {$gate ni $gates} {
+            lappend gates $gate
+          }
+        }
+      }
+    }
+    if {[llength $gates] == 0} {
+      break
+    }
+    set round_moves 0
+    foreach gate $gates {
+      set gate_name [$gate getName]
+      set pin [$gate findITerm CLK]
+      set home [$pin getNet]
+      set home_name [$home getName]
+      lassign [eco_move_figures $pins $corner] offset_before tns_before setup_before hold_before
+      set best $home_name
+      set best_offset $offset_before
+      foreach net [chain_nets_above $home $levels] {
+        if {[net_loads $net] >= $::eco_max_fanout} {
+          continue
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+          continue
+        }
+        set name [$net getName]
+        eco_estimate_net $name
+        eco_estimate_net $home_name
+        lassign [eco_move_figures $pins $corner] offset_0 tns_0 setup_0 hold_0
+        set pin [[[ord::get_db_block] findInst $gate_name] findITerm CLK]
+        $pin disconnect
+        $pin connect [[ord::get_db_block] findNet $name]
+        eco_estimate_net $name
+        eco_estimate_net $home_name
+        lassign [eco_move_figures $pins $corner] offset_1 tns_1 setup_1 hold_1
+        $pin disconnect
+        $pin connect [[ord::get_db_block] findNet $home_name]
+        eco_estimate_net $name
+        eco_estimate_net $home_name
+        set offset [expr {$offset_before + $offset_1 - $offset_0}]
+        set tns [expr {$tns_before + $tns_1 - $tns_0}]
+        set setup [expr {$setup_before + $setup_1 - $setup_0}]
+        set hold [expr {$hold_before + $hold_1 - $hold_0}]
+        if {$offset < $best_offset - 0.02 && $setup >= $setup_before && $tns >= 1.1 * $tns_before
+            && $hold >= min($hold_before, $hold_floor)} {
+          set best $name
+          set best_offset $offset
+        }
+      }
+      if {$best ne $home_name} {
+        set pin [[[ord::get_db_block] findInst $gate_name] findITerm CLK]
+        $pin disconnect
+        $pin connect [[ord::get_db_block] findNet $best]
+        eco_estimate_net $best
+        eco_estimate_net $home_name
+        incr moved
+        incr round_moves
+        lassign [eco_move_figures $pins $corner] offset tns setup hold
+        puts [format "ECO port register clocks, round %d: gate %s takes its clock from %s instead of %s, %.3f ->\
+          %.3f ns from the latest port register to the registers' mean (%.3f predicted), setup %.3f -> %.3f ns, hold\
+          %.3f -> %.3f ns" $round $gate_name $best $home_name $offset_before $offset $best_offset \
+          [expr {$setup_before * 1e9}] [expr {$setup * 1e9}] \
+          [expr {$hold_before * 1e9}] [expr {$hold * 1e9}]]
+      }
+    }
+    if {$round_moves == 0} {
+      break
+    }
+  }
+  puts "ECO port register clocks: $moved clock gates moved for late registers"
+  eco_extraction_again
+}
+
+# Early groups: each group of port registers more than port_clock_early ns before the registers' mean gets a chain
+# of port_clock_buffer ahead of its clock pins, one for each stage delay of the gap, in up to four rounds.
+proc eco_clock_early {} {
+  set corner [lindex $::corners 0]
+  set pins [eco_port_pins]
+  # Arrivals are read from the timer's paths, which only a timing update brings up to date after the edits.
+  sta::worst_slack_cmd max
   set step [expr {[pin_arrival site_lead_0/X $corner] - [pin_arrival site_lead_0/A $corner]}]
   set added 0
   for {set round 1} {$round <= 4} {incr round} {
+    lassign [eco_port_offsets $pins $corner] target
     set arrivals [port_clock_arrivals $pins $corner]
-    set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
     set groups {}
     dict for {pin arrival} $arrivals {
-      if {$mean - $arrival > $::port_clock_early} {
+      if {$target - $arrival > $::port_clock_early} {
         dict lappend groups [get_full_name [get_nets -of_objects [get_pins $pin]]] $pin
       }
     }
@@ -160,7 +402,7 @@ proc eco_clock_balance {} {
       break
     }
     dict for {net group} $groups {
-      set gap [expr {$mean - [tcl::mathop::+ {*}[lmap pin $group {dict get $arrivals $pin}]] / [llength $group]}]
+      set gap [expr {$target - [tcl::mathop::+ {*}[lmap pin $group {dict get $arrivals $pin}]] / [llength $group]}]
       set count [expr {max(1, int(round($gap / $step)))}]
       lassign [free_point {*}[centre [lmap pin $group {pin_point [lindex [sta::sta_to_db_pin [get_pins $pin]] 0]}]]] x y
       for {set index 0} {$index < $count} {incr index} {
@@ -169,10 +411,161 @@ proc eco_clock_balance {} {
         [[lindex [sta::sta_to_db_pin [get_pins [lindex $group 0]]] 0] getNet] setSigType CLOCK
         incr added
       }
-      puts [format "ECO port register clocks, round %d: %d registers on %s, %.3f ns early, %d buffers" $round \
-        [llength $group] $net $gap $count]
+      puts [format "ECO port register clocks, round %d: %d registers on %s, %.3f ns before the registers' mean, %d\
+        buffers" $round [llength $group] $net $gap $count]
     }
   }
-  puts "ECO port register clocks: $added buffers"
+  puts "ECO port register clocks: $added buffers for early registers"
+}
+
+proc eco_clock_balance {} {
+  set ::top_blocked_boxes [blocked_boxes]
+  eco_extraction_again
+  set pins [eco_port_pins]
+  port_clock_summary "ECO before" $pins
+  eco_port_report "ECO before" $pins
+  eco_clock_late 3 -0.3e-9
+  eco_clock_early
   port_clock_summary "ECO after" $pins
+  eco_port_report "ECO after" $pins
+}
+
+# Setup misses at early registers
+# u_site3/busy reaches _10204_, the register of site 3's clock-gate enable, over the clamp that stands beside its
+# loads, 1.2 to 1.9 mm from the site pin: the site's output drives 0.67 pF (3.72 ns at the slow corner), and the
+# clamp and the path after it another 3.97 ns. The register takes the clock ahead of the site lead (0.96 ns at the
+# slow corner, against 3.98 ns for the registers' mean), as the gate that it enables does, and in run r28 it missed
+# setup by 0.110 ns at sign-off, the only miss, after the ECO's setup repair had found no move on the path. A
+# register that still misses setup after the repair, and is the only load of its clock net, gets up to four
+# sg13g2_buf_8 ahead of its clock pin; the count that gives the most total setup slack is kept, if the worst setup
+# slack does not fall and the worst hold slack stays above the floor, which the hold repair then restores.
+proc eco_capture_register_delay {buffers hold_floor} {
+  set registers {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 0] {
+    set end [get_property $path endpoint]
+    if {[get_property $end is_port]} {
+      continue
+    }
+    set cell [get_cells -of_objects $end]
+    if {![string match sg13g2_*df* [get_property $cell ref_name]]} {
+      continue
+    }
+    set clock_pin [get_pins -quiet -of_objects $cell -filter "lib_pin_name==CLK"]
+    if {[llength $clock_pin] != 1} {
+      continue
+    }
+    set net [lindex [sta::sta_to_db_pin $clock_pin] 0]
+    set net [$net getNet]
+    if {$net eq "NULL" || [net_loads $net] != 1} {
+      continue
+    }
+    lappend registers [get_full_name $cell]
+  }
+  puts "Registers behind setup misses on a clock net of their own: [llength $registers]"
+  set delayed 0
+  foreach name [lsort -unique $registers] {
+    lassign [timing_figures] best_tns setup_before hold_before
+    if {$setup_before >= 0} {
+      break
+    }
+    set pin [get_pins $name/CLK]
+    lassign [free_point {*}[lrange [pin_point [lindex [sta::sta_to_db_pin $pin] 0]] 0 1]] x y
+    set added {}
+    set best 0
+    for {set count 1} {$count <= $buffers} {incr count} {
+      insert_buffer -load_pins $pin -buffer_cell sg13g2_buf_8 -buffer_name register_delay_ \
+        -net_name register_delay_net_ -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+      [[lindex [sta::sta_to_db_pin $pin] 0] getNet] setSigType CLOCK
+      lappend added [get_full_name [clock_pin_driver $pin]]
+      lassign [timing_figures] tns setup hold
+      if {$tns > $best_tns && $setup >= $setup_before && $hold >= min($hold_before, $hold_floor)} {
+        set best_tns $tns
+        set best $count
+      }
+    }
+    for {set count $buffers} {$count > $best} {incr count -1} {
+      set cells [get_cells -quiet [clock_pin_driver $pin]]
+      if {[llength $cells] != 1 || [get_full_name $cells] ne [lindex $added [expr {$count - 1}]]} {
+        error "register delay buffer [lindex $added [expr {$count - 1}]] not found for removal"
+      }
+      remove_buffers $cells
+    }
+    if {$best > 0} {
+      incr delayed
+      lassign [timing_figures] tns setup hold
+      puts [format "Register %s: %d buffers ahead of its clock pin, setup %.3f -> %.3f ns, tns %.2f ns, hold %.3f ns" \
+        $name $best [expr {$setup_before * 1e9}] [expr {$setup * 1e9}] [expr {$tns * 1e9}] [expr {$hold * 1e9}]]
+    }
+  }
+  puts "Registers delayed: $delayed"
+}
+
+# Hold in the other modes, on the ECO's own view
+# The ECO's repair session times the functional constraints only, and takes the other modes' hold misses from the
+# timing before its edits. The clock gates' moves change those modes' clocks too: in trial F of this ECO on r28's
+# route, the loader gate's move (u_gate_loader/u_gate/u_cell_copy1 from clknet_4_8_0_top_clk_vec to
+# clknet_3_4_1_top_clk_vec) and the re-tap of _08507__copy1 took the scan link _09169_/Q to _10087_/SCD, whose
+# capture register takes clk_reg in func and clk_vec through the test clock mux in shift, from +0.233 ns of shift
+# hold before the ECO to -0.094 ns at sign-off, where the functional constraints do not time it at all. So once the
+# setup repair is done, the session reads each other mode's constraints in turn, on the extraction read again with
+# the changed nets estimated, and repairs hold there (as the flow's hold stage does, with the setup margin grown by
+# the mode's longer period); the functional constraints are then read back, with scan_en free as before.
+proc eco_wire_model {} {
+  foreach timing_corner $::corners {
+    set scene [sta::find_scene $timing_corner]
+    foreach {kind name} {signal signal clock clk} {
+      set_wire_rc -$kind -layers {Metal2 Metal3} -corner $timing_corner
+      set_wire_rc -$kind -corner $timing_corner -resistance [expr {[est::wire_${name}_resistance $scene] * 1e-9}] \
+        -capacitance [expr {[est::wire_${name}_capacitance $scene] * 1e6 * $::eco_wire_scale}]
+    }
+  }
+}
+proc eco_mode_view {mode} {
+  sta::clear_sta
+  if {[info exists ::clock_arrival::referenced]} {
+    set ::clock_arrival::referenced {}
+  }
+  design_setup
+  eco_wire_model
+  # Every net is estimated first, so that the ECO's new nets have wires; the extraction then replaces the rest.
+  estimate_parasitics -placement
+  eco_extraction_again
+  set ::clock_tree_built 1
+  read_constraints [mode_sdc $mode]
+  if {$mode eq "func"} {
+    unset_case_analysis [get_ports scan_en]
+  }
+}
+proc eco_hold_in_modes {} {
+  set function_period [get_property [get_clocks clk_vec] period]
+  foreach mode {shift standby} {
+    eco_mode_view $mode
+    set margin [expr {$::eco_setup_margin + max(0.0, [get_property [get_clocks clk_vec] period] - $function_period)}]
+    puts "ECO hold in $mode: [format %.3f [expr {[sta::worst_slack_cmd min] * 1e9}]] ns before, setup margin kept\
+      [format %.3f $margin] ns"
+    repair_timing -hold -hold_margin $::eco_hold_margin -setup_margin $margin
+    puts "ECO hold in $mode: [format %.3f [expr {[sta::worst_slack_cmd min] * 1e9}]] ns after"
+  }
+  eco_mode_view func
+  puts "ECO func after the other modes' hold: setup [format %.3f [expr {[sta::worst_slack_cmd max] * 1e9}]] ns, hold\
+    [format %.3f [expr {[sta::worst_slack_cmd min] * 1e9}]] ns"
+  # A delay cell that standby's hold repair put on a path that standby does not time for setup (the sites' clocks
+  # are stopped there) can take functional setup slack: in trial G, func setup fell from met to -0.033 ns. The
+  # functional setup repair runs again, as in the flow's hold stage.
+  repair_timing -setup -setup_margin $::eco_setup_margin -skip_last_gasp
+  puts "ECO func after its setup repair: setup [format %.3f [expr {[sta::worst_slack_cmd max] * 1e9}]] ns, hold\
+    [format %.3f [expr {[sta::worst_slack_cmd min] * 1e9}]] ns"
+}
+
+# After the setup repair
+# The extraction is read again (the diodes' round trip through the electrical repair left their nets on estimates),
+# the setup repair runs once more on that view, and a register that still misses setup on a clock net of its own
+# is delayed. Hold is then repaired in the other modes, ahead of the functional hold repair.
+proc eco_after_setup {} {
+  set ::top_blocked_boxes [blocked_boxes]
+  eco_extraction_again
+  puts "ECO setup on the extraction read again: [format %.3f [expr {[sta::worst_slack_cmd max] * 1e9}]] ns"
+  repair_timing -setup -setup_margin $::eco_setup_margin -skip_last_gasp
+  eco_capture_register_delay 4 -0.3e-9
+  eco_hold_in_modes
 }

@@ -712,8 +712,10 @@ proc site_lead_report {} {
 
 
 # Port register clock balance
-# The port budgets count from the mean arrival of the top's registers, and each port register must take the clock
-# within 0.5 ns of the port registers' mean. The registers on no clock gate take clk_vec about 1.4 ns before those
+# The port budgets count from the mean arrival of the top's registers, and sign-off holds each port register within
+# 0.5 ns of that mean. This stage balances them against the port registers' own mean, which on run r28's final
+# layout lay 0.27 ns above the registers' mean; the ECO balances them again against the registers' mean
+# (flow/donghae_seq_eco.tcl). The registers on no clock gate take clk_vec about 1.4 ns before those
 # behind the root and pipeline gates (1.360 ns off the mean at sign-off in run r23, 19 of 415 over 0.5 ns). Once the
 # tree and the site lead stand, each group of port registers that is more than port_clock_early ns before the mean at
 # the slow corner, grouped by the net that clocks them, gets a chain of sg13g2_buf_8 ahead of its clock pins, one
