@@ -243,31 +243,29 @@ the clock that samples it.
 Status
 ======
 
-The block is not signed off. The site, ``seq_site``, is: runs r19 and r23 to r28 (rebuilt from synthesis each
-time, with the same figures) gave SIGNOFF PASS in func, standby and shift at all three corners (setup +0.083 ns,
-hold +0.061 ns, clock-pin slew 113 ps, port registers 0.467 ns, ``VDD`` drop 0.411%), with DRC and LVS clean and no
-waiver. The views come from release 1.0, run r28 (commit ``359908a``), whose top is not signed off: one setup
-endpoint (-0.110 ns, ``u_site3/busy`` to ``_10204_/D``, func, slow), one scan link's hold in shift (-0.010 ns,
-fast) and the port registers' clock arrival (up to 0.606 ns from the mean against 0.5) are open. DRC and LVS are
-clean, slew, capacitance and fanout pass, and every rail's drop is within its limit. ``make handoff`` built the views
-from the r28 top and site and their sign-off runs, and every step passed, the rail summary among them. The table
-lists the top's figures, and the drop of each chip rail as the hand-off measured it.
+The block is signed off. The site, ``seq_site``: runs r19 and r23 to r29 (rebuilt from synthesis each time, with
+the same figures) gave SIGNOFF PASS in func, standby and shift at all three corners (setup +0.083 ns, hold +0.061 ns,
+clock-pin slew 113 ps, port registers 0.467 ns, ``VDD`` drop 0.411%), with DRC and LVS clean and no waiver. The top,
+``donghae_seq``: release 1.1, runs r29 and r30 (commit ``d6db4a9``, the second a repeat of the first on another
+machine, with the same figures), gave SIGNOFF PASS with 30 checks passed and nothing pending. The views come from
+r30. r30's ``make handoff`` gave HANDOFF PASS with 48 files. The table lists the top's figures, and the drop of each chip
+rail as the hand-off measured it.
 
 =============================  ==============================================================  =============
 Item                           Figure                                                          Measured by
 =============================  ==============================================================  =============
-Top setup and hold             setup -0.110 ns on one endpoint (func, slow), hold -0.010 ns    sign-off, r28
-                               on one scan link (shift, fast); the other items met
-Top DRC and LVS                clean, matched                                                  sign-off, r28
-Top port registers             up to 0.606 ns from the mean arrival (limit 0.5 ns)             sign-off, r28
-Top clock-pin slew             passes (limit 150 ps at the typical corner)                     sign-off, r28
-Top slew, capacitance, fanout  pass                                                            sign-off, r28
-Top antenna                    no net over the ratio                                           sign-off, r28
-Top ``VDD`` drop               0.362% (limit 0.6%)                                             sign-off, r28
-Top ``VDD_SITE``, ``VSS``      0.132% and 0.482% (limit 0.6%)                                  sign-off, r28
-Drop of ``VDD``                0.49% at 1.25 times full-load power (limit 2%)                  hand-off, r28
-Drop of ``VDD_SITE``           0.91% at 1.25 times full-load power (limit 2%)                  hand-off, r28
-Drop of ``VSS``                1.35% at 1.25 times full-load power (limit 2%)                  hand-off, r28
+Top setup and hold             setup +0.280 ns (func, slow), hold +0.064 ns (fast); every      sign-off, r29
+                               mode and corner met
+Top DRC and LVS                clean, matched                                                  sign-off, r29
+Top port registers             up to 0.425 ns from the mean arrival (limit 0.5 ns)             sign-off, r29
+Top clock-pin slew             118 ps (limit 150 ps at the typical corner)                     sign-off, r29
+Top slew, capacitance, fanout  pass                                                            sign-off, r29
+Top antenna                    no net over the ratio                                           sign-off, r29
+Top ``VDD`` drop               0.361% (limit 0.6%)                                             sign-off, r29
+Top ``VDD_SITE``, ``VSS``      0.132% and 0.482% (limit 0.6%)                                  sign-off, r29
+Drop of ``VDD``                0.49% at 1.25 times full-load power (limit 2%)                  hand-off, r30
+Drop of ``VDD_SITE``           0.91% at 1.25 times full-load power (limit 2%)                  hand-off, r30
+Drop of ``VSS``                1.35% at 1.25 times full-load power (limit 2%)                  hand-off, r30
 =============================  ==============================================================  =============
 
 Each rail's figure is the top's drop and the site's own, each from its sign-off run in the workload's window, scaled

@@ -455,3 +455,35 @@ given). Area is the standard-cell area, macros left out.
      - 0
      - 299,156
      - ``r28_release.rst``
+   * - r29
+     - donghae_seq
+     - release 1.1: the ECO balances the port registers against all the registers' mean, reads the extraction
+       again after its edits, and repairs hold in shift and standby; SIGNOFF PASS at both levels
+     - +0.280
+     - 0.000
+     - +0.064 (fast)
+     - 79
+     - 0
+     - 299,113
+     - ``r29_release.rst``
+   * - r30
+     - donghae_seq
+     - release 1.1 repeated on a replaced machine, with the hand-off; both levels SIGNOFF PASS with r29's figures
+     - +0.280
+     - 0.000
+     - +0.064 (fast)
+     - 79
+     - 0
+     - 299,113
+     - ``r30_release_repeat.rst``
+   * - r30 D
+     - seq_site
+     - ECO trial on r30's route, not in the flow: a clock gate whose own enable misses takes buffers ahead of its
+       clock pin; the kit's Liberty reads -0.004 ns (flow -0.056); sign-off's slack and clocks only
+     - +0.091
+     - 0.000
+     - +0.063 (fast)
+     -
+     -
+     -
+     - ``r30_release_repeat.rst``

@@ -10,109 +10,122 @@ clamped in the top. The specification is [doc/plan.rst](doc/plan.rst), the ports
 
 ![donghae_seq routed: the four seq_site partitions below, the two pattern memory strips above](doc/images/donghae_seq_final.png)
 
-*donghae_seq after its ECO and final stages, run r28 (release 1.0, commit `359908a`), Metal2 to TopMetal2 drawn from
+*donghae_seq after its ECO and final stages, run r29 (release 1.1, commit `d6db4a9`), Metal2 to TopMetal2 drawn from
 its GDS (flow/gds_image.py), with the four sites of the same run. The signed-off site alone is in
 [doc/images/seq_site_final.png](doc/images/seq_site_final.png).*
 
 ## Status
 
-**Release 1.0 is commit `359908a`, run r28** ([runs/r28_release.rst](runs/r28_release.rst)): `make ci`, `make
-signoff` and `make handoff` from a clean clone in an empty build folder, as this README gives them. It is not signed
-off at the top, so `signoff run --release` was not run at either level.
+**Release 1.1 is commit `d6db4a9`, runs r29 and r30** ([runs/r29_release.rst](runs/r29_release.rst),
+[runs/r30_release_repeat.rst](runs/r30_release_repeat.rst)): `make signoff` from a clean clone in an empty build
+folder, as this README gives it. r29 also ran `signoff run --release` at both levels on its layouts (SIGNOFF PASS,
+30 checks at the site and 31 at the top) and `make ci` in a second clean clone; its machine was then replaced before
+its hand-off had ended. r30 repeated the release run of the same commit on the new machine, with `make handoff`: both
+levels came out with r29's sign-off figures to the last digit (`runs/signoff.csv` is unchanged by r30's record).
 
 `seq_site` is signed off. Run r19 rebuilt it from synthesis with the flow of commit `d5c4f4c`, and `signoff run
-signoff/seq_site.toml` gave **SIGNOFF PASS** (setup +0.083 ns, hold +0.061 ns). Runs r23 to r28 rebuilt it from
-synthesis on later flows and gave SIGNOFF PASS with the same figures; r25, r27 and r28 compared the lock too (29
+signoff/seq_site.toml` gave **SIGNOFF PASS** (setup +0.083 ns, hold +0.061 ns). Runs r23 to r29 rebuilt it from
+synthesis on later flows and gave SIGNOFF PASS with the same figures; r25 and r27 to r29 compared the lock too (29
 checks passed).
 
-The top, `donghae_seq`, is **not signed off**. In r28 its `signoff run` gave SIGNOFF FAIL with 28 checks passed and
-two failed, both listed in [signoff/pending](signoff/pending):
-
-- `slack`: setup -0.110 ns on one endpoint in func at the slow corner (`u_site3/busy` to `_10204_/D`), and hold
-  -0.010 ns on one scan link in shift at the fast corner (`_10148_/Q` to `_08670_/SCD`);
-- `clocks`: port registers up to 0.606 ns from their mean clock arrival (limit 0.5) in func and standby.
-
-Electrical, DRC, LVS, antenna, routing, grid, IR on every rail, equivalence, crossings, levels and the function
-checks pass. r28's figures are recorded in [runs/signoff.csv](runs/signoff.csv).
+The top, `donghae_seq`, is signed off. In r29 its `signoff run signoff/donghae_seq.toml` gave **SIGNOFF PASS**
+(30 checks passed, the lock compared, nothing pending): setup +0.280 ns and hold +0.064 ns over func, standby and
+shift at all three corners, port registers within 0.425 ns of the mean clock arrival (limit 0.5), and DRC, LVS,
+antenna, electrical, IR on every rail, equivalence, crossings, levels and the function checks. r29's figures are
+recorded in [runs/signoff.csv](runs/signoff.csv).
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
-| Vector clock, slow corner, 5% OCV, 0.26 ns uncertainty, extracted | 8.574 ns, no negative slack | site: setup +0.083 ns, hold +0.061 ns (fast), recovery +1.372 ns, in func, standby and shift; top r28: setup -0.110 ns on one endpoint (func, slow), hold -0.010 ns on one scan link (shift, fast), the other 55 mode, corner and check items met; top r24 met every mode and corner (setup +0.206 ns, hold +0.045 ns) | r19, r28, r24 |
-| Flow's routed timing against sign-off's | within a few percent of the path | within 18 ps on every endpoint at both corners, both levels, func and shift (r07 and r09 layouts); after the top's ECO the flow read -0.132 ns where sign-off read -0.110 ns (r28), +0.117 where it read +0.206 (r24); the site's flow -0.056 ns where sign-off read +0.083 ns: the kit's Liberty against sign-off's copy | r11, r19, r24, r28 |
-| Detailed route | no violation | site 0 (antenna rounds 13, 2, 0 nets); top r28 0 (antenna rounds 42, 3, 0 nets, then 9, 1, 0 after the ECO) | r19, r28 |
-| DRC and LVS | clean, no waiver | site clean, LVS matched; top r28 clean, LVS matched | r28 |
-| Antenna | no net over the ratio | site 0; top 0 | r28 |
-| Global-route overflow, top | none | 79 tracks at the first route in r27 and r28, the same in both since the top repeats (75 and 84 in earlier runs, when it did not); the detailed router clears them | r27, r28 |
-| Static IR drop, workload window | 1.0% site, 0.6% top | site VDD 0.411%, VSS 0.382% at 31.1 mW; top r28 VDD 0.362%, VDD_SITE 0.132%, VSS 0.482% | r28 |
-| Utilisation in partitions, final layout | 52% | site 52.70% (cells 590,270 um2 and macros, `make utilisation`'s script); top 46.52% (cells 299,156 um2) | r28 |
+| Vector clock, slow corner, 5% OCV, 0.26 ns uncertainty, extracted | 8.574 ns, no negative slack | site: setup +0.083 ns, hold +0.061 ns (fast), recovery +1.372 ns, in func, standby and shift; top r29: setup +0.280 ns (func, slow), hold +0.064 ns (fast), every mode, corner and check item met (57 of 57); r28 missed by -0.110 ns (setup) and -0.010 ns (shift hold) | r19, r29 |
+| Flow's routed timing against sign-off's | within a few percent of the path | within 18 ps on every endpoint at both corners, both levels, func and shift (r07 and r09 layouts); after the top's ECO the flow read +0.122 ns of setup where sign-off read +0.280 ns (r29; r28 -0.132 against -0.110); the site's flow -0.056 ns where sign-off read +0.083 ns: the kit's Liberty against sign-off's copy | r11, r19, r28, r29 |
+| Detailed route | no violation | site 0 (antenna rounds 13, 2, 0 nets); top r29 0 (antenna rounds 42, 3, 0 nets, then 9, 0 after the ECO) | r19, r29 |
+| DRC and LVS | clean, no waiver | site clean, LVS matched; top r29 clean, LVS matched | r29 |
+| Antenna | no net over the ratio | site 0; top 0 | r29 |
+| Global-route overflow, top | none | 79 tracks at the first route in r27 to r29, the same in each since the top repeats (75 and 84 in earlier runs, when it did not); the detailed router clears them | r27 to r29 |
+| Static IR drop, workload window | 1.0% site, 0.6% top | site VDD 0.411%, VSS 0.382% at 31.1 mW; top r29 VDD 0.361%, VDD_SITE 0.132%, VSS 0.482% | r29 |
+| Utilisation in partitions, final layout | 52% | site 52.70% (cells 590,270 um2 and macros, `make utilisation`'s script); top 46.51% (cells 299,113 um2 and macros) | r30 |
 | Outline for 52% | 1.6:1, 40 um channels | site 954.24 x 1,823.64 um, die 4,056.96 x 2,535.60 um, both within the die-area goals | r07, r09 |
-| Port registers from the mean clock arrival | 0.5 ns with macros (1.2 ns in shift) | site 0.467 ns; top r28 0.606 ns at the slow corner in func and standby (late side: `_09560_/CLK` 4.584 ns against a mean of 3.977; 7 of 415 over), shift passes; r27 0.793 ns, r24 1.403 ns | r25, r28, r27, r24 |
-| Clock-pin slew at typical | 150 ps | site 113 ps; top passes (sign-off's `clock_slew_ps` 77) | r25, r28 |
-| Slew, capacitance and fanout | the cells' limits | site passes; top passes (r27 and r28) | r25, r28 |
+| Port registers from the mean clock arrival | 0.5 ns with macros (1.2 ns in shift) | site 0.467 ns; top r29 0.425 ns at the slow corner in func and standby (`_08688_/CLK` 4.334 ns against a mean of 3.909; 0 of 415 over), 0.474 ns in shift (limit 1.2); r28 0.606 ns, r27 0.793 ns, r24 1.403 ns | r25, r29, r28 |
+| Clock-pin slew at typical | 150 ps | site 113 ps; top passes (sign-off's `clock_slew_ps` 118; r28 77) | r25, r29 |
+| Slew, capacitance and fanout | the cells' limits | site passes; top passes (r27 to r29) | r25, r29 |
 | Sustained vector rate (`bench_vector_rate_pct`) | 100% | 100%, RTL and synthesised netlists | bench, `+test=workload` |
 | Refill, miss to buffered line, no contention | at most 8 cycles | 6 (`REFILL_MAX`) | bench |
 | Planned cells (logic, no buffers) | 17,000 a site, 14,000 top | 18,624 site, 6,142 top | r01, synthesis |
 | Mutants | 85% over all, control 70% | site 30 of 30, control 19 of 20 (18 of 20 without the site's own bench); top 27 of 30, control 18 of 20 | r14, `signoff run` |
 | Coverage, lines and branches | 90% | site 99.26% and 99.21%; top 98.63% and 98.64% | r14 |
-| Idle ratio | at most 15% | 8.00%, r28 netlists with sign-off's parasitics | r28, `make idle-ratio` |
-| Scan | eight balanced chains a partition, 40 in all | shift simulation passes 40 of 40 chains on the r28 netlists | r28, `make scan-sim` |
-| Four-state standby simulation | no unknown top output or register; full rate after power-up | passes on the r28 netlists | r28, `make standby-sim` |
-| Flat timing across the hierarchy | no negative slack | r28, on the kit's Liberty: func setup -0.167 ns (slow) at a partition port (`u_site3/busy`, sign-off's setup miss), standby setup -0.003 ns (slow), shift hold -0.053 ns (fast, sign-off's hold miss); the ports' hold meets (+0.032 ns at the worst) | r28, `make flat-timing` |
+| Idle ratio | at most 15% | 7.90% (standard cells 9.70 mW idle against 122.8 mW under full load) | r30, `make idle-ratio` |
+| Scan | eight balanced chains a partition, 40 in all | shift simulation passes 40 of 40 chains on the r29 netlists (longest 585 flops, 713 cycles) | r29, `make scan-sim` |
+| Four-state standby simulation | no unknown top output or register; full rate after power-up | passes on the r29 netlists | r29, `make standby-sim` |
+| Flat timing across the hierarchy | no negative slack | r29, on the kit's Liberty: func setup -0.056 ns at the slow corner inside a site (`u_site1/_31877_/Q` to `u_site1/_31490_/GATE`, TNS -0.448 ns), the path on which the site's own flow reads -0.06 ns and sign-off, on its copy of the Liberty, +0.083 ns; every other mode and corner meets (shift hold +0.004 ns, fast), and the partition ports meet (setup +0.214 ns, hold +0.028 ns) | r29, `make flat-timing` |
 | Protocol models | no error or deadlock | bus 1.72 M states, refill 59 k states, both pass | `make model` |
 
-The site's figures come from its sign-off runs of r19 (layout built by commit `d5c4f4c`) and r28 (commit `359908a`),
-which are equal. The top's come from r28, the release run of commit `359908a` (sign-off and own checks), where a
-row names r28; from r27 (commit `13f96f8`) and r24 (commit `03c6ca5`) where those are named; and the older rows
-from the runs named, whose records in [runs/](runs/README.rst) give their commits.
+The site's figures come from its sign-off runs of r19 (layout built by commit `d5c4f4c`) and r29 (commit `d6db4a9`),
+which are equal. The top's come from r29 and r30, the release runs of commit `d6db4a9` (sign-off and own checks,
+equal where both ran), where a row names them; from r28 (commit `359908a`) where that is named; and the older rows from the runs named, whose
+records in [runs/](runs/README.rst) give their commits.
 
 ## Closed and open
 
 Closed:
 
 - Site: SIGNOFF PASS in func, standby and shift at all three corners, at the locked outline, with the ECO stage in
-  the chain (r19); rebuilt from synthesis in r23 to r28 with every figure equal
+  the chain (r19); rebuilt from synthesis in r23 to r29 with every figure equal
   ([runs/r19_clean_rebuild.rst](runs/r19_clean_rebuild.rst)).
-- The release run fits a session: r28's `make signoff` took 2 h 46 min from an empty build folder beside another
-  run (site flow 50 min, top flow 68 min with the site's sign-off beside it, top sign-off 24 min, own checks), and
-  r27's 2 h 33 min. Both ran to the end, and `make handoff` passed on both.
+- Top: SIGNOFF PASS in func, standby and shift at all three corners, at the locked outline, on the signed-off site
+  (r29, commit `d6db4a9`). The misses of r28 were closed in the ECO stage
+  ([runs/r29_release.rst](runs/r29_release.rst)):
+  - clocks: the port registers are balanced against the mean arrival of all the top's registers, which sign-off
+    holds them to (the flow had balanced them against their own mean, 0.27 ns above it); late groups' clock gates
+    take their clock from earlier nets (the loader gate copy moved one buffer up). 0.606 to 0.425 ns;
+  - setup: the ECO reads the extraction again after its edits, which had left nets with diodes and undone trials on
+    estimates and re-tapped nets without their new pins, and repairs setup once more on that view. -0.110 to
+    +0.280 ns;
+  - hold in the other modes: the ECO repairs hold in shift and standby in its own session after its clock moves, and
+    func setup again after that. -0.010 ns (shift) to +0.064 ns.
+- Top electrical, DRC, LVS, antenna, routing, grid, IR on every rail, equivalence, crossings and levels pass (r29).
+- The release run's wall time is recorded: `make signoff` took 19,032 s (5 h 17 min) in r30, within the 5.5 hours
+  aimed at, on a machine that took 1.5 times r29's time for the site's flow (r29: site flow 3,652 s, top flow 4,158
+  s, top sign-off 1,233 s). Its only failed step is flat timing
+  ([runs/r30_release_repeat.rst](runs/r30_release_repeat.rst)).
 - The top repeats: its distribution trees are built in name order (they had been built in the order of their
-  handles' addresses, so r24, r25 and r26 placed one netlist three ways), and r27 and r28 gave the same global route
-  (79 tracks) and, through the ECO, the same figures as their scratch trials to the picosecond
-  ([runs/r27_release.rst](runs/r27_release.rst)).
+  handles' addresses, so r24, r25 and r26 placed one netlist three ways), and r27 to r29 gave the same global route
+  (79 tracks); r28 and r29 matched their scratch trials through the ECO to the picosecond
+  ([runs/r27_release.rst](runs/r27_release.rst), [runs/r29_release.rst](runs/r29_release.rst)).
 - EST-0104 in the top's global route (r25): a buffer on a partition output was taken out through odb, and its net
   stayed on the resizer's list of stale parasitics; `remove_buffers` now takes it out. Shown by a short test that
   fails with the old removal and passes with the new.
-- Top electrical (r27, r28): slew, capacitance and fanout pass at every corner; the ECO's extracted-limit step runs
-  ahead of `repair_design`, and a clock gate is re-tapped only onto a net below the fanout limit that a buffer
-  drives.
-- Top DRC, LVS, antenna, routing, grid, IR on every rail, equivalence, crossings and levels pass (r28).
 - The flow's routed timing, its global-route estimate and its ECO use sign-off's corners
   ([runs/r11_flow_correlation.rst](runs/r11_flow_correlation.rst)). The cells stay on the kit's Liberty, which
   reads about 0.05 to 0.15 ns more setup delay than the open flow's copy that sign-off uses.
 - The loop-stack corner is settled in the interface specification, and the model and bench agree with the RTL
   ([runs/r14_loop_stack_and_mutants.rst](runs/r14_loop_stack_and_mutants.rst)).
-- `make handoff` builds and checks the views for the chip top, and doc/integration.rst describes them; on r28 every
-  step passed. The views are of a layout that is not signed off at the top.
+- `make handoff` builds and checks the views for the chip top, and doc/integration.rst describes them; r30's `make handoff
+  HANDOFF_TOP_RUN=r30 HANDOFF_SITE_RUN=r30` gave HANDOFF PASS (48 files; rails VDD 0.49%, VDD_SITE 0.91%, VSS 1.35% at
+  1.25 times full-load power, limit 2%) in 256 s.
 
-Open, with figures in [signoff/pending](signoff/pending) where `signoff` judges them:
+Open:
 
-- Top setup (r28): -0.110 ns on one endpoint, `u_site3/busy` to `_10204_/D`. The clamp of that site output,
-  `u_clamp_site3/g_bit[44].u_and`, stands 1,968 um west of the site pin, beside its loads, so the site's output drives
-  0.67 pF of unbuffered wire (3.72 ns in its view); 36 of site 3's 53 north clamps stand 1.2 to 1.9 mm from their
-  pins. Fixing each north clamp in the bus channel above its pin was tried in a scratch clone (global route 33
-  overflowed tracks against 79, but -1.95 ns at the end of global route against -0.97, and a slow first detailed
-  route); it did not reach the ECO in this session and is not in the flow.
-- Top hold (r28): -0.010 ns on one scan link in shift at the fast corner (`_10148_/Q` to `_08670_/SCD`), which met
-  the ECO's margin before the ECO and missed after its reroute: the ECO reads the other modes' misses only before
-  its edits.
-- Top clocks (r28): port registers up to 0.606 ns from the mean in func and standby, now on the late side
-  (`_09560_/CLK`); the ECO's balance on the extracted wires (commit `359908a`) brought the early side in (r27
-  0.793 ns, r24 1.403 ns), but it balances against the flow's mean, which lies 0.15 to 0.27 ns above sign-off's.
-  Fifth attempt; earlier ones in runs r21 to r27.
-- Flat timing (own check) on r28 misses where sign-off does; see the run record.
+- Flat timing (own check) fails on r29 and r30 by -0.056 ns of setup inside the site (`u_site1/_31877_/Q` to
+  `u_site1/_31490_/GATE`, func, slow). It times the cells on the kit's Liberty (revision 0.1.4), which the flows
+  use; sign-off times them on the open flow's copy (0.1.3), on which the site passes by +0.083 ns. The site's own
+  flow reads the same -0.06 ns. The cause is in the site's ECO: its setup repair ends at +0.056 ns in its own view,
+  whose changed nets are placement estimates, and the gate takes its clock 0.79 ns before the path's launch, which
+  the ECO's clock-gate steps do not treat. Four trials on r30's routed site
+  ([runs/r30_release_repeat.rst](runs/r30_release_repeat.rst)): a larger setup margin -0.054 ns, the extraction
+  read again within the ECO -0.147 ns, a second ECO round on the routed database -0.027 ns, and the gate itself
+  delayed by the ECO's capture-gate step -0.004 ns (sign-off's slack and clocks passed on the last two). The next
+  change is the last two together; it changes the site's views, so it needs a release run of both levels, and it
+  is not in the flow.
 - Global route overflows 79 tracks before detailed routing (the detailed router clears them).
 - Three top mutants survive (argued equivalent; 92 shown equivalent by a proof script that is not kept), and one
   site mutant (106, argued equivalent). Top 90 needs 2^27 cycles of a counter and is not reached.
+- The top's clamps stand beside their loads, up to 1.9 mm from their site pins, so a site output drives up to
+  0.67 pF of unbuffered wire (`u_site3/busy`, 3.72 ns in its view); the ECO now meets the path by a second setup
+  repair on the extraction (r29's worst setup, +0.280 ns, is on another path), but the placement is unchanged. A trial that fixed the north clamps in the bus
+  channel is recorded in [runs/r28_release.rst](runs/r28_release.rst).
+- The ECO's view of a changed net is the resizer's estimate: 0.03 to 0.06 ns early against the extraction where it
+  was compared (the loader branch's nets, recorded in [runs/r29_release.rst](runs/r29_release.rst)). r29 passed
+  with 0.075 ns of margin on the port registers and 0.064 ns of hold.
 
 ## RTL freeze
 
