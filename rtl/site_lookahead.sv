@@ -287,39 +287,57 @@ module site_lookahead #(
   end
 
   // Demand refill time
-  // One demand refill is timed at a time, from its miss cycle to the edge that fills its buffer.
-  logic               refill_active_q;
-  logic [BUFFERS-1:0] refill_buffer_q;
-  logic [7:0]         refill_count_q;
-  logic               refill_done_q;
-  logic               refill_capture;
+  // Each buffer that a demand request allocates times its own refill, from the cycle in which the request is
+  // decided to the edge that fills the buffer, so refills that overlap are all timed. The count saturates at 255.
+  // Captures are one at a time, so one register reports the finished count.
+  logic [BUFFERS-1:0]      refill_active_q;
+  logic [BUFFERS-1:0][7:0] refill_count_q;
+  logic [7:0]              refill_cycles_q;
+  logic                    refill_done_q;
+  logic [BUFFERS-1:0]      refill_capture;
+  logic [7:0]              refill_finished;
 
-  assign refill_capture = |(capture & refill_buffer_q);
+  assign refill_capture = capture & refill_active_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      refill_active_q <= 1'b0;
-      refill_buffer_q <= '0;
-      refill_count_q <= '0;
-      refill_done_q <= 1'b0;
-    end else if (flush) begin
-      refill_active_q <= 1'b0;
-      refill_done_q <= 1'b0;
-    end else if (refill_active_q) begin
-      refill_active_q <= !refill_capture;
-      refill_count_q <= refill_count_q + 8'd1;
-      refill_done_q <= refill_capture;
-    end else begin
-      refill_done_q <= 1'b0;
-      if (send_demand) begin
-        refill_active_q <= 1'b1;
-        refill_buffer_q <= allocate;
-        refill_count_q <= 8'd1;
+  always_comb begin
+    refill_finished = '0;
+    for (int i = 0; i < BUFFERS; i++) begin
+      if (refill_capture[i]) begin
+        refill_finished = refill_count_q[i];
       end
     end
   end
 
-  assign refill_cycles = refill_count_q;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      refill_active_q <= '0;
+      refill_count_q <= '0;
+      refill_cycles_q <= '0;
+      refill_done_q <= 1'b0;
+    end else if (flush) begin
+      refill_active_q <= '0;
+      refill_done_q <= 1'b0;
+    end else begin
+      for (int i = 0; i < BUFFERS; i++) begin
+        if (send_demand && allocate[i]) begin
+          refill_active_q[i] <= 1'b1;
+          refill_count_q[i] <= 8'd1;
+        end else if (refill_active_q[i]) begin
+          refill_active_q[i] <= !refill_capture[i];
+          if (refill_count_q[i] != 8'hFF) begin
+            refill_count_q[i] <= refill_count_q[i] + 8'd1;
+          end
+        end
+      end
+
+      refill_done_q <= |refill_capture;
+      if (|refill_capture) begin
+        refill_cycles_q <= refill_finished == 8'hFF ? 8'hFF : refill_finished + 8'd1;
+      end
+    end
+  end
+
+  assign refill_cycles = refill_cycles_q;
   assign refill_done = refill_done_q;
 
   // Idle
