@@ -140,15 +140,25 @@ $(BUILD_DIR)/9_eco.stamp: $(BUILD_DIR)/9_route.odb flow/eco.tcl $(wildcard flow/
 	$(call content_stamp,$^,ROUTE_THREADS=$(ROUTE_THREADS))
 
 $(BUILD_DIR)/9_eco.odb: $(BUILD_DIR)/9_eco.stamp
-	$(call run_stage,9_eco,$(TWO_CORNERS) $(OPENROAD) flow/eco.tcl)
+	$(call run_stage,9_eco,$(TWO_CORNERS) ECO_IN=9_route ECO_OUT=9_eco $(OPENROAD) flow/eco.tcl)
+
+# Second ECO round, at the site: the first round's repairs are timed on estimated wires for the nets it changes, so
+# the second starts from their extraction
+$(BUILD_DIR)/9_eco2.stamp: $(BUILD_DIR)/9_eco.odb flow/eco.tcl $(wildcard flow/eco_*.tcl) $(wildcard flow/$(LEVEL)_eco.tcl) $(SDC_INPUTS) $(ROUTE_INPUTS) FORCE
+	$(call content_stamp,$^,ROUTE_THREADS=$(ROUTE_THREADS))
+
+$(BUILD_DIR)/9_eco2.odb: $(BUILD_DIR)/9_eco2.stamp
+	$(call run_stage,9_eco2,$(TWO_CORNERS) ECO_IN=9_eco ECO_OUT=9_eco2 $(OPENROAD) flow/eco.tcl)
+
+FINAL_IN := $(if $(filter seq_site,$(LEVEL)),9_eco2,9_eco)
 
 # Fill, final database, netlist and parasitics
-$(BUILD_DIR)/10_final.stamp: $(BUILD_DIR)/9_eco.odb flow/final.tcl $(SDC_INPUTS) $(ROUTE_INPUTS) FORCE
+$(BUILD_DIR)/10_final.stamp: $(BUILD_DIR)/$(FINAL_IN).odb flow/final.tcl $(SDC_INPUTS) $(ROUTE_INPUTS) FORCE
 	$(call content_stamp,$^)
 
 FINAL_FILES := $(addprefix $(BUILD_DIR)/10_final.,odb def v spef) $(BUILD_DIR)/10_final_slow.spef $(BUILD_DIR)/10_final_fast.spef
 $(FINAL_FILES) &: $(BUILD_DIR)/10_final.stamp
-	$(call run_stage,10_final,$(TWO_CORNERS) $(OPENROAD) flow/final.tcl)
+	$(call run_stage,10_final,$(TWO_CORNERS) FINAL_IN=$(FINAL_IN) $(OPENROAD) flow/final.tcl)
 	git describe --always --dirty > $(BUILD_DIR)/10_final.commit
 
 # GDS
@@ -209,7 +219,7 @@ place: $(BUILD_DIR)/6_dplace.odb
 cts: $(BUILD_DIR)/7_cts.odb
 groute: $(BUILD_DIR)/8_groute.odb
 route: $(BUILD_DIR)/9_route.odb
-eco: $(BUILD_DIR)/9_eco.odb
+eco: $(BUILD_DIR)/$(FINAL_IN).odb
 final: $(BUILD_DIR)/10_final.odb
 gds: $(BUILD_DIR)/10_final.gds
 image: $(BUILD_DIR)/$(LEVEL).png

@@ -215,7 +215,7 @@ proc eco_pin_names {pins} {
 }
 proc eco_extraction_again {} {
   foreach timing_corner $::corners {
-    read_spef -corner $timing_corner $::eco_dir/9_route.$timing_corner.spef
+    read_spef -corner $timing_corner $::eco_dir/$::eco_in.$timing_corner.spef
   }
   set changed {}
   foreach net [[ord::get_db_block] getNets] {

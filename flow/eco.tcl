@@ -1,6 +1,10 @@
 # Timing ECO on the routed database, against extracted parasitics
+# ECO_IN and ECO_OUT name the database that a round starts from and the one it writes (9_route and 9_eco for the
+# first round); a second round starts from the first one's routed result, which its own extraction then times.
 source $::env(FLOW_DIR)/setup.tcl
-set eco_dir $build/eco
+set eco_in [expr {[info exists ::env(ECO_IN)] ? $::env(ECO_IN) : "9_route"}]
+set eco_out [expr {[info exists ::env(ECO_OUT)] ? $::env(ECO_OUT) : "9_eco"}]
+set eco_dir $build/eco/$eco_out
 file mkdir $eco_dir $build/reports
 
 # Sessions of their own
@@ -35,21 +39,21 @@ proc eco_level_step {name} {
 }
 
 # Extraction and timing before the repair
-eco_session eco_extract.tcl 9_eco_extract_before ECO_EXTRACT_DB=$build/9_route.odb ECO_EXTRACT_SPEF=$eco_dir/9_route
+eco_session eco_extract.tcl ${eco_out}_extract_before ECO_EXTRACT_DB=$build/$eco_in.odb ECO_EXTRACT_SPEF=$eco_dir/$eco_in
 foreach mode $modes {
-  eco_session eco_timing.tcl 9_eco_before_$mode SDC_FILE=[mode_sdc $mode] ECO_TIMING_DB=$build/9_route.odb \
-    ECO_TIMING_SPEF=$eco_dir/9_route ECO_TIMING_STAGE=9_eco_before_$mode ECO_TIMING_MISSES=$eco_dir/hold_$mode.txt \
+  eco_session eco_timing.tcl ${eco_out}_before_$mode SDC_FILE=[mode_sdc $mode] ECO_TIMING_DB=$build/$eco_in.odb \
+    ECO_TIMING_SPEF=$eco_dir/$eco_in ECO_TIMING_STAGE=${eco_out}_before_$mode ECO_TIMING_MISSES=$eco_dir/hold_$mode.txt \
     ECO_HOLD_MARGIN=$eco_hold_margin
 }
 
 # Repair session
 # The resizer works serially, and two threads serve its timing updates.
 set_thread_count 2
-read_db $build/9_route.odb
+read_db $build/$eco_in.odb
 design_setup
 set ::clock_tree_built 1
 foreach timing_corner $corners {
-  read_spef -corner $timing_corner $eco_dir/9_route.$timing_corner.spef
+  read_spef -corner $timing_corner $eco_dir/$eco_in.$timing_corner.spef
 }
 # Port delays count from a register that is picked as the SDC is read, so the SDC follows the parasitics.
 read_constraints
@@ -389,7 +393,16 @@ proc capturing_gates {paths} {
     if {[get_property $end is_port]} {
       continue
     }
-    set pin [get_pins -quiet -of_objects [get_cells -of_objects $end] -filter "lib_pin_name==CLK"]
+    # A clock gate whose own enable misses is delayed itself: a later clock at its pin gives its enable longer.
+    set end_cell [get_cells -of_objects $end]
+    if {[get_property $end_cell ref_name] eq $::clock_gate_cell} {
+      if {[get_full_name $end_cell] ni $names} {
+        lappend names [get_full_name $end_cell]
+        lappend gates $end_cell
+      }
+      continue
+    }
+    set pin [get_pins -quiet -of_objects $end_cell -filter "lib_pin_name==CLK"]
     for {set level 0} {[llength $pin] == 1 && $level < 12} {incr level} {
       set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
       if {[llength $driver] != 1} {
@@ -577,24 +590,24 @@ puts "ECO: $touched nets rerouted"
 # On a routed database the global router takes only the nets without wires, so it writes guides for the changed
 # nets and leaves the rest as the detailed router left them.
 routing_setup
-global_route {*}$global_route_incremental_args -congestion_report_file $build/reports/9_eco_congestion.rpt
+global_route {*}$global_route_incremental_args -congestion_report_file $build/reports/${eco_out}_congestion.rpt
 
 # Detailed route
 set_thread_count $::env(ROUTE_THREADS)
 set route_args [list -droute_end_iter 64 -save_guide_updates -verbose 1]
-detailed_route -output_drc $build/reports/9_eco_drc.rpt {*}$route_args
+detailed_route -output_drc $build/reports/${eco_out}_drc.rpt {*}$route_args
 
-write_db $build/9_eco_before_antennas.odb
+write_db $build/${eco_out}_before_antennas.odb
 
 # Antennas, in a session of their own
 # At the top, whose global route leaves congestion, the detailed router stopped with DRT-0352 (congested guides)
 # after repair_antennas in this session. The route stage's antenna rounds run in a session whose global router
 # holds no routes, and so do these.
-eco_session eco_antennas.tcl 9_eco_antennas ECO_ANTENNA_DB=$build/9_eco_before_antennas.odb
+eco_session eco_antennas.tcl ${eco_out}_antennas ECO_ANTENNA_DB=$build/${eco_out}_before_antennas.odb ECO_OUT=$eco_out
 
 # Extraction and timing after the repair
-eco_session eco_extract.tcl 9_eco_extract_after ECO_EXTRACT_DB=$build/9_eco.odb ECO_EXTRACT_SPEF=$eco_dir/9_eco
+eco_session eco_extract.tcl ${eco_out}_extract_after ECO_EXTRACT_DB=$build/$eco_out.odb ECO_EXTRACT_SPEF=$eco_dir/$eco_out
 foreach mode $modes {
-  eco_session eco_timing.tcl 9_eco_after_$mode SDC_FILE=[mode_sdc $mode] ECO_TIMING_DB=$build/9_eco.odb \
-    ECO_TIMING_SPEF=$eco_dir/9_eco ECO_TIMING_STAGE=9_eco_after_$mode
+  eco_session eco_timing.tcl ${eco_out}_after_$mode SDC_FILE=[mode_sdc $mode] ECO_TIMING_DB=$build/$eco_out.odb \
+    ECO_TIMING_SPEF=$eco_dir/$eco_out ECO_TIMING_STAGE=${eco_out}_after_$mode
 }

@@ -1,6 +1,7 @@
 # Antenna rounds on the ECO's routed database
 source $::env(FLOW_DIR)/setup.tcl
 read_db $::env(ECO_ANTENNA_DB)
+set eco_out $::env(ECO_OUT)
 set_thread_count $::env(ROUTE_THREADS)
 routing_setup
 
@@ -14,7 +15,7 @@ for {set round 1} {$round <= 3} {incr round} {
     break
   }
   global_connect
-  detailed_route -output_drc $build/reports/9_eco_drc_antenna$round.rpt {*}$route_args
+  detailed_route -output_drc $build/reports/${eco_out}_drc_antenna$round.rpt {*}$route_args
 }
-check_antennas -report_file $build/reports/9_eco_antennas.txt
-write_db $build/9_eco.odb
+check_antennas -report_file $build/reports/${eco_out}_antennas.txt
+write_db $build/$eco_out.odb

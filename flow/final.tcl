@@ -1,6 +1,6 @@
 # Fill, supply connections, hand-off database, DEF, netlist and parasitics
 source $::env(FLOW_DIR)/setup.tcl
-read_db $build/9_eco.odb
+read_db $build/$::env(FINAL_IN).odb
 design_setup
 set ::clock_tree_built 1
 

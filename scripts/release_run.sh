@@ -51,9 +51,18 @@ step top_flow "$make LEVEL=donghae_seq gds"
 wait "$site_pid"
 finish signoff_seq_site $? "$start"
 
-# Top sign-off, then the own checks on the final netlists and layouts
-step signoff_donghae_seq "signoff run signoff/donghae_seq.toml -j $top_jobs --record"
-for check in scan-sim standby-sim flat-timing clock-report idle-ratio upf-check utilisation ir-maps; do
+# Top sign-off, with the own checks that read only the final netlists and layouts beside it; the checks that read
+# sign-off's parasitics or IR results follow it. The checks run one at a time, on the cores that sign-off leaves.
+start=$(date +%s)
+echo "=== signoff_donghae_seq (beside the layout-only checks)"
+signoff run signoff/donghae_seq.toml -j "$top_jobs" --record > "$out/signoff_donghae_seq.log" 2>&1 &
+top_pid=$!
+for check in scan-sim standby-sim upf-check utilisation; do
+  step "${check//-/_}" "$make $check"
+done
+wait "$top_pid"
+finish signoff_donghae_seq $? "$start"
+for check in flat-timing clock-report idle-ratio ir-maps; do
   step "${check//-/_}" "$make $check"
 done
 
