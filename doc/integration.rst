@@ -123,7 +123,8 @@ To power the sites down:
 To power them up:
 
 #. The board switches ``VDD_SITE`` on and raises ``vdd_site_good`` once the rail is up.
-#. Software clears ``POWER_LOSS`` through ``CLEAR`` if it is set, and writes ``CONTROL.STANDBY`` to 0.
+#. Software clears ``POWER_LOSS`` through ``CLEAR`` if it is set, and writes ``CONTROL.STANDBY`` to 0. A ``CLEAR``
+   of ``POWER_LOSS`` while ``vdd_site_good`` is low has no effect, so software clears it after the pin is high.
 #. Once the synchronised ``vdd_site_good`` is high, the top starts the site clocks, releases the site resets one
    edge later and lowers ``iso_en`` four edges after that. ``STATUS.IN_STANDBY`` then reads 0.
 #. Software may start the sites. They begin with cold caches and reach the full vector rate once their lookahead
@@ -165,7 +166,9 @@ Resets
 ``rst_vec_n`` and ``rst_reg_n`` are active low, asserted asynchronously and released through a two-flop synchroniser
 in their own clock. Each is constrained to reach its synchroniser within one cycle of that clock (8.574 ns and 40
 ns). ``rst_vec_n`` alone resets the ``clk_vec`` logic and the sites, after which the top powers the sites up by
-itself if ``vdd_site_good`` is high. The pattern memory keeps its lines, but ``LOAD_LINE`` returns to 0.
+itself if ``vdd_site_good`` is high. The pattern memory keeps its lines, but ``LOAD_LINE`` returns to 0. Every line
+that the loader has taken and not yet written to its bank is lost, whole or half-assembled, and the source sends it
+again.
 ``load_ready`` is low during the reset and two cycles after it, and a register access waits without an acknowledge
 until the reset is over, with ``reg_req`` held by the host. ``rst_reg_n`` alone resets the ``clk_reg`` side of the
 register port: ``reg_ack`` and ``reg_rdata`` fall, and an access already carried out is not undone. The donghae-seq
@@ -197,7 +200,7 @@ site ``STATUS`` (0x03)   [7] ``BIST_DONE``    the BIST has finished
 site ``STATUS`` (0x03)   [8] ``BIST_FAIL``    a mismatch was seen
 =======================  ===================  ================================
 
-A site register ``r`` of site ``K`` is at ``0x100*(K+1) + r``. A pass takes 5,128 cycles of ``clk_vec``. The top's
+A site register ``r`` of site ``K`` is at ``0x100*(K+1) + r``. A pass takes 5,124 cycles of ``clk_vec``. The top's
 BIST overwrites the pattern memory, so the pattern is loaded again after it, and a site's BIST flushes its cache.
 
 Timing views and budgets

@@ -121,13 +121,17 @@ Address  Name              Access  Fields
 0x006    ``BUS_MERGES``    R/W     [31:0] requests that left their queue without a read (any write clears)
 =======  ================  ======  ==================================================================
 
+Write-only registers and fields, and unlisted addresses, read as zero, and writes to unlisted addresses are ignored.
+Every field without a stated reset value resets to 0, except ``IN_STANDBY``, which resets to 1.
+
 ``START`` bits for several sites in one write start them on the same edge. The top first flushes every stale site
 among them with a ``FLUSH`` write on one edge and pulses ``start`` on the next. ``START`` to a site that is busy, off
 or in standby is ignored, and so are ``START`` bits written together with ``STANDBY`` set. Writes of ``BUS_READS``
 and ``BUS_MERGES`` drop the count of their own cycle.
 
 ``STANDBY`` is the requested state: 1 enters standby, 0 powers up once ``vdd_site_good`` is high and ``POWER_LOSS`` is
-clear. ``IN_STANDBY`` is high from the moment ``iso_en`` rises until it falls again.
+clear. ``IN_STANDBY`` is high from the moment ``iso_en`` rises until it falls again. A ``CLEAR`` of ``POWER_LOSS``
+while ``vdd_site_good`` is low has no effect, so software clears it after the pin is high.
 
 Site registers
 ==============
@@ -153,9 +157,12 @@ Address  Name                Access  Fields
 0x20+i   ``FAIL_BITS[i]``    R       [23:0] its masked fail bits
 =======  ==================  ======  =============================================================
 
-Unlisted addresses read as zero, and fail log entries not yet written read as zero. ``start`` clears the counters,
-the fail log, the count register and the status bits 2 to 5. ``ROUND_TRIP`` writes of 0 or 1 store 2. ``LOG_FULL``
-means that eight fails are logged. The edge that takes ``start`` already counts as busy.
+Unlisted addresses read as zero, and fail log entries not yet written read as zero. Every field without a stated reset
+value resets to 0. ``start`` clears the counters, the fail log, the count register and the status bits 2 to 5.
+``ROUND_TRIP`` writes of 0 or 1 store 2. ``LOG_FULL`` means that eight fails are logged. The edge that takes ``start``
+already counts as busy. ``RUNNING`` is high from the edge that takes ``start`` to the halt edge, where the run ends, and
+``BUSY`` stays high through the drain that follows. A ``STOP`` sampled on the edge that takes ``start`` is ignored. The
+top never drives both on one edge.
 ``START_ADDR`` and ``ROUND_TRIP`` writes while the site is busy are ignored. ``BIST`` and ``FLUSH`` writes while the
 site is busy are ignored.
 
@@ -206,7 +213,8 @@ Several sites request one line                      One read. Every waiting site
 Port A and port B of a site macro                   Never one entry in one cycle. Port B reads only vectors already
                                                     written; a loop whose top line is being written again stalls.
 Invalidate during a fill of that line               The fill is cancelled and the line is fetched again when needed.
-Register access to a running site                   Carried out. Reads of counters see their value at that cycle.
+Register access to a running site                   Carried out. A counter read returns the count held in the
+                                                    cycle in which ``cfg_sel`` is high.
                                                     ``START_ADDR``, ``ROUND_TRIP``, ``BIST`` and ``FLUSH`` writes are
                                                     ignored while the site is busy.
 Register access to a stopped (armed) site           The top opens the site's clock for the access.

@@ -56,7 +56,8 @@ expects ``level`` and returns a fail on ``fail[n]`` when the pin differs. The co
 ``{code[47], code[45], ..., code[3], code[1]}``, and the sequencer needs no other field to know what is compared.
 
 The vector address is 12 bits: ``{line[9:0], vector[1:0]}``. The pattern memory holds 1,024 lines. A program may not
-run past vector 4,095.
+run past vector 4,095. A ``HALT`` may stand in vector 4,094 or 4,095. The addresses issued after it wrap to vector 0,
+so the site may request line 0 and the lines after it for the dropped vectors.
 
 Sequencer field and instruction set
 ===================================
@@ -81,18 +82,20 @@ instruction never costs a cycle.
 Delay rules
 -----------
 
-The field of vector ``A`` reaches the sequencer two cycles after ``A`` was issued to the cache, so the sequencer
-has already issued up to two more addresses by then. The rules follow from this.
+Vector ``A`` is issued on its E0 edge. Its field is decoded from the E1 register and acts on the edge that puts ``A``
+out, two edges later. By then up to two more vectors are in flight, one captured into E1 on that edge and one issued on
+it. The rules follow from this.
 
 - ``LOOP`` and ``MATCH`` take effect when decoded. The body starts at ``A+1``, so the vectors already issued are part
   of the body. The loop end is found by comparing the issue address with ``e``, so ``e`` must be at least ``A+3``.
 - ``HALT`` ends the run after vector ``A``. Up to two vectors issued after ``A`` are dropped in the pipeline and never
   reach ``code``.
-- ``SETC`` writes ``C`` when decoded. A ``LOOP`` or ``MATCH`` that follows reads ``C`` when it is decoded, so one
-  vector between them is enough. ``C`` is cleared at ``start``, so a ``MATCH`` with no ``SETC`` before it waits for
-  an answer without limit, and a ``LOOP`` with none runs once.
-- A write of ``CONTROL.STOP`` acts like a ``HALT`` decoded on its write edge: the vector in the E1 stage is the last
-  one played.
+- ``SETC`` writes ``C`` when decoded, and a ``LOOP`` or ``MATCH`` reads ``C`` when decoded, so a loop in the vector
+  right after the ``SETC`` takes the new count. ``C`` is cleared at ``start``, so a ``MATCH`` with no ``SETC`` before
+  it waits for an answer without limit, and a ``LOOP`` with none runs once.
+- A write of ``CONTROL.STOP`` acts like a ``HALT`` decoded on its write edge, so the vector put out on its write edge
+  is the last one played. When ``start`` is taken on edge 0 and the first lines are in the cache, for example, a
+  ``STOP`` on edge 2 plays no vector and one on edge 3 plays one.
 
 Program rules
 -------------
@@ -120,7 +123,9 @@ is a two-way select and costs no cycle.
 A match loop exits on the registered compare flag. When the flag is set, the next issue address is ``e+1`` whatever
 the current position in the body, and the level is popped. So the exit address reaches the cache read address one
 cycle after the flag register is set, as the architecture requires. When ``C`` is not 0 and the body has run ``C``
-times without an answer, the loop falls through at its end and sets the sticky status bit ``MATCH_TIMEOUT``.
+times without an answer, the loop falls through at its end and sets the sticky status bit ``MATCH_TIMEOUT``. The bit is
+set on the edge that issues the end of the last pass, even when a ``HALT`` or ``STOP`` then drops that vector. An
+answer whose exit takes effect on that same edge exits the loop, and ``MATCH_TIMEOUT`` stays clear.
 
 Match compares and the compare flag
 -----------------------------------
@@ -135,8 +140,8 @@ loop, or from an earlier entry of the same loop, therefore cannot end the new en
 three vectors and a round trip of at most 31 cycles, at most eleven entries can be in flight, so four bits never
 alias.
 
-The two vectors that were issued before the ``MATCH`` was decoded are marked as match vectors of the new entry when
-it is decoded, in the same way as ``HALT`` drops them.
+The two vectors in flight when the ``MATCH`` is decoded are marked as match vectors of the new entry on that edge, in
+the same way as ``HALT`` drops them.
 
 Timing of a match exit
 ----------------------
@@ -159,10 +164,12 @@ Vector pipeline
 Edge    Step
 ======  ========================================================================
 L       the sequencer presents the issue address; the tags are looked up
-E0      on a hit, port B of both data macros samples ``{way, set, vector}``
-E1      read data captured beside the macros; the field reaches the sequencer
-E2      ``code`` and ``code_valid`` registered at the south edge; the compare
-        mask and address enter the compare delay buffer
+E0      on a hit, the vector is issued and port B of both data macros samples
+        ``{way, set, vector}``
+E1      read data captured beside the macros (the E1 register)
+E2      ``code`` and ``code_valid`` registered at the south edge; the field is
+        decoded from the E1 register; the compare mask and address enter the
+        compare delay buffer
 ======  ========================================================================
 
 When the issue address misses, nothing is issued and ``code_valid`` is low two cycles later. When ``code_valid`` is
@@ -195,8 +202,10 @@ Lookahead and requests
 
 The lookahead holds ``LOOKAHEAD_LINES`` buffers of 256 bits (four in the planned build). Each buffer is free, waiting
 for a requested line, or full. The lookahead keeps the lines after the current line in program order, up to
-``LOOKAHEAD_LINES`` lines past the later of the current line and the innermost running loop's end line. So when a loop
-exits, its fall-through lines are already in the cache.
+``LOOKAHEAD_LINES`` lines past the later of the current line and the innermost running loop's end line. So once the
+walk has passed a loop's end, which in a long body takes about its first pass, the loop's fall-through lines are in
+the cache when it exits. A match loop answered before that jumps to lines not yet requested and waits for them as on
+a miss.
 
 A pointer walks these lines one a cycle. A line that is in the cache, filling, or in a buffer is passed over. A missing
 line gets a free buffer and a request, if the site holds a credit. A demand miss of the issue address goes ahead of
@@ -255,11 +264,14 @@ back. It is also high while the site's BIST runs. A ``start`` held high for seve
 Counters
 --------
 
-``CYCLE_COUNT`` counts from the edge that takes ``start`` while the site runs or drains, and stops ``RT+2`` edges
-after the last vector. Without a stall the first vector leaves at cycle 3. ``FAIL_CYCLE[i]`` is ``CYCLE_COUNT`` at the
+``CYCLE_COUNT`` counts from the edge that takes ``start`` while the site runs or drains, and stops ``RT+2`` edges after
+the halt edge. For a ``HALT``, a stack error, or a ``STOP`` outside a stall, that is the last vector's edge. When a
+``STOP`` ends the run while the site waits on a miss, it is the ``STOP``'s write edge, so the count includes the stall,
+as ``STALL_COUNT`` does. Without a stall the first vector leaves at cycle 3. ``FAIL_CYCLE[i]`` is ``CYCLE_COUNT`` at the
 edge that put the failing vector out. ``FAIL_COUNT`` counts every failing compare outside match loops, the eight logged
 ones included. ``STALL_COUNT`` counts edges without a vector from the first vector to the halt edge. ``REFILL_MAX``
 counts from the cycle in which a demand request is decided to the edge that fills its buffer, six without contention.
+A demand refill that ends after the halt counts in ``REFILL_MAX`` too.
 
 Pattern memory and bus
 ======================
@@ -355,7 +367,8 @@ requested state is power-up (``STANDBY`` of 0), so the top powers the sites up b
 during that sequence. Every stale flag therefore reads 1 until the site's first ``start``. ``POWER_LOSS`` is cleared
 by the reset unless ``vdd_site_good`` is low. The root gate enables reset to open, so that gated registers see clock
 edges while a reset is held. Lines in the
-pattern memory are kept, but ``LOAD_LINE`` returns to 0 and a half-assembled line is lost. ``load_ready`` is low
+pattern memory are kept, but ``LOAD_LINE`` returns to 0. Every line that the loader has taken and not yet written to
+its bank is lost, whole or half-assembled, and the source sends it again. ``load_ready`` is low
 during the reset and for the two cycles of the synchroniser's release. A register access is not carried out while
 ``clk_vec`` logic is in reset. An access that is under way when the reset arrives is abandoned and ``reg_ack`` does not
 rise for it. The host sees no acknowledge until the reset is over and must not drop ``reg_req``. The access is then
@@ -418,8 +431,9 @@ Each site has a BIST controller for its two macros, and the top has one for its 
 the register port. The controller runs March C- with a solid background through the macros' BIST ports:
 up (w0), up (r0, w1), up (r1, w0), down (r0, w1), down (r1, w0), up (r0). In a site, port A writes and port B reads,
 so both ports are tested. All macros of a controller run together, and a mismatch on any bit sets ``BIST_FAIL``.
-A pass takes 5,128 cycles. The top's BIST runs on the pipeline's clock gate. While it runs the arbiter grants nothing
-and the loader does not write, and since it overwrites the pattern memory, software reloads the pattern afterwards.
+A pass takes 5,124 cycles, the 5,120 operations of the march and then the check of the last reads. The top's BIST
+runs on the pipeline's clock gate. While it runs the arbiter grants nothing and the loader does not write, and since
+it overwrites the pattern memory, software reloads the pattern afterwards.
 
 Clocking
 ========
@@ -494,6 +508,9 @@ lines cover 12 and would stall every line, so ``LOOKAHEAD_LINES`` is chosen amon
 gave 18,624 logic cells a site at four lines, 19,457 at five and 19,634 at six, all above the planned 17,000, so the
 build keeps four. A site that falls
 behind cannot catch up while the bus is full, so the budget has no room for a lost slot.
+
+The budget assumes that a site's lines arrive in the order it requested them. When another site's read brings a later
+line first, the earlier line waits for port A behind it, and with the bus full the site can lose a few cycles.
 
 Refill count
 ------------
