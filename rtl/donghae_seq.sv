@@ -90,6 +90,7 @@ module donghae_seq (
   top_regport u_regport (
     .clk_reg      (clk_reg_port),
     .rst_reg_n    (rst_reg_sync_n),
+    .test_mode    (test_mode),
     .reg_req      (reg_req),
     .reg_we       (reg_we),
     .reg_addr     (reg_addr),
@@ -191,6 +192,7 @@ module donghae_seq (
   logic       iso_en;
   logic       isolate_next;
   logic       loss_set_n;
+  logic       loss_state;
   logic       site_held;
   logic       bus_inv_valid;
   logic [3:0] site_gate;
@@ -215,6 +217,7 @@ module donghae_seq (
     .iso_en           (iso_en),
     .isolate_next     (isolate_next),
     .loss_set_n       (loss_set_n),
+    .loss_state       (loss_state),
     .site_rst_n       (site_rst_n),
     .site_held        (site_held),
     .site_busy        (site_busy),
@@ -563,7 +566,7 @@ module donghae_seq (
     .rst_n        (rst_vec_sync_n),
     .test_mode    (test_mode),
     .loss_set_n   (loss_set_n),
-    .loss_clear   (power_loss_clear),
+    .loss_state   (loss_state),
     .isolate_next (isolate_next),
     .iso_en       (code_iso_en[0])
   );
@@ -590,7 +593,7 @@ module donghae_seq (
     .rst_n        (rst_vec_sync_n),
     .test_mode    (test_mode),
     .loss_set_n   (loss_set_n),
-    .loss_clear   (power_loss_clear),
+    .loss_state   (loss_state),
     .isolate_next (isolate_next),
     .iso_en       (code_iso_en[1])
   );
@@ -617,7 +620,7 @@ module donghae_seq (
     .rst_n        (rst_vec_sync_n),
     .test_mode    (test_mode),
     .loss_set_n   (loss_set_n),
-    .loss_clear   (power_loss_clear),
+    .loss_state   (loss_state),
     .isolate_next (isolate_next),
     .iso_en       (code_iso_en[2])
   );
@@ -644,7 +647,7 @@ module donghae_seq (
     .rst_n        (rst_vec_sync_n),
     .test_mode    (test_mode),
     .loss_set_n   (loss_set_n),
-    .loss_clear   (power_loss_clear),
+    .loss_state   (loss_state),
     .isolate_next (isolate_next),
     .iso_en       (code_iso_en[3])
   );

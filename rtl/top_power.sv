@@ -24,6 +24,7 @@ module top_power (
   output logic       iso_en,
   output logic       isolate_next,
   output logic       loss_set_n,
+  output logic       loss_state,
   output logic       site_rst_n,
   output logic       site_held,
   input  logic [3:0] site_busy,
@@ -62,6 +63,7 @@ module top_power (
   end
 
   assign loss = !loss_n;
+  assign loss_state = loss;
 
   logic loss_sync;
   logic good_sync;

@@ -1,9 +1,12 @@
 // Top registers, the cfg bus to the sites and the start sequence
 //
-// An access that the register port hands over is decoded here. A top register is read or written in one cycle. A
-// site access opens the site's clock gate, drives cfg_sel for one cycle a cycle later, and takes the site's read
-// data two cycles after that. A site that is not powered up is refused instead. A START write first flushes the
-// stale sites among those started, with one cfg write of FLUSH to all of them, and then pulses start on one edge.
+// An access that the register port hands over is decoded here. A top register is read or written on the edge that
+// decodes it. A site access opens the site's clock gate, drives cfg_sel for one cycle a cycle later, and takes the
+// site's read data two cycles after that. A site that is not powered up is refused instead. Site accesses and top
+// reads then wait three cycles before they complete, because a power loss closes the clamps at once and reaches
+// site_ready only through its synchroniser. A site access whose site stops being ready in that time is refused, and
+// a top read that sees the loss arrive takes its value again. A START write first flushes the stale sites among those
+// started, with one cfg write of FLUSH to all of them, and then pulses start on one edge.
 module top_regs (
   input  logic            clk,
   input  logic            rst_n,
@@ -63,15 +66,16 @@ module top_regs (
   localparam logic [31:0] ID_VALUE = 32'h4453_0001;
   localparam logic [7:0] SITE_FLUSH = 8'h0A;
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     IDLE,
     SITE,
     START,
+    CHECK,
     DONE
   } access_state_t;
 
   access_state_t state;
-  logic [1:0]    step;
+  logic [2:0]    step;
   logic [1:0]    target_site;
 
   // decode
@@ -129,13 +133,15 @@ module top_regs (
   end
 
   // access sequence
+  // A site's read data is taken at step 3 and held as valid only if the site is still ready at steps 4 to 6.
   logic refuse_now;
-  logic site_capture;
+  logic site_check;
   logic site_refuse;
+  logic loss_taken;
 
   assign refuse_now = accept && to_site && !site_ready;
-  assign site_capture = state == SITE && step == 2'd3;
-  assign site_refuse = refuse_now || site_capture && !site_ready;
+  assign site_check = state == SITE && step >= 3'd3;
+  assign site_refuse = refuse_now || site_check && !site_ready;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -144,6 +150,7 @@ module top_regs (
       target_site <= '0;
       access_done <= 1'b0;
       access_rdata <= '0;
+      loss_taken <= 1'b0;
     end else begin
       case (state)
         IDLE: begin
@@ -155,8 +162,14 @@ module top_regs (
             end else if (start_any) begin
               state <= START;
             end else begin
-              state <= DONE;
-              access_done <= 1'b1;
+              // A top read waits like a site read, since STATUS holds the sites' busy levels.
+              if (to_top && !access_we) begin
+                state <= CHECK;
+              end else begin
+                state <= DONE;
+                access_done <= 1'b1;
+              end
+              loss_taken <= power_loss;
               if (access_we) begin
                 access_rdata <= '0;
               end else if (to_top) begin
@@ -171,10 +184,8 @@ module top_regs (
         end
 
         SITE: begin
-          step <= step + 2'd1;
-          if (step == 2'd3) begin
-            state <= DONE;
-            access_done <= 1'b1;
+          step <= step + 3'd1;
+          if (step == 3'd3) begin
             if (access_we) begin
               access_rdata <= '0;
             end else if (site_ready) begin
@@ -182,12 +193,31 @@ module top_regs (
             end else begin
               access_rdata <= '1;
             end
+          end else if (step > 3'd3 && !site_ready && !access_we) begin
+            access_rdata <= '1;
+          end
+
+          if (step == 3'd6) begin
+            state <= DONE;
+            access_done <= 1'b1;
+          end
+        end
+
+        CHECK: begin
+          step <= step + 3'd1;
+          if (power_loss && !loss_taken) begin
+            access_rdata <= top_value;
+          end
+
+          if (step == 3'd2) begin
+            state <= DONE;
+            access_done <= 1'b1;
           end
         end
 
         START: begin
-          step <= step + 2'd1;
-          if (step == 2'd3) begin
+          step <= step + 3'd1;
+          if (step == 3'd3) begin
             state <= DONE;
             access_done <= 1'b1;
             access_rdata <= '0;
@@ -224,25 +254,25 @@ module top_regs (
         cfg_wdata <= access_wdata;
       end
 
-      if (state == SITE && step == 2'd1 && site_ready) begin
+      if (state == SITE && step == 3'd1 && site_ready) begin
         cfg_sel[target_site] <= 1'b1;
       end
 
       // flush of the stale sites
-      if (state == START && step == 2'd1) begin
+      if (state == START && step == 3'd1) begin
         cfg_sel <= start_sites & site_stale & {4{site_ready}};
         cfg_we <= 1'b1;
         cfg_addr <= SITE_FLUSH;
         cfg_wdata <= 32'd1;
       end
 
-      if (state == START && step == 2'd2) begin
+      if (state == START && step == 3'd2) begin
         site_start <= start_sites & {4{site_ready}};
       end
     end
   end
 
-  assign stale_clear = state == START && step == 2'd2 ? cfg_sel : 4'd0;
+  assign stale_clear = state == START && step == 3'd2 ? cfg_sel : 4'd0;
 
   // clock gate requests
   logic [1:0] open_count;
