@@ -45,7 +45,7 @@ Register port
 
 The host raises ``reg_req`` with ``reg_addr``, ``reg_we`` and ``reg_wdata`` stable, and holds all of them until
 ``reg_ack`` rises. It then drops ``reg_req`` and may not raise it again until ``reg_ack`` has fallen. ``reg_rdata`` is
-valid while ``reg_ack`` is high and is zero otherwise. A write returns zero data. ``reg_addr`` is a word address. An access takes about four
+valid while ``reg_ack`` is high and is zero otherwise. A write returns zero data. ``reg_addr`` is a word address. An access takes about five
 ``clk_reg`` cycles and a few ``clk_vec`` cycles.
 
 Pattern load
@@ -149,7 +149,8 @@ Address  Name                Access  Fields
 0x05     ``VECTOR_COUNT``    R       [31:0] vectors played in this run
 0x06     ``CYCLE_COUNT``     R       [31:0] cycles since ``start``
 0x07     ``STALL_COUNT``     R       [31:0] cycles after the first vector without a vector, until the halt
-0x08     ``REFILL_MAX``      R       [7:0] longest demand refill in this run, from miss to buffered line
+0x08     ``REFILL_MAX``      R       [7:0] longest demand refill in this run, from miss to buffered line,
+                                     saturates at 255
 0x09     ``BIST``            W       [0] start the site's BIST
 0x0A     ``FLUSH``           W       [0] clear every valid and pinned bit and every buffer
 0x10+i   ``FAIL_ADDR[i]``    R       [11:0] vector address of logged fail ``i`` (0 to 7)
@@ -219,7 +220,8 @@ Register access to a running site                   Carried out. A counter read 
                                                     ignored while the site is busy.
 Register access to a stopped (armed) site           The top opens the site's clock for the access.
 Register access to a site off, in standby or reset  Not carried out. Reads return ``0xFFFF_FFFF``; ``SITE_REFUSED``
-                                                    is set.
+                                                    is set. The same holds for an access whose site loses power
+                                                    before the access completes.
 Access while ``clk_vec`` logic is in reset          Held: ``reg_ack`` stays low until the reset is over, then the
                                                     access is carried out.
 Access in the first cycle after a reset             Carried out normally.

@@ -64,17 +64,17 @@ Sequencer field and instruction set
 
 The field is ``{opcode[3:0], operand[11:0]}``.
 
-======  ==========  =====================================================================================
-Code    Name        Operation
-======  ==========  =====================================================================================
-0       ``NEXT``    play the vector and go on to the next address
-1       ``SETC k``  set the count register ``C`` to ``k``
-2       ``LOOP e``  counted loop over the body ``A+1`` to ``e``, run ``C`` times (``C`` of 0 runs once)
-3       ``MATCH e`` match loop over the body ``A+1`` to ``e``; exits when the device answers, or after ``C``
-                    passes of the body when ``C`` is not 0
-4       ``HALT``    this is the last vector played; the run ends
-5-15    reserved    executed as ``NEXT``
-======  ==========  =====================================================================================
+======  ===========  =====================================================================================
+Code    Name         Operation
+======  ===========  =====================================================================================
+0       ``NEXT``     play the vector and go on to the next address
+1       ``SETC k``   set the count register ``C`` to ``k``
+2       ``LOOP e``   counted loop over the body ``A+1`` to ``e``, run ``C`` times (``C`` of 0 runs once)
+3       ``MATCH e``  match loop over the body ``A+1`` to ``e``; exits when the device answers, or after ``C``
+                     passes of the body when ``C`` is not 0
+4       ``HALT``     this is the last vector played; the run ends
+5-15    reserved     executed as ``NEXT``
+======  ===========  =====================================================================================
 
 ``A`` is the address of the vector that holds the instruction. Every vector is played, whatever its opcode, so an
 instruction never costs a cycle.
@@ -271,6 +271,7 @@ as ``STALL_COUNT`` does. Without a stall the first vector leaves at cycle 3. ``F
 edge that put the failing vector out. ``FAIL_COUNT`` counts every failing compare outside match loops, the eight logged
 ones included. ``STALL_COUNT`` counts edges without a vector from the first vector to the halt edge. ``REFILL_MAX``
 counts from the cycle in which a demand request is decided to the edge that fills its buffer, six without contention.
+Every demand refill is timed, also one that overlaps another, and the count saturates at 255.
 A demand refill that ends after the halt counts in ``REFILL_MAX`` too.
 
 Pattern memory and bus
@@ -342,15 +343,21 @@ Register port and its crossing
 
 The register port is a four-phase handshake on ``clk_reg``. The host raises ``reg_req`` with ``reg_addr``,
 ``reg_we`` and ``reg_wdata`` held. ``reg_req`` is registered in ``clk_reg``, synchronised into ``clk_vec``, and the
-access is carried out there. Completion is synchronised back, the read data is copied into a ``clk_reg`` register,
-and ``reg_ack`` rises. The host then drops ``reg_req``, and ``reg_ack`` falls once that has crossed both ways.
+access is carried out there. Completion is synchronised back and the read data is copied into a ``clk_reg`` register.
+``reg_ack`` rises on the next ``clk_reg`` edge if the completion is still seen then. The host then drops ``reg_req``,
+and ``reg_ack`` falls once that has crossed both ways.
 ``reg_rdata`` is held while ``reg_ack`` is high and is zero otherwise. The data words cross as held data, qualified
 by the synchronised handshake.
 
 An access to a site goes over the ``cfg`` bus. The top raises the site's gate enable register one cycle before
 ``cfg_sel``, drives ``cfg_sel`` for one cycle, and captures ``cfg_rdata`` two edges later. The site's readiness is
-checked when the access is decoded and again at the capture. A site holds ``cfg_rdata`` at its last read value until
-the next read. A ``FLUSH`` write takes effect one edge after its write edge, from a register.
+checked when the access is decoded, at the capture, and on the three edges after it, on which the access completes.
+A power loss closes the clamps at once but reaches the site's readiness only through its synchroniser, and this is
+the time it takes. A site that stops being ready in that time refuses the access as if it had been off. A top read
+also completes three edges after it is decoded, and takes its value again if ``POWER_LOSS`` rises in that time, so
+that ``STATUS`` never shows a site's clamped ``busy`` with ``POWER_LOSS`` and ``IN_STANDBY`` still clear. A site
+holds ``cfg_rdata`` at its last read value until the next read. A ``FLUSH`` write takes effect one edge after its
+write edge, from a register.
 
 The level sent to ``clk_vec`` falls as soon as the completion is seen, so ``reg_ack`` falls about two ``clk_reg``
 cycles after ``reg_req`` falls. A ``clk_vec`` reset after the acknowledge never repeats the access. A site that is off, in reset or in standby is
@@ -371,7 +378,9 @@ pattern memory are kept, but ``LOAD_LINE`` returns to 0. Every line that the loa
 its bank is lost, whole or half-assembled, and the source sends it again. ``load_ready`` is low
 during the reset and for the two cycles of the synchroniser's release. A register access is not carried out while
 ``clk_vec`` logic is in reset. An access that is under way when the reset arrives is abandoned and ``reg_ack`` does not
-rise for it. The host sees no acknowledge until the reset is over and must not drop ``reg_req``. The access is then
+rise for it. The ``clk_vec`` reset reaches the ``clk_reg`` side at once, through a reset synchroniser that releases it
+two ``clk_reg`` edges after the reset ends, and clears the completion synchroniser. The request level stays up, so
+the host sees no acknowledge until the reset is over and must not drop ``reg_req``. The access is then
 carried out from the start.
 
 ``rst_reg_n`` alone resets the ``clk_reg`` side: ``reg_ack`` and ``reg_rdata`` go low and the registered request is
@@ -392,11 +401,14 @@ waiting for its synchroniser, so the clamps act on a power loss that software di
 however short, is taken as a power loss. The top then puts the sites in standby, sets ``POWER_LOSS`` and holds it
 until software clears it. A glitch can stop a run, but it never leaves a lost request, a leaked credit or a hung site.
 
-The vector outputs leave on the south edge, about 2 mm from power control, so each site's south clamps take a
-local copy of the clamp enable. The copy is a pair of flip-flops beside the clamps: one registers the same next value
-as power control's isolation flop, and the other is a second power-loss flop set by the same pin condition. The copy
-and ``iso_en`` therefore always agree, and the clamp enable's timing starts beside the clamps. The site's other
-outputs stay inside the top and are clamped on ``iso_en`` itself.
+The vector outputs leave on the south edge, about 2 mm from power control, so each site's south clamps take a local copy
+of the clamp enable. The copy is a few flip-flops beside the clamps: one registers the same next value as power
+control's isolation flop, and the other is a second power-loss flop set by the same pin condition. The pin can reach the
+copy and power control at different times, up to a cycle apart, so the copy follows power control's decision. It takes
+power control's power-loss state through a two-flop synchroniser on every edge, and keeps a state of its own only while
+its pin input is low and for four edges after that, the time that power control's state needs to reach it. Every clamp
+enable therefore agrees with ``iso_en`` within a few cycles of any change, and the clamp enable's timing starts beside
+the clamps. The site's other outputs stay inside the top and are clamped on ``iso_en`` itself.
 
 To power up, software clears ``CONTROL.STANDBY`` (and ``POWER_LOSS`` where set). Once the synchronised
 ``vdd_site_good`` is high, the top starts the site clocks, releases the site resets one edge later, and releases

@@ -99,14 +99,14 @@ reason = "registered in clk_reg as the request rises and held until the acknowle
 [[crossing]]
 scheme = "qualified"
 from = ["access_rdata"]
-to = ["reg_rdata"]
-reason = "held in clk_vec from the completion until the request falls, and reg_rdata takes it only when the synchronised completion sets reg_ack"
+to = ["u_regport.taken_data"]
+reason = "held in clk_vec from the completion until the request falls, unless a clk_vec reset clears it first. taken_data takes it on the clk_reg edge after the synchronised completion, and reg_ack rises with it one edge later only if the completion is still seen then. A clk_vec reset clears the completion synchroniser at once through the port's own reset synchroniser, so a word that the reset cleared or tore is never acknowledged, and the request stays up until the access is carried out again"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_vec_n", "rst_reg_n"]
 modes = ["func", "standby"]
-reason = "asserted asynchronously and released through a two-flop reset synchroniser in its own clock"
+reason = "asserted asynchronously and released through a two-flop reset synchroniser in its own clock. The register port also takes the clk_vec reset into clk_reg through a reset synchroniser of its own, which holds the completion synchroniser while either reset is asserted"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -117,8 +117,8 @@ reason = "the site supply's power-good pin, read in clk_vec through a two-flop s
 [[crossing]]
 scheme = "other"
 from = ["vdd_site_good"]
-to = ["u_power.loss_n", "u_iso_code*.loss_n"]
-reason = "a low on the pin sets power control's power-loss flop and the clamp enables' copies of it asynchronously, so iso_en rises without a clock. clk_vec logic reads power control's flop only through its own synchroniser, each copy feeds only its clamp enable, and a register write clears them once the pin is high again"
+to = ["u_power.loss_n", "u_iso_code*.loss_n", "u_iso_code*.hold_n*"]
+reason = "a low on the pin sets power control's power-loss flop and the clamp enables' copies of it asynchronously, so iso_en rises without a clock, and clk_vec logic reads power control's flop through two-flop synchronisers, its own and one in each copy. The clamps on the site outputs therefore change without a clock. Site accesses and top reads complete three edges after they take their data, and only if the synchronised loss has not arrived by then (a top read takes its value again if it has). The request queues, the root-gate enables and the start logic can take a clamped output in those edges, which reads as an idle site, and the standby entry that follows resets the site and clears its queue. Each copy's flops feed only its clamp enable, and each copy takes power control's state and holds its own for four edges after the pin returns high, through a chain that also synchronises the pin's release"
 
 # Scan
 [[inserted]]

@@ -38,7 +38,7 @@ set_level_shifter site_no_shift -domain PD_SITE -applies_to both -no_shift
 # Site output clamps
 # Every site output passes an AND2 in the top whose other input is the inverse of an always-on enable, so the
 # clamps sit in the parent on VDD and hold 0. The vector outputs of each site take a registered copy of iso_en
-# beside their clamps (u_iso_codeK), which always agrees with iso_en. The site inputs come from the top and need
+# beside their clamps (u_iso_codeK), which follows iso_en. The site inputs come from the top and need
 # no isolation.
 set_isolation site_clamp -domain PD_SITE -applies_to outputs -clamp_value 0 \
   -isolation_signal iso_en -isolation_sense high -location parent
