@@ -18,7 +18,7 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 [[extra_bench]]
 top = "seq_site_tb"
 files = ["tb/seq_site_tb.sv"]
-plusargs = ["+test=requests"]
+plusargs = ["+test=requests", "+test=refill_max"]
 
 # Modes
 [[mode]]

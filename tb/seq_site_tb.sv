@@ -3,7 +3,6 @@
 // Port-level testbench of one seq_site: line requests and the vectors of two short runs
 module seq_site_tb;
 
-  localparam int HALT_ADDRESS = 21;
   localparam int BUS_DELAY = 4;
   localparam int MAX_ERRORS = 10;
 
@@ -11,7 +10,12 @@ module seq_site_tb;
   localparam logic [7:0] START_ADDR = 8'h01;
   localparam logic [7:0] SITE_STATUS = 8'h03;
   localparam logic [7:0] VECTOR_COUNT = 8'h05;
+  localparam logic [7:0] REFILL_MAX = 8'h08;
   localparam logic [7:0] FLUSH = 8'h0A;
+
+  // sequencer field codes
+  localparam logic [3:0] MATCH = 4'd3;
+  localparam logic [3:0] HALT = 4'd4;
 
   real period_ns;
   logic clk_vec;
@@ -72,6 +76,12 @@ module seq_site_tb;
   int errors;
   int edge_count;
   bit monitor_on;
+  string test;
+
+  // program: one HALT, and one MATCH over a body from match_address + 1 to match_end
+  int halt_address;
+  int match_address;
+  int match_end;
 
   function automatic void fail_check(string what);
     errors++;
@@ -89,7 +99,7 @@ module seq_site_tb;
   always @(posedge clk_vec)
     edge_count <= edge_count + 1;
 
-  // Pattern: vector a drives its address on code[11:0], and the one HALT stands at HALT_ADDRESS.
+  // Vector a drives its address on code[11:0].
   function automatic logic [255:0] line_of(int line);
     logic [255:0] value;
     int address;
@@ -97,19 +107,38 @@ module seq_site_tb;
     for (int v = 0; v < 4; v++) begin
       address = 4 * line + v;
       value[64 * v +: 48] = 48'(address) | (48'(line) << 24);
-      if (address == HALT_ADDRESS)
-        value[64 * v + 48 +: 16] = 16'h4000;
+      if (address == halt_address)
+        value[64 * v + 48 +: 16] = {HALT, 12'h0};
+      if (address == match_address)
+        value[64 * v + 48 +: 16] = {MATCH, 12'(match_end)};
     end
     return value;
   endfunction
 
-  // Top side: every request returns its credit on the next edge and its line BUS_DELAY edges later.
+  // Top side: every request returns its credit on the next edge and its line BUS_DELAY edges later, or later
+  // still by the hold that the test gives it. A demand request that meets another one still out waits
+  // hold_when_busy cycles more. One line a cycle, the earliest due first.
   int pending_line [$];
   int pending_due [$];
+  int pending_from [$];
+  bit pending_demand [$];
   int requests;
   int demands;
+  int hold_next;
+  int longest_refill;
+  int most_demands_out;
+
+  function automatic int demands_out();
+    int n;
+    n = 0;
+    foreach (pending_demand[i])
+      n += int'(pending_demand[i]);
+    return n;
+  endfunction
 
   always @(posedge clk_vec) begin
+    int first;
+    int refill;
     #0.5;
     req_credit = 0;
     bus_valid = 0;
@@ -120,14 +149,36 @@ module seq_site_tb;
       if (req_demand === 1'b1)
         demands++;
       pending_line.push_back(int'(req_line));
-      pending_due.push_back(edge_count + BUS_DELAY);
+      pending_due.push_back(edge_count + BUS_DELAY + hold_next +
+                            (req_demand === 1'b1 && demands_out() > 0 ? hold_when_busy : 0));
+      pending_from.push_back(edge_count);
+      pending_demand.push_back(req_demand === 1'b1);
+      hold_next = 0;
       req_credit = 1;
+      if (demands_out() > most_demands_out)
+        most_demands_out = demands_out();
     end
-    if (pending_due.size() > 0 && pending_due[0] <= edge_count) begin
-      void'(pending_due.pop_front());
-      bus_line = 10'(pending_line.pop_front());
-      bus_data = line_of(int'(bus_line));
+
+    first = -1;
+    foreach (pending_due[i]) begin
+      if (pending_due[i] <= edge_count && (first < 0 || pending_due[i] < pending_due[first]))
+        first = i;
+    end
+    if (first >= 0) begin
+      bus_line = 10'(pending_line[first]);
+      bus_data = line_of(pending_line[first]);
       bus_valid = 1;
+
+      // The site registered the request one edge after its miss and fills its buffer on the edge after this one.
+      if (pending_demand[first]) begin
+        refill = edge_count - pending_from[first] + 2;
+        if (refill > longest_refill)
+          longest_refill = refill;
+      end
+      pending_line.delete(first);
+      pending_due.delete(first);
+      pending_from.delete(first);
+      pending_demand.delete(first);
     end
   end
 
@@ -153,15 +204,20 @@ module seq_site_tb;
     end
   end
 
-  // played vectors against the program
+  // played vectors against the program, in address order where no loop is played
   int expected_address;
   int played;
+  int last_played;
+  bit in_order;
 
   always @(negedge clk_vec) begin
     if (monitor_on && rst_n === 1'b1) begin
       if (code_valid === 1'b1) begin
+        if (!in_order)
+          expected_address = int'(code[11:0]);
         if (int'(code[11:0]) != expected_address || code !== line_of(expected_address / 4)[64 * (expected_address % 4) +: 48])
           fail_check($sformatf("vector 0x%012x played, vector %0d expected", code, expected_address));
+        last_played = expected_address;
         expected_address++;
         played++;
       end else if (code !== 48'h0) begin
@@ -195,8 +251,11 @@ module seq_site_tb;
   endtask
 
   task automatic run_from(int address);
-    logic [31:0] value;
-    int n;
+    start_run(address);
+    finish_run(address);
+  endtask
+
+  task automatic start_run(int address);
     cfg_write(START_ADDR, 32'(address));
     expected_address = address;
     played = 0;
@@ -206,67 +265,35 @@ module seq_site_tb;
     @(posedge clk_vec);
     #1.0;
     start = 0;
+  endtask
+
+  task automatic finish_run(int address);
+    logic [31:0] value;
+    int n;
     n = 0;
-    while (busy !== 1'b0 && n < 400) begin
+    while (busy !== 1'b0 && n < 1000) begin
       @(posedge clk_vec);
       n++;
     end
     if (busy !== 1'b0)
-      fail_check("site still busy 400 cycles after start");
+      fail_check("site still busy 1000 cycles after start");
     cfg_read(SITE_STATUS, value);
     if (value[4:0] != 5'b00100)
       fail_check($sformatf("STATUS 0x%03x after the run, HALTED alone expected", value));
     cfg_read(VECTOR_COUNT, value);
-    if (int'(value) != HALT_ADDRESS + 1 - address || played != HALT_ADDRESS + 1 - address)
+    if (in_order && (int'(value) != halt_address + 1 - address || played != halt_address + 1 - address))
       fail_check($sformatf("run from %0d: %0d vectors at the ports, VECTOR_COUNT %0d, %0d expected",
-                           address, played, value, HALT_ADDRESS + 1 - address));
+                           address, played, value, halt_address + 1 - address));
+    if (!in_order && (int'(value) != played || last_played != halt_address))
+      fail_check($sformatf("run from %0d: %0d vectors at the ports ending at %0d, VECTOR_COUNT %0d, a run to %0d expected",
+                           address, played, last_played, value, halt_address));
   endtask
 
-  initial begin
-    string test;
-    if (!$value$plusargs("test=%s", test))
-      test = "requests";
-    if (test != "requests") begin
-      $display("BENCH FAIL: unknown test %s", test);
-      $finish;
-    end
-    errors = 0;
-    edge_count = 0;
-    monitor_on = 0;
-    requests = 0;
-    demands = 0;
-    holds_after_demand = 0;
-    last_demand = 0;
-    last_line = 0;
-    rst_n = 0;
-    bus_valid = 0;
-    bus_line = 0;
-    bus_data = '0;
-    bus_inv_valid = 0;
-    bus_inv_line = 0;
-    req_credit = 0;
-    cfg_sel = 0;
-    cfg_we = 0;
-    cfg_addr = 0;
-    cfg_wdata = 0;
-    start = 0;
-    fail = 0;
-    test_mode = 0;
-    scan_en = 0;
-    scan_in = 0;
-    fork
-      begin
-        #(100000.0);
-        $display("BENCH FAIL: watchdog");
-        $finish;
-      end
-    join_none
+  // ------------------------------------------------------------------
+  // requests: the request fields between requests
 
-    repeat (3) @(posedge clk_vec);
-    #1.0;
-    rst_n = 1;
-    monitor_on = 1;
-    repeat (2) @(posedge clk_vec);
+  task automatic test_requests();
+    halt_address = 21;
 
     // From a flushed cache every line of the run is fetched, the first on demand.
     cfg_write(FLUSH, 1);
@@ -290,6 +317,170 @@ module seq_site_tb;
                            requests, demands));
     if (holds_after_demand == 0)
       fail_check("no cycle without a request followed the demand");
+  endtask
+
+  // ------------------------------------------------------------------
+  // refill_max: REFILL_MAX against the demand refills seen at the ports
+
+  // The device answers every poll once the site has played answer_after vectors of the run.
+  bit answer_open;
+  int answer_after;
+  int invalidate_after;
+  int hold_when_busy;
+
+  always @(posedge clk_vec) begin
+    #0.5;
+    if (test == "refill_max")
+      fail = answer_open ? 24'h0 : 24'hFF_FFFF;
+  end
+
+  task automatic check_refill_max(string what);
+    logic [31:0] value;
+    int expected;
+    cfg_read(REFILL_MAX, value);
+    expected = longest_refill > 255 ? 255 : longest_refill;
+    if (value !== 32'(expected))
+      fail_check($sformatf("%s: REFILL_MAX %0d, the longest demand refill at the ports took %0d cycles, %0d expected",
+                           what, value, longest_refill, expected));
+  endtask
+
+  task automatic cold_trial(int line_ahead);
+    int lines_out [$];
+    cfg_write(FLUSH, 1);
+    longest_refill = 0;
+    most_demands_out = 0;
+    answer_open = 0;
+    start_run(match_address);
+
+    // The line ahead of the play position is invalidated while no request for it is out.
+    while (played < invalidate_after && busy === 1'b1) begin
+      @(negedge clk_vec);
+      if (played >= answer_after)
+        answer_open = 1;
+    end
+    @(posedge clk_vec);
+    #1.0;
+    lines_out = pending_line.find(x) with (x == last_played / 4 + line_ahead);
+    if (lines_out.size() == 0 && last_played / 4 + line_ahead <= match_end / 4) begin
+      bus_inv_valid = 1;
+      bus_inv_line = 10'(last_played / 4 + line_ahead);
+    end
+    @(posedge clk_vec);
+    #1.0;
+    bus_inv_valid = 0;
+    while (busy === 1'b1 && !answer_open) begin
+      @(negedge clk_vec);
+      if (played >= answer_after)
+        answer_open = 1;
+    end
+    answer_open = 1;
+    finish_run(match_address);
+  endtask
+
+  task automatic test_refill_max();
+    logic [31:0] value;
+    int overlapped;
+    int trials;
+    in_order = 0;
+    match_address = 32;
+    match_end = 71;
+    halt_address = 77;
+    overlapped = 0;
+    trials = 0;
+
+    // match loops on a cold cache, with a miss in the body as the answer arrives
+    for (int answer = 3; answer < 11; answer++) begin
+      for (int early = -2; early < 5; early++) begin
+        answer_after = answer;
+        invalidate_after = answer + early;
+        hold_when_busy = (answer + early + 2) % 4;
+        cold_trial(1 + (answer + early) % 2);
+        check_refill_max($sformatf("match loop answered after %0d vectors, line invalidated after %0d", answer, answer + early));
+        trials++;
+        if (most_demands_out > 1)
+          overlapped++;
+      end
+    end
+    $display("refill_max: %0d trials, %0d with two demand refills out at once", trials, overlapped);
+    if (overlapped == 0)
+      fail_check("no trial had two demand refills out at once");
+    hold_when_busy = 0;
+
+    // demand refills held past 255 cycles
+    answer_open = 1;
+    for (int hold = 298; hold < 600; hold += 300) begin
+      cfg_write(FLUSH, 1);
+      longest_refill = 0;
+      hold_next = hold;
+      run_from(match_end + 1);
+      cfg_read(REFILL_MAX, value);
+      $display("refill_max: demand line held back %0d cycles, refill %0d cycles at the ports, REFILL_MAX %0d",
+               hold, longest_refill, value);
+      check_refill_max($sformatf("a demand line held back %0d cycles", hold));
+    end
+  endtask
+
+  initial begin
+    if (!$value$plusargs("test=%s", test))
+      test = "requests";
+    if (!(test inside {"requests", "refill_max"})) begin
+      $display("BENCH FAIL: unknown test %s", test);
+      $finish;
+    end
+    errors = 0;
+    edge_count = 0;
+    monitor_on = 0;
+    requests = 0;
+    demands = 0;
+    holds_after_demand = 0;
+    hold_next = 0;
+    hold_when_busy = 0;
+    longest_refill = 0;
+    most_demands_out = 0;
+    answer_open = 0;
+    answer_after = 0;
+    invalidate_after = 0;
+    halt_address = 21;
+    match_address = -1;
+    match_end = 0;
+    in_order = 1;
+    last_played = 0;
+    last_demand = 0;
+    last_line = 0;
+    rst_n = 0;
+    bus_valid = 0;
+    bus_line = 0;
+    bus_data = '0;
+    bus_inv_valid = 0;
+    bus_inv_line = 0;
+    req_credit = 0;
+    cfg_sel = 0;
+    cfg_we = 0;
+    cfg_addr = 0;
+    cfg_wdata = 0;
+    start = 0;
+    fail = 0;
+    test_mode = 0;
+    scan_en = 0;
+    scan_in = 0;
+    fork
+      begin
+        #(200000.0);
+        $display("BENCH FAIL: watchdog");
+        $finish;
+      end
+    join_none
+
+    repeat (3) @(posedge clk_vec);
+    #1.0;
+    rst_n = 1;
+    monitor_on = 1;
+    repeat (2) @(posedge clk_vec);
+
+    if (test == "requests")
+      test_requests();
+    else
+      test_refill_max();
 
     repeat (4) @(posedge clk_vec);
     $display("seq_site_tb: %0d errors", errors);
