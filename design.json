@@ -75,7 +75,8 @@
       "+test=bist",
       "+test=register_port",
       "+test=credits",
-      "+test=late_returns"
+      "+test=late_returns",
+      "+test=reset_access"
     ]
   },
   "spec": "doc/plan.rst",

@@ -1989,6 +1989,102 @@ module donghae_seq_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // reset_access: rst_vec_n asserted at each point of a held register access
+
+  // Until the clk_vec logic is out of reset, two edges after the pin rises, no acknowledge may rise.
+  bit vec_reset_watch;
+  realtime vec_reset_over;
+
+  always @(posedge reg_ack) begin
+    if (vec_reset_watch && (rst_vec_n !== 1'b1 || $realtime < vec_reset_over))
+      fail($sformatf("reg_ack rose %s for the access to register 0x%03x",
+                     rst_vec_n !== 1'b1 ? "while rst_vec_n is low" :
+                     $sformatf("%0.1f ns after the rst_vec_n release, before the reset is over",
+                               $realtime - (vec_reset_over - 2.0 * period_ns)), reg_addr));
+  end
+
+  task automatic reset_trial(bit we, logic [11:0] address, logic [31:0] value, realtime offset, int cycles,
+                             output bit acked_before, output logic [31:0] result);
+    bit ok;
+    acked_before = 0;
+    result = 0;
+    @(posedge clk_reg);
+    #(REG_SKEW);
+    reg_raise(we, address, value);
+    fork
+      begin
+        #(offset);
+        acked_before = reg_ack === 1'b1;
+        rst_vec_n = 0;
+        vec_reset_over = 1.0e12;
+        repeat (cycles) @(posedge clk_vec);
+        #3.0;
+        rst_vec_n = 1;
+        vec_reset_over = $realtime + 2.0 * period_ns;
+        release_check = 2;
+      end
+      begin
+        @(posedge clk_reg);
+        #(REG_SKEW);
+        reg_wait_ack(1, REG_LIMIT, ok);
+        if (!ok)
+          fail($sformatf("%s of register 0x%03x across rst_vec_n: no reg_ack", we ? "write" : "read", address));
+        result = reg_rdata;
+        reg_req = 0;
+        @(posedge clk_reg);
+        #(REG_SKEW);
+        reg_wait_ack(0, REG_LIMIT, ok);
+      end
+    join
+  endtask
+
+  task automatic test_reset_access();
+    logic [31:0] value;
+    logic [31:0] expected;
+    bit acked_before;
+    int trials;
+    int after_ack;
+    realtime offset;
+    int cycles;
+    power_up();
+    vec_reset_watch = 1;
+    trials = 0;
+    after_ack = 0;
+
+    // No site is started here, so every stale flag reads 1 and no site is busy in any STATUS read.
+    for (int i = 0; i < 70; i++) begin
+      offset = 2.9 * i;
+      for (int kind = 0; kind < 3; kind++) begin
+        cycles = 2 + (3 * i + kind) % 11;
+        if (kind == 0) begin
+          reset_trial(1, TOP_LOAD_LINE, param(0), offset, cycles, acked_before, value);
+
+          // A reset after the acknowledge does not repeat the write, and LOAD_LINE returns to 0.
+          expected = acked_before ? 0 : param(0);
+          reg_expect(TOP_LOAD_LINE, expected,
+                     $sformatf("LOAD_LINE written with rst_vec_n %0.1f ns into the access for %0d cycles, %s its acknowledge",
+                               offset, cycles, acked_before ? "after" : "before"));
+        end else if (kind == 1) begin
+          reset_trial(0, TOP_STATUS, 0, offset, cycles, acked_before, value);
+          if (value[7:0] !== 8'hF0)
+            fail($sformatf("STATUS read with rst_vec_n %0.1f ns into the access for %0d cycles: 0x%08x, stale flags set and no site busy expected",
+                           offset, cycles, value));
+        end else begin
+          reset_trial(0, TOP_ID, 0, offset, cycles, acked_before, value);
+          check_equal($sformatf("ID read with rst_vec_n %0.1f ns into the access for %0d cycles", offset, cycles),
+                      value, ID_VALUE);
+        end
+        trials++;
+        if (acked_before)
+          after_ack++;
+      end
+    end
+    vec_reset_watch = 0;
+    $display("reset_access: %0d trials, %0d with the reset after the acknowledge", trials, after_ack);
+    power_up();
+  endtask
+
+  // ------------------------------------------------------------------
 
   initial begin
     int watchdog_us;
@@ -2009,6 +2105,8 @@ module donghae_seq_tb;
     req_before = 0;
     reg_reset_seen = 0;
     release_check = 0;
+    vec_reset_watch = 0;
+    vec_reset_over = 0;
     for (int i = 0; i < 1024; i++) begin
       line_now[i] = 0;
       line_before[i] = 0;
@@ -2083,11 +2181,12 @@ module donghae_seq_tb;
       $finish;
     end
     if (!(test inside {"workload", "resets", "armed_site", "broadcast", "match_rewrite", "fill_race",
-                       "power_glitch", "standby", "bist", "register_port", "credits", "late_returns"})) begin
+                       "power_glitch", "standby", "bist", "register_port", "credits", "late_returns",
+                       "reset_access"})) begin
       $display("BENCH FAIL: unknown test %s", test);
       $finish;
     end
-    watchdog_us = test == "workload" ? 400 : 300;
+    watchdog_us = test inside {"workload", "reset_access"} ? 400 : 300;
     fork
       begin
         #(watchdog_us * 1000.0);
@@ -2221,6 +2320,14 @@ module donghae_seq_tb;
     @(flow_start);
     if (test == "late_returns") begin
       test_late_returns();
+      flow_done = 1;
+    end
+  end
+
+  initial begin
+    @(flow_start);
+    if (test == "reset_access") begin
+      test_reset_access();
       flow_done = 1;
     end
   end

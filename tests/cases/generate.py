@@ -1053,8 +1053,16 @@ def late_returns():
     return case
 
 
+# reset_access: rst_vec_n asserted at each point of a held register access
+
+def reset_access():
+    case = Case("reset_access", 1313)
+    case.params[0] = 610
+    return case
+
+
 CASES = [workload, resets, armed_site, broadcast, match_rewrite, fill_race,
-         power_glitch, standby, bist, register_port, credits, late_returns]
+         power_glitch, standby, bist, register_port, credits, late_returns, reset_access]
 
 
 def main():
