@@ -76,7 +76,8 @@
       "+test=register_port",
       "+test=credits",
       "+test=late_returns",
-      "+test=reset_access"
+      "+test=reset_access",
+      "+test=power_loss_read"
     ]
   },
   "spec": "doc/plan.rst",

@@ -2085,6 +2085,69 @@ module donghae_seq_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // power_loss_read: vdd_site_good falls at each point of a site register read
+
+  task automatic test_power_loss_read();
+    logic [31:0] value;
+    logic [31:0] status;
+    logic [11:0] address;
+    int returned;
+    int refused;
+    realtime offset;
+    bit ok;
+    address = site_reg(param(0), ROUND_TRIP);
+    returned = 0;
+    refused = 0;
+    power_up();
+    reg_write(address, param(1));
+
+    for (int i = 0; i < 75; i++) begin
+      offset = 30.0 + 3.3 * i;
+      @(posedge clk_reg);
+      #(REG_SKEW);
+      reg_raise(0, address, 0);
+      fork
+        begin
+          #(offset);
+          vdd_site_good = 0;
+        end
+        begin
+          @(posedge clk_reg);
+          #(REG_SKEW);
+          reg_wait_ack(1, REG_LIMIT, ok);
+          if (!ok)
+            fail($sformatf("site %0d ROUND_TRIP read with the supply lost %0.1f ns in: no reg_ack", param(0), offset));
+          value = reg_rdata;
+          reg_req = 0;
+          @(posedge clk_reg);
+          #(REG_SKEW);
+          reg_wait_ack(0, REG_LIMIT, ok);
+        end
+      join
+      wait_cycles(10);
+      vdd_site_good = 1;
+      wait_cycles(10);
+
+      read_status(status);
+      if (value === param(1) && !status[SITE_REFUSED]) begin
+        returned++;
+      end else if (value === REFUSED_VALUE && status[SITE_REFUSED]) begin
+        refused++;
+      end else begin
+        fail($sformatf("site %0d ROUND_TRIP read with the supply lost %0.1f ns in: 0x%08x and SITE_REFUSED %0d, %0d or 0x%08x with SITE_REFUSED expected",
+                       param(0), offset, value, status[SITE_REFUSED], param(1), REFUSED_VALUE));
+      end
+      if (!status[POWER_LOSS])
+        fail($sformatf("POWER_LOSS not set by the supply lost %0.1f ns into a read", offset));
+
+      // power-up after the loss
+      power_up();
+      reg_write(address, param(1));
+    end
+    $display("power_loss_read: %0d reads returned the value, %0d refused", returned, refused);
+  endtask
+
+  // ------------------------------------------------------------------
 
   initial begin
     int watchdog_us;
@@ -2182,11 +2245,11 @@ module donghae_seq_tb;
     end
     if (!(test inside {"workload", "resets", "armed_site", "broadcast", "match_rewrite", "fill_race",
                        "power_glitch", "standby", "bist", "register_port", "credits", "late_returns",
-                       "reset_access"})) begin
+                       "reset_access", "power_loss_read"})) begin
       $display("BENCH FAIL: unknown test %s", test);
       $finish;
     end
-    watchdog_us = test inside {"workload", "reset_access"} ? 400 : 300;
+    watchdog_us = test inside {"workload", "reset_access", "power_loss_read"} ? 400 : 300;
     fork
       begin
         #(watchdog_us * 1000.0);
@@ -2328,6 +2391,14 @@ module donghae_seq_tb;
     @(flow_start);
     if (test == "reset_access") begin
       test_reset_access();
+      flow_done = 1;
+    end
+  end
+
+  initial begin
+    @(flow_start);
+    if (test == "power_loss_read") begin
+      test_power_loss_read();
       flow_done = 1;
     end
   end

@@ -1061,8 +1061,18 @@ def reset_access():
     return case
 
 
+# power_loss_read: vdd_site_good falls at each point of a site register read
+
+def power_loss_read():
+    case = Case("power_loss_read", 1414)
+    case.params[0] = 1
+    case.params[1] = 22
+    return case
+
+
 CASES = [workload, resets, armed_site, broadcast, match_rewrite, fill_race,
-         power_glitch, standby, bist, register_port, credits, late_returns, reset_access]
+         power_glitch, standby, bist, register_port, credits, late_returns, reset_access,
+         power_loss_read]
 
 
 def main():
