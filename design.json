@@ -77,7 +77,8 @@
       "+test=credits",
       "+test=late_returns",
       "+test=reset_access",
-      "+test=power_loss_read"
+      "+test=power_loss_read",
+      "+test=clamp_copy"
     ]
   },
   "spec": "doc/plan.rst",
