@@ -1281,6 +1281,9 @@ module donghae_seq_tb;
     release_check = 2;
     power_up();
     check_reset_values(0);
+
+    // rst_vec_n at each point of a held register access
+    reset_access_phase();
   endtask
 
   // ------------------------------------------------------------------
@@ -1989,7 +1992,7 @@ module donghae_seq_tb;
   endtask
 
   // ------------------------------------------------------------------
-  // reset_access: rst_vec_n asserted at each point of a held register access
+  // resets, last phase: rst_vec_n asserted at each point of a held register access
 
   // Until the clk_vec logic is out of reset, two edges after the pin rises, no acknowledge may rise.
   bit vec_reset_watch;
@@ -2038,7 +2041,7 @@ module donghae_seq_tb;
     join
   endtask
 
-  task automatic test_reset_access();
+  task automatic reset_access_phase();
     logic [31:0] value;
     logic [31:0] expected;
     bit acked_before;
@@ -2057,10 +2060,10 @@ module donghae_seq_tb;
       for (int kind = 0; kind < 3; kind++) begin
         cycles = 2 + (3 * i + kind) % 11;
         if (kind == 0) begin
-          reset_trial(1, TOP_LOAD_LINE, param(0), offset, cycles, acked_before, value);
+          reset_trial(1, TOP_LOAD_LINE, param(1), offset, cycles, acked_before, value);
 
           // A reset after the acknowledge does not repeat the write, and LOAD_LINE returns to 0.
-          expected = acked_before ? 0 : param(0);
+          expected = acked_before ? 0 : param(1);
           reg_expect(TOP_LOAD_LINE, expected,
                      $sformatf("LOAD_LINE written with rst_vec_n %0.1f ns into the access for %0d cycles, %s its acknowledge",
                                offset, cycles, acked_before ? "after" : "before"));
@@ -2080,7 +2083,7 @@ module donghae_seq_tb;
       end
     end
     vec_reset_watch = 0;
-    $display("reset_access: %0d trials, %0d with the reset after the acknowledge", trials, after_ack);
+    $display("resets: %0d trials of rst_vec_n in a held access, %0d with the reset after the acknowledge", trials, after_ack);
     power_up();
   endtask
 
@@ -2296,11 +2299,11 @@ module donghae_seq_tb;
     end
     if (!(test inside {"workload", "resets", "armed_site", "broadcast", "match_rewrite", "fill_race",
                        "power_glitch", "standby", "bist", "register_port", "credits", "late_returns",
-                       "reset_access", "power_loss_read", "clamp_copy"})) begin
+                       "power_loss_read", "clamp_copy"})) begin
       $display("BENCH FAIL: unknown test %s", test);
       $finish;
     end
-    watchdog_us = test inside {"workload", "reset_access", "power_loss_read"} ? 400 : 300;
+    watchdog_us = test inside {"workload", "resets", "power_loss_read"} ? 400 : 300;
     fork
       begin
         #(watchdog_us * 1000.0);
@@ -2434,14 +2437,6 @@ module donghae_seq_tb;
     @(flow_start);
     if (test == "late_returns") begin
       test_late_returns();
-      flow_done = 1;
-    end
-  end
-
-  initial begin
-    @(flow_start);
-    if (test == "reset_access") begin
-      test_reset_access();
       flow_done = 1;
     end
   end

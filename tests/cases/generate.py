@@ -375,6 +375,9 @@ def resets():
     for site in range(4):
         case.run(site, 0, round_trips[3 - site], fails=lambda run: case.capture_fails(run, 3))
     case.params[0] = 341
+
+    # LOAD_LINE written in each held access of the last phase
+    case.params[1] = 610
     return case
 
 
@@ -1053,14 +1056,6 @@ def late_returns():
     return case
 
 
-# reset_access: rst_vec_n asserted at each point of a held register access
-
-def reset_access():
-    case = Case("reset_access", 1313)
-    case.params[0] = 610
-    return case
-
-
 # power_loss_read: vdd_site_good falls at each point of a site register read
 
 def power_loss_read():
@@ -1094,7 +1089,7 @@ def clamp_copy():
 
 
 CASES = [workload, resets, armed_site, broadcast, match_rewrite, fill_race,
-         power_glitch, standby, bist, register_port, credits, late_returns, reset_access,
+         power_glitch, standby, bist, register_port, credits, late_returns,
          power_loss_read, clamp_copy]
 
 
