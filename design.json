@@ -76,7 +76,6 @@
       "+test=register_port",
       "+test=credits",
       "+test=late_returns",
-      "+test=power_loss_read",
       "+test=clamp_copy"
     ]
   },

@@ -1603,6 +1603,9 @@ module donghae_seq_tb;
       fail($sformatf("STATUS 0x%08x after CLEAR", status));
     check_reset_values(0);
     run_and_check(4'hF, 6000);
+
+    // vdd_site_good falls at each point of a site register read
+    power_loss_read_phase();
   endtask
 
   // ------------------------------------------------------------------
@@ -2088,9 +2091,9 @@ module donghae_seq_tb;
   endtask
 
   // ------------------------------------------------------------------
-  // power_loss_read: vdd_site_good falls at each point of a site register read
+  // power_glitch, last phase: vdd_site_good falls at each point of a site register read
 
-  task automatic test_power_loss_read();
+  task automatic power_loss_read_phase();
     logic [31:0] value;
     logic [31:0] status;
     logic [11:0] address;
@@ -2098,11 +2101,11 @@ module donghae_seq_tb;
     int refused;
     realtime offset;
     bit ok;
-    address = site_reg(param(0), ROUND_TRIP);
+    address = site_reg(param(1), ROUND_TRIP);
     returned = 0;
     refused = 0;
     power_up();
-    reg_write(address, param(1));
+    reg_write(address, param(2));
 
     for (int i = 0; i < 75; i++) begin
       offset = 30.0 + 3.3 * i;
@@ -2119,7 +2122,7 @@ module donghae_seq_tb;
           #(REG_SKEW);
           reg_wait_ack(1, REG_LIMIT, ok);
           if (!ok)
-            fail($sformatf("site %0d ROUND_TRIP read with the supply lost %0.1f ns in: no reg_ack", param(0), offset));
+            fail($sformatf("site %0d ROUND_TRIP read with the supply lost %0.1f ns in: no reg_ack", param(1), offset));
           value = reg_rdata;
           reg_req = 0;
           @(posedge clk_reg);
@@ -2132,22 +2135,22 @@ module donghae_seq_tb;
       wait_cycles(10);
 
       read_status(status);
-      if (value === param(1) && !status[SITE_REFUSED]) begin
+      if (value === param(2) && !status[SITE_REFUSED]) begin
         returned++;
       end else if (value === REFUSED_VALUE && status[SITE_REFUSED]) begin
         refused++;
       end else begin
         fail($sformatf("site %0d ROUND_TRIP read with the supply lost %0.1f ns in: 0x%08x and SITE_REFUSED %0d, %0d or 0x%08x with SITE_REFUSED expected",
-                       param(0), offset, value, status[SITE_REFUSED], param(1), REFUSED_VALUE));
+                       param(1), offset, value, status[SITE_REFUSED], param(2), REFUSED_VALUE));
       end
       if (!status[POWER_LOSS])
         fail($sformatf("POWER_LOSS not set by the supply lost %0.1f ns into a read", offset));
 
       // power-up after the loss
       power_up();
-      reg_write(address, param(1));
+      reg_write(address, param(2));
     end
-    $display("power_loss_read: %0d reads returned the value, %0d refused", returned, refused);
+    $display("power_glitch: %0d reads with the supply lost returned the value, %0d refused", returned, refused);
   endtask
 
   // ------------------------------------------------------------------
@@ -2299,11 +2302,11 @@ module donghae_seq_tb;
     end
     if (!(test inside {"workload", "resets", "armed_site", "broadcast", "match_rewrite", "fill_race",
                        "power_glitch", "standby", "bist", "register_port", "credits", "late_returns",
-                       "power_loss_read", "clamp_copy"})) begin
+                       "clamp_copy"})) begin
       $display("BENCH FAIL: unknown test %s", test);
       $finish;
     end
-    watchdog_us = test inside {"workload", "resets", "power_loss_read"} ? 400 : 300;
+    watchdog_us = test inside {"workload", "resets", "power_glitch"} ? 400 : 300;
     fork
       begin
         #(watchdog_us * 1000.0);
@@ -2437,14 +2440,6 @@ module donghae_seq_tb;
     @(flow_start);
     if (test == "late_returns") begin
       test_late_returns();
-      flow_done = 1;
-    end
-  end
-
-  initial begin
-    @(flow_start);
-    if (test == "power_loss_read") begin
-      test_power_loss_read();
       flow_done = 1;
     end
   end

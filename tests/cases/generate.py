@@ -673,6 +673,10 @@ def power_glitch():
         case.run(site, 2560, round_trips[site], thresholds(locks[site]),
                  fails=lambda run: case.capture_fails(run, 2), nostall_from=first_exit)
     case.params[0] = case.runs[0][0].exits[0][1] + 100
+
+    # site and ROUND_TRIP value of the reads that the supply loss races
+    case.params[1] = 1
+    case.params[2] = 22
     return case
 
 
@@ -1056,15 +1060,6 @@ def late_returns():
     return case
 
 
-# power_loss_read: vdd_site_good falls at each point of a site register read
-
-def power_loss_read():
-    case = Case("power_loss_read", 1414)
-    case.params[0] = 1
-    case.params[1] = 22
-    return case
-
-
 # clamp_copy: one site's clamp enable copy sees the pin apart from power control
 
 def clamp_copy():
@@ -1089,8 +1084,7 @@ def clamp_copy():
 
 
 CASES = [workload, resets, armed_site, broadcast, match_rewrite, fill_race,
-         power_glitch, standby, bist, register_port, credits, late_returns,
-         power_loss_read, clamp_copy]
+         power_glitch, standby, bist, register_port, credits, late_returns, clamp_copy]
 
 
 def main():
