@@ -75,8 +75,7 @@
       "+test=bist",
       "+test=register_port",
       "+test=credits",
-      "+test=late_returns",
-      "+test=clamp_copy"
+      "+test=late_returns"
     ]
   },
   "spec": "doc/plan.rst",

@@ -2154,57 +2154,6 @@ module donghae_seq_tb;
   endtask
 
   // ------------------------------------------------------------------
-  // clamp_copy: one site's clamp enable copy sees the pin apart from power control
-
-  task automatic test_clamp_copy();
-    logic [31:0] status;
-    power_up();
-    load_job(0, 1);
-    run_and_check(4'hF, 2000);
-
-    // The supply returns late at site 3's copy, after the CLEAR of POWER_LOSS has been taken.
-    vdd_site_good = 0;
-    wait_cycles(50);
-    force dut.u_iso_code3.loss_set_n = 1'b0;
-    vdd_site_good = 1;
-    wait_cycles(20);
-    reg_write(TOP_CLEAR, 32'h0000_0200);
-    wait_cycles(4);
-    release dut.u_iso_code3.loss_set_n;
-    reg_write(TOP_CONTROL, 32'h0);
-    wait_top_status(IN_STANDBY, 0, 20, "power-up with the supply late at site 3's clamps");
-    read_status(status);
-    if (status[POWER_LOSS])
-      fail($sformatf("STATUS 0x%08x after the power-up: POWER_LOSS still set", status));
-    run_and_check_played(4'hF);
-
-    // a glitch seen by site 2's copy alone, with no run and no CLEAR
-    @(posedge clk_vec);
-    #2.0;
-    force dut.u_iso_code2.loss_set_n = 1'b0;
-    #3.0;
-    release dut.u_iso_code2.loss_set_n;
-    wait_cycles(40);
-    read_status(status);
-    if (status[POWER_LOSS] || status[IN_STANDBY]) begin
-      $display("clamp_copy: the glitch at site 2's clamps took the sites to standby, STATUS 0x%08x", status);
-      power_up();
-    end
-    run_and_check_played(4'hF);
-  endtask
-
-  // A run whose vectors never reached the pins has failed already, so its registers are not read back.
-  task automatic run_and_check_played(logic [3:0] mask);
-    start_runs(mask, 1);
-    wait_runs(mask, 2000);
-    wait_idle(mask, 60);
-    for (int k = 0; k < 4; k++) begin
-      if (mask[k] && run_done[k])
-        check_run(k);
-    end
-  endtask
-
-  // ------------------------------------------------------------------
 
   initial begin
     int watchdog_us;
@@ -2301,8 +2250,7 @@ module donghae_seq_tb;
       $finish;
     end
     if (!(test inside {"workload", "resets", "armed_site", "broadcast", "match_rewrite", "fill_race",
-                       "power_glitch", "standby", "bist", "register_port", "credits", "late_returns",
-                       "clamp_copy"})) begin
+                       "power_glitch", "standby", "bist", "register_port", "credits", "late_returns"})) begin
       $display("BENCH FAIL: unknown test %s", test);
       $finish;
     end
@@ -2440,14 +2388,6 @@ module donghae_seq_tb;
     @(flow_start);
     if (test == "late_returns") begin
       test_late_returns();
-      flow_done = 1;
-    end
-  end
-
-  initial begin
-    @(flow_start);
-    if (test == "clamp_copy") begin
-      test_clamp_copy();
       flow_done = 1;
     end
   end

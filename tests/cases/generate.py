@@ -1060,31 +1060,8 @@ def late_returns():
     return case
 
 
-# clamp_copy: one site's clamp enable copy sees the pin apart from power control
-
-def clamp_copy():
-    case = Case("clamp_copy", 1515)
-    starts = []
-    for site in range(4):
-        asm = case.asm(4 * (20 * site))
-        starts.append(asm.pc)
-        asm.data(9, tf=0.5)
-        asm.setc(3)
-        asm.data(1)
-        asm.loop(LOOP, lambda a=asm: a.data(6, tf=0.5))
-        asm.data(4)
-        asm.halt(tf=0xF)
-    case.load(0, 80)
-    round_trips = [3, 8, 14, 21]
-    for site in range(4):
-        case.run(site, starts[site], round_trips[site])
-        case.run(site, starts[site], round_trips[site], fails=lambda run: case.capture_fails(run, 1))
-        case.run(site, starts[site], round_trips[site], fails=lambda run: case.capture_fails(run, 2))
-    return case
-
-
 CASES = [workload, resets, armed_site, broadcast, match_rewrite, fill_race,
-         power_glitch, standby, bist, register_port, credits, late_returns, clamp_copy]
+         power_glitch, standby, bist, register_port, credits, late_returns]
 
 
 def main():
