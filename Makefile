@@ -258,7 +258,7 @@ check-floorplan-fails: $(BUILD_DIR)/6_dplace.odb
 	echo "check_floorplan failed on the flipped macro and the chain end's reset, as it must"
 
 #############################################################################
-# Continuous integration: bench, site flow to placement, early sign-off, floorplan check
+# Continuous integration: bench, site flow to placement, early sign-off, floorplan check, unit benches
 #############################################################################
 
 CI_CHECKS ?= lock,design,bench,coverage,mutants
@@ -274,7 +274,19 @@ ci:
 	  "top_synth=$(MAKE) LEVEL=donghae_seq synth" \
 	  "top_early=signoff run signoff/donghae_seq.toml --early build/donghae_seq/1_synth.v --out build/ci/early_donghae_seq" \
 	  "site_floorplan=$(MAKE) LEVEL=seq_site check-floorplan" \
-	  "site_floorplan_fails=$(MAKE) LEVEL=seq_site check-floorplan-fails"
+	  "site_floorplan_fails=$(MAKE) LEVEL=seq_site check-floorplan-fails" \
+	  "unit=$(MAKE) unit-sim"
+
+#############################################################################
+# Unit benches on the RTL: clamp enable copies, and the site at its ports
+#############################################################################
+
+UNIT_SIM_DIR ?= build/unit_sim
+
+.PHONY: unit-sim
+
+unit-sim:
+	scripts/unit_sim.sh $(UNIT_SIM_DIR)
 
 #############################################################################
 # Full build and sign-off of both levels, with the own checks (outside CI, hours)
