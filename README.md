@@ -16,23 +16,16 @@ its GDS (flow/gds_image.py), with the four sites of the same run. The signed-off
 
 ## Status
 
-**Release 1.1 is commit `d6db4a9`, runs r29 and r30** ([runs/r29_release.rst](runs/r29_release.rst),
-[runs/r30_release_repeat.rst](runs/r30_release_repeat.rst)): `make signoff` from a clean clone in an empty build
-folder, as this README gives it. r29 also ran `signoff run --release` at both levels on its layouts (SIGNOFF PASS,
-30 checks at the site and 31 at the top) and `make ci` in a second clean clone; its machine was then replaced before
-its hand-off had ended. r30 repeated the release run of the same commit on the new machine, with `make handoff`: both
-levels came out with r29's sign-off figures to the last digit (`runs/signoff.csv` is unchanged by r30's record).
+**The design is not signed off.** Release 1.1 (commit `d6db4a9`, runs r29 and r30) gave SIGNOFF PASS at both levels,
+but its own flat-timing check failed (-0.056 ns of setup inside a site, listed in `signoff/pending`), and the RTL has
+since changed: four faults were mended (the register port under `rst_vec_n`, site reads racing a power loss, the
+clamp-enable copies, and `REFILL_MAX`), with tests that fail on the old RTL, and the site's flow gained a second ECO
+round for the flat-timing miss. A layout of this RTL, run r31, is being made; until it is signed off, the figures below
+are those of release 1.1's layouts (RTL of commit `d6db4a9`), with the runs named.
 
-`seq_site` is signed off. Run r19 rebuilt it from synthesis with the flow of commit `d5c4f4c`, and `signoff run
-signoff/seq_site.toml` gave **SIGNOFF PASS** (setup +0.083 ns, hold +0.061 ns). Runs r23 to r29 rebuilt it from
-synthesis on later flows and gave SIGNOFF PASS with the same figures; r25 and r27 to r29 compared the lock too (29
-checks passed).
-
-The top, `donghae_seq`, is signed off. In r29 its `signoff run signoff/donghae_seq.toml` gave **SIGNOFF PASS**
-(30 checks passed, the lock compared, nothing pending): setup +0.280 ns and hold +0.064 ns over func, standby and
-shift at all three corners, port registers within 0.425 ns of the mean clock arrival (limit 0.5), and DRC, LVS,
-antenna, electrical, IR on every rail, equivalence, crossings, levels and the function checks. r29's figures are
-recorded in [runs/signoff.csv](runs/signoff.csv).
+[runs/r29_release.rst](runs/r29_release.rst) and [runs/r30_release_repeat.rst](runs/r30_release_repeat.rst) record
+release 1.1: `make signoff` from a clean clone in an empty build folder, SIGNOFF PASS at both levels in func, standby
+and shift at all three corners with the lock compared and nothing pending, and every own check passing but flat timing.
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
@@ -113,9 +106,8 @@ Open:
   the ECO's clock-gate steps do not treat. Four trials on r30's routed site
   ([runs/r30_release_repeat.rst](runs/r30_release_repeat.rst)): a larger setup margin -0.054 ns, the extraction
   read again within the ECO -0.147 ns, a second ECO round on the routed database -0.027 ns, and the gate itself
-  delayed by the ECO's capture-gate step -0.004 ns (sign-off's slack and clocks passed on the last two). The next
-  change is the last two together; it changes the site's views, so it needs a release run of both levels, and it
-  is not in the flow.
+  delayed by the ECO's capture-gate step -0.004 ns (sign-off's slack and clocks passed on the last two). The flow
+  now has the last two together (commit `a84887d`); run r31 is its first layout. The miss stands in `signoff/pending`.
 - Global route overflows 79 tracks before detailed routing (the detailed router clears them).
 - Three top mutants survive (argued equivalent; 92 shown equivalent by a proof script that is not kept), and one
   site mutant (106, argued equivalent). Top 90 needs 2^27 cycles of a counter and is not reached.
