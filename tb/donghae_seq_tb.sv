@@ -62,7 +62,7 @@ module donghae_seq_tb;
   localparam int MAX_ERRORS = 10;
   localparam int LOOKAHEAD_LINES = 4;
   localparam int REFILL_ALONE = 6;
-  localparam int BIST_CYCLES = 5128;
+  localparam int BIST_CYCLES = 5124;
 
   // clocks and resets
   real period_ns;
@@ -922,7 +922,7 @@ module donghae_seq_tb;
       check_equal($sformatf("site %0d run %0d unwritten FAIL_ADDR[%0d]", k, run_number[k], i), value, 0);
     end
 
-    // CYCLE_COUNT stops RT+2 edges after the last vector
+    // CYCLE_COUNT stops RT+2 edges after the halt edge, here the last vector's
     if (first_edge[k] >= 0 && played[k] > 0) begin
       int last;
       last = played_edge[k][played[k] - 1] - first_edge[k];
