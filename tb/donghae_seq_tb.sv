@@ -162,6 +162,7 @@ module donghae_seq_tb;
   bit reg_monitor_on;
   bit reg_fast;
   bit grace_before_start;
+  bit idle_fails_high;
   logic [31:0] noise;
 
   // pattern memory as loaded, with the versions that may still be played
@@ -589,10 +590,13 @@ module donghae_seq_tb;
       end
     end
 
+    // Bits sampled where no vector's response is due belong to no compare, so the device may drive anything there.
     slot = at % 64;
     noise_word = next_noise();
     if (return_set[k][slot])
       fail_drive[k] = return_value[k][slot];
+    else if (idle_fails_high)
+      fail_drive[k] = 24'hFF_FFFF;
     else
       fail_drive[k] = noise_word[23:0];
     return_set[k][slot] = 0;
@@ -1924,7 +1928,7 @@ module donghae_seq_tb;
   endtask
 
   // ------------------------------------------------------------------
-  // late_returns: round trip 20, two match loops close together; refill latency
+  // late_returns: round trip 20, two match loops close together; refill latency; stale compare entries
 
   task automatic test_late_returns();
     logic [31:0] value;
@@ -1978,6 +1982,14 @@ module donghae_seq_tb;
     if (stalls[param(0)] < REFILL_ALONE)
       fail($sformatf("site %0d stalled %0d cycles: the rewrite of its loop top line cost no demand refill",
                      param(0), stalls[param(0)]));
+
+    // Stale compare entries. Each start must leave no entry of the previous run to compare. With every fail pin
+    // high outside due responses and a round trip of 31, such an entry adds a fail to FAIL_COUNT and the log.
+    idle_fails_high = 1;
+    load_job(7, 1);
+    for (int i = 0; i < 3; i++)
+      run_and_check(4'hF, 2000);
+    idle_fails_high = 0;
   endtask
 
   task automatic check_refill_spread();
@@ -2169,6 +2181,7 @@ module donghae_seq_tb;
     reg_monitor_on = 0;
     reg_fast = 0;
     grace_before_start = 1;
+    idle_fails_high = 0;
     noise = 32'h2545_F491;
     ack_before = 0;
     req_before = 0;
@@ -2254,7 +2267,7 @@ module donghae_seq_tb;
       $display("BENCH FAIL: unknown test %s", test);
       $finish;
     end
-    watchdog_us = test inside {"workload", "resets", "power_glitch"} ? 400 : 300;
+    watchdog_us = test inside {"workload", "resets", "power_glitch", "late_returns"} ? 400 : 300;
     fork
       begin
         #(watchdog_us * 1000.0);

@@ -963,7 +963,7 @@ def credits():
     return case
 
 
-# late_returns: round trip 20, two match loops close together; refill latency
+# late_returns: round trip 20, two match loops close together; refill latency; stale compare entries
 
 def late_returns():
     case = Case("late_returns", 1212)
@@ -1057,6 +1057,19 @@ def late_returns():
     case.load(401 + 10 * longest, 1, bump=True)
     case.params[0] = longest
     case.params[1] = loops[longest] + 4
+
+    # Stale compare entries. Every vector compares the four capture pins, so that each run leaves all 32 ring
+    # entries holding a compared vector. The sites then start again at a round trip of 31, and the first 31
+    # returns after each start meet only entries of the run before.
+    ring = case.asm(4 * 500)
+    ring_start = ring.pc
+    for _ in range(64):
+        ring.vec(tf=0xF)
+    ring.halt(tf=0xF)
+    case.load(500, 17)
+    for _ in range(3):
+        for site in range(4):
+            case.run(site, ring_start, 31, fails=lambda run: case.capture_fails(run, 1))
     return case
 
 
