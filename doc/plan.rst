@@ -486,7 +486,7 @@ first estimate, the site was already at 54.5% utilisation after placement, befor
 outline is fixed from the first full pass's final area (see the outline rule below).
 
 Inside a site, from north to south: bus capture, lookahead buffers, tags and request logic; the upper data macro (R0,
-pins down), a 70 um spine with both macros' address, write and read registers, and the lower macro (MX, pins up),
+pins down), an 84 um spine with both macros' address, write and read registers, and the lower macro (MX, pins up),
 centred with about 100 um columns on each side for the wires that pass them; then the sequencer, vector pipeline,
 compare unit, registers and BIST. The site's pins on its south edge are in formatter order, so the top's routes to the
 south pins run straight down.

@@ -13,7 +13,7 @@ set block_masters {}
 set site_width $::env(SITE_WIDTH)
 set top_strips_height 712
 set core_margin 5
-set macro_spine 70
+set macro_spine 84
 set north_band_fraction 0.45
 set macro_halo 20
 set macro_halo_pin_side 10
