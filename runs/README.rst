@@ -487,3 +487,25 @@ given). Area is the standard-cell area, macros left out.
      -
      -
      - ``r30_release_repeat.rst``
+   * - r31 first
+     - seq_site
+     - new RTL on the 70 um spine, global route: congested at the spine's west end; the detailed router left 22
+       faults over a macro corner; stopped in its ECO (setup -2.117 ns there)
+     - -1.42
+     - -54.80
+     -
+     - congested
+     - 22
+     -
+     - ``r31_site_new_rtl.rst``
+   * - r31
+     - seq_site
+     - new RTL on the 84 um spine, routed, before its ECO (flow's extraction, kit's Liberty); the ECO's reroute left
+       26 shorts on one net sent through a macro; not signed off
+     - -0.690
+     - -7.13
+     - +0.053 (fast)
+     - 0
+     - 0 (26 after the ECO)
+     -
+     - ``r31_site_new_rtl.rst``

@@ -17,55 +17,68 @@ its GDS (flow/gds_image.py), with the four sites of the same run. The signed-off
 ## Status
 
 **The design is not signed off.** Release 1.1 (commit `d6db4a9`, runs r29 and r30) gave SIGNOFF PASS at both levels,
-but its own flat-timing check failed (-0.056 ns of setup inside a site, listed in `signoff/pending`), and the RTL has
-since changed: four faults were mended (the register port under `rst_vec_n`, site reads racing a power loss, the
-clamp-enable copies, and `REFILL_MAX`), with tests that fail on the old RTL, and the site's flow gained a second ECO
-round for the flat-timing miss. A layout of this RTL, run r31, is being made; until it is signed off, the figures below
-are those of release 1.1's layouts (RTL of commit `d6db4a9`), with the runs named.
+but its own flat-timing check failed (-0.056 ns of setup inside a site), and the RTL has changed since: four faults
+were mended (the register port under `rst_vec_n`, site reads racing a power loss, the clamp-enable copies, and
+`REFILL_MAX`), each with a test that fails on the old RTL. The flow gained two ECO changes at the site for the
+flat-timing miss and a wider spine between the site's cache macros.
 
-[runs/r29_release.rst](runs/r29_release.rst) and [runs/r30_release_repeat.rst](runs/r30_release_repeat.rst) record
-release 1.1: `make signoff` from a clean clone in an empty build folder, SIGNOFF PASS at both levels in func, standby
-and shift at all three corners with the lock compared and nothing pending, and every own check passing but flat timing.
+Run r31 ([runs/r31_site_new_rtl.rst](runs/r31_site_new_rtl.rst)) laid out the new RTL's site only. On the old
+floorplan its global route ended congested and the detailed router left 22 faults over a macro corner; with the
+84 um spine (commit `e334f74`) the site routed with no fault, but the first ECO round's reroute left 26 shorts on one
+net that the incremental global route sent through a macro. The site of the new RTL is therefore not signed off, and
+the top of the new RTL has not been laid out: its sign-off, flat timing, the other own checks and the hand-off views
+exist only for release 1.1's RTL. `signoff/pending` lists the flat-timing miss.
+
+The figures below come from the runs named in each row. Rows of r29 and r30 are release 1.1's layouts (RTL of commit
+`d6db4a9`); the function checks (bench, coverage, mutants) are of this commit's RTL.
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
 | Vector clock, slow corner, 5% OCV, 0.26 ns uncertainty, extracted | 8.574 ns, no negative slack | site: setup +0.083 ns, hold +0.061 ns (fast), recovery +1.372 ns, in func, standby and shift; top r29: setup +0.280 ns (func, slow), hold +0.064 ns (fast), every mode, corner and check item met (57 of 57); r28 missed by -0.110 ns (setup) and -0.010 ns (shift hold) | r19, r29 |
 | Flow's routed timing against sign-off's | within a few percent of the path | within 18 ps on every endpoint at both corners, both levels, func and shift (r07 and r09 layouts); after the top's ECO the flow read +0.122 ns of setup where sign-off read +0.280 ns (r29; r28 -0.132 against -0.110); the site's flow -0.056 ns where sign-off read +0.083 ns: the kit's Liberty against sign-off's copy | r11, r19, r28, r29 |
-| Detailed route | no violation | site 0 (antenna rounds 13, 2, 0 nets); top r29 0 (antenna rounds 42, 3, 0 nets, then 9, 0 after the ECO) | r19, r29 |
+| Detailed route | no violation | site r31 (new RTL, 84 um spine): 0 after 20 iterations, antenna rounds 28, 2, 1, 0 nets, then 26 shorts on one net after its ECO's reroute (not closed); site r31 on the 70 um spine 22 faults; site r19 to r29 0; top r29 0 (antenna rounds 42, 3, 0 nets, then 9, 0 after the ECO) | r31, r19, r29 |
 | DRC and LVS | clean, no waiver | site clean, LVS matched; top r29 clean, LVS matched | r29 |
 | Antenna | no net over the ratio | site 0; top 0 | r29 |
 | Global-route overflow, top | none | 79 tracks at the first route in r27 to r29, the same in each since the top repeats (75 and 84 in earlier runs, when it did not); the detailed router clears them | r27 to r29 |
 | Static IR drop, workload window | 1.0% site, 0.6% top | site VDD 0.411%, VSS 0.382% at 31.1 mW; top r29 VDD 0.361%, VDD_SITE 0.132%, VSS 0.482% | r29 |
 | Utilisation in partitions, final layout | 52% | site 52.70% (cells 590,270 um2 and macros, `make utilisation`'s script); top 46.51% (cells 299,113 um2 and macros) | r30 |
-| Outline for 52% | 1.6:1, 40 um channels | site 954.24 x 1,823.64 um, die 4,056.96 x 2,535.60 um, both within the die-area goals | r07, r09 |
+| Outline for 52% | 1.6:1, 40 um channels | site as built 949.92 x 1,813.14 um (r31's database, the flow's site width of 950 um); the die as built was not read in this session, since no top database of the 950 um site is on this machine | r31 |
 | Port registers from the mean clock arrival | 0.5 ns with macros (1.2 ns in shift) | site 0.467 ns; top r29 0.425 ns at the slow corner in func and standby (`_08688_/CLK` 4.334 ns against a mean of 3.909; 0 of 415 over), 0.474 ns in shift (limit 1.2); r28 0.606 ns, r27 0.793 ns, r24 1.403 ns | r25, r29, r28 |
 | Clock-pin slew at typical | 150 ps | site 113 ps; top passes (sign-off's `clock_slew_ps` 118; r28 77) | r25, r29 |
 | Slew, capacitance and fanout | the cells' limits | site passes; top passes (r27 to r29) | r25, r29 |
 | Sustained vector rate (`bench_vector_rate_pct`) | 100% | 100%, RTL and synthesised netlists | bench, `+test=workload` |
-| Refill, miss to buffered line, no contention | at most 8 cycles | 6 (`REFILL_MAX`) | bench |
+| Refill, miss to buffered line, no contention | at most 8 cycles | 6 (`REFILL_MAX`, which now times every demand refill and saturates at 255) | bench, this commit's RTL |
 | Planned cells (logic, no buffers) | 17,000 a site, 14,000 top | 18,624 site, 6,142 top | r01, synthesis |
-| Mutants | 85% over all, control 70% | site 30 of 30, control 19 of 20 (18 of 20 without the site's own bench); top 27 of 30, control 18 of 20 | r14, `signoff run` |
-| Coverage, lines and branches | 90% | site 99.26% and 99.21%; top 98.63% and 98.64% | r14 |
+| Mutants | 85% over all, control 70% | top 27 of 30, control 18 of 20 (this commit's RTL; survivors 18, 22, 23, 90, 92); site 30 of 30, control 19 of 20 (r14's RTL, not run again) | `signoff run`, r14 |
+| Coverage, lines and branches | 90% | top 98.7% and 98.3% (this commit's RTL); site 99.26% and 99.21% (r14's RTL, not run again) | `signoff run`, r14 |
 | Idle ratio | at most 15% | 7.90% (standard cells 9.70 mW idle against 122.8 mW under full load) | r30, `make idle-ratio` |
 | Scan | eight balanced chains a partition, 40 in all | shift simulation passes 40 of 40 chains on the r29 netlists (longest 585 flops, 713 cycles) | r29, `make scan-sim` |
 | Four-state standby simulation | no unknown top output or register; full rate after power-up | passes on the r29 netlists | r29, `make standby-sim` |
-| Flat timing across the hierarchy | no negative slack | r29, on the kit's Liberty: func setup -0.056 ns at the slow corner inside a site (`u_site1/_31877_/Q` to `u_site1/_31490_/GATE`, TNS -0.448 ns), the path on which the site's own flow reads -0.06 ns and sign-off, on its copy of the Liberty, +0.083 ns; every other mode and corner meets (shift hold +0.004 ns, fast), and the partition ports meet (setup +0.214 ns, hold +0.028 ns) | r29, `make flat-timing` |
+| Flat timing across the hierarchy | no negative slack | not run on the new RTL (no top layout); r29, on the kit's Liberty: func setup -0.056 ns at the slow corner inside a site (`u_site1/_31877_/Q` to `u_site1/_31490_/GATE`, TNS -0.448 ns), the path on which the site's own flow reads -0.06 ns and sign-off, on its copy of the Liberty, +0.083 ns; every other mode and corner meets (shift hold +0.004 ns, fast), and the partition ports meet (setup +0.214 ns, hold +0.028 ns) | r29, `make flat-timing` |
 | Protocol models | no error or deadlock | bus 1.72 M states, refill 59 k states, both pass | `make model` |
 
-The site's figures come from its sign-off runs of r19 (layout built by commit `d5c4f4c`) and r29 (commit `d6db4a9`),
-which are equal. The top's come from r29 and r30, the release runs of commit `d6db4a9` (sign-off and own checks,
-equal where both ran), where a row names them; from r28 (commit `359908a`) where that is named; and the older rows from the runs named, whose
-records in [runs/](runs/README.rst) give their commits.
+Rows that name r31 are the new RTL's site layout (commit `e334f74`). The site's sign-off figures come from r19
+(layout built by commit `d5c4f4c`) and r29 (commit `d6db4a9`), which are equal, on release 1.1's RTL. The top's come
+from r29 and r30, the release runs of commit `d6db4a9` (sign-off and own checks, equal where both ran), where a row
+names them; from r28 (commit `359908a`) where that is named; and the older rows from the runs named, whose records in
+[runs/](runs/README.rst) give their commits.
 
 ## Closed and open
 
 Closed:
 
-- Site: SIGNOFF PASS in func, standby and shift at all three corners, at the locked outline, with the ECO stage in
-  the chain (r19); rebuilt from synthesis in r23 to r29 with every figure equal
+- Four faults of release 1.1's RTL, each with a test that fails before the fix and passes after it
+  ([runs/r31_site_new_rtl.rst](runs/r31_site_new_rtl.rst)): the register port acknowledged an access that
+  `rst_vec_n` had abandoned; a site read racing a power loss returned the clamped 0; a clamp-enable copy could stay
+  clamped after power control had cleared; `REFILL_MAX` missed overlapping refills and wrapped. The specification,
+  interface and crossing reasons state the new behaviour.
+- The specification, interface specification and integration notes give the issue edge, the STOP rule, the BIST
+  pass (5,124 cycles), `CYCLE_COUNT`'s end, and thirteen rules they had left out.
+- Site, release 1.1's RTL: SIGNOFF PASS in func, standby and shift at all three corners, at the locked outline, with
+  the ECO stage in the chain (r19); rebuilt from synthesis in r23 to r29 with every figure equal
   ([runs/r19_clean_rebuild.rst](runs/r19_clean_rebuild.rst)).
-- Top: SIGNOFF PASS in func, standby and shift at all three corners, at the locked outline, on the signed-off site
-  (r29, commit `d6db4a9`). The misses of r28 were closed in the ECO stage
+- Top, release 1.1's RTL: SIGNOFF PASS in func, standby and shift at all three corners, at the locked outline, on the
+  signed-off site (r29, commit `d6db4a9`). The misses of r28 were closed in the ECO stage
   ([runs/r29_release.rst](runs/r29_release.rst)):
   - clocks: the port registers are balanced against the mean arrival of all the top's registers, which sign-off
     holds them to (the flow had balanced them against their own mean, 0.27 ns above it); late groups' clock gates
@@ -98,6 +111,11 @@ Closed:
 
 Open:
 
+- The new RTL has no signed-off layout. Its site (r31, 84 um spine) routed with no fault, but the first ECO round's
+  reroute left 26 shorts on `net10615`, which the ECO's incremental global route sent straight through the lower
+  cache macro on Metal2 ([runs/r31_site_new_rtl.rst](runs/r31_site_new_rtl.rst)); the ECO's reroute must keep such
+  a net off the macros. The top of the new RTL, its sign-off, the own checks and the hand-off views are still to be
+  made, in one release run of both levels.
 - Flat timing (own check) fails on r29 and r30 by -0.056 ns of setup inside the site (`u_site1/_31877_/Q` to
   `u_site1/_31490_/GATE`, func, slow). It times the cells on the kit's Liberty (revision 0.1.4), which the flows
   use; sign-off times them on the open flow's copy (0.1.3), on which the site passes by +0.083 ns. The site's own
@@ -109,8 +127,17 @@ Open:
   delayed by the ECO's capture-gate step -0.004 ns (sign-off's slack and clocks passed on the last two). The flow
   now has the last two together (commit `a84887d`); run r31 is its first layout. The miss stands in `signoff/pending`.
 - Global route overflows 79 tracks before detailed routing (the detailed router clears them).
-- Three top mutants survive (argued equivalent; 92 shown equivalent by a proof script that is not kept), and one
-  site mutant (106, argued equivalent). Top 90 needs 2^27 cycles of a counter and is not reached.
+- Five top mutants survive on this commit's RTL: 18 and 23 (the pipeline's clock gate always open) and 22
+  (`u_site0.busy` without its reset), argued equivalent in [runs/r14_loop_stack_and_mutants.rst](runs/r14_loop_stack_and_mutants.rst)
+  under their numbers of then (19, 23 and 22); control 92, shown equivalent then by a proof script that is not
+  kept; control 90, which needs 2^27 cycles of a counter and is not reached. One site mutant (106, argued
+  equivalent) survived in r14; the site's mutants were not run again.
+- A power loss closes the clamps at once and reaches `clk_vec` logic through a synchroniser two to three cycles
+  later. Register reads now wait out that time, but the request queues, the root-gate enable registers and the start
+  logic can take a clamped site output (which reads as an idle site) in those cycles; the standby entry that follows
+  resets the site and clears its queue. No test shows a lasting effect, and none was written for it.
+- The register-port reset test asserts `rst_vec_n` only before the acknowledge in all 210 of its trials; its branch
+  for a reset after the acknowledge (the access stays done) is not reached.
 - The top's clamps stand beside their loads, up to 1.9 mm from their site pins, so a site output drives up to
   0.67 pF of unbuffered wire (`u_site3/busy`, 3.72 ns in its view); the ECO now meets the path by a second setup
   repair on the extraction (r29's worst setup, +0.280 ns, is on another path), but the placement is unchanged. A trial that fixed the north clamps in the bus
@@ -127,6 +154,15 @@ control's flop matching nothing, because a flop set asynchronously maps onto a r
 `b663bfb` holds those flops active low (`loss_n`) in `top_power` and `iso_enable`; bench, coverage and mutants passed
 on it. From here on, a change under rtl/ needs a reason from a report, a review or a failing test, named in its
 commit.
+
+Two changes came after release 1.1, for four reports, each with a test that fails on the RTL before it:
+
+- `922ce8e`, REFILL_MAX missed overlapping demand refills and wrapped past 255: every demand refill is timed by its
+  buffer, and the count saturates (`make unit-sim`, `refill_max`).
+- `aa58b00`, three faults of the top: the acknowledge rose during a `rst_vec_n` that came between an access's
+  completion and `reg_ack` (bench run `resets`); a site read racing a power loss returned the clamped 0 with a normal
+  acknowledge (bench run `power_glitch`); a clamp-enable copy could keep a power-loss state that power control had
+  cleared, or never had (`make unit-sim`, `clamp_enable`).
 
 ## Using it
 
@@ -162,4 +198,4 @@ Each flow stage saves a database under build/LEVEL and reruns only when the cont
 | signoff/, design.json, designs/ | sign-off configurations and design files |
 | scripts/ | own checks (scan shift, standby, flat timing, clock report, idle ratio, utilisation, outline, IR maps, UPF) and the CI step runner |
 | doc/ | specification, interface, integration notes, review, protocol models |
-| runs/ | table of runs and a record of each run that decided something |
+| runs/ | table of runs and a record of each run that decided something; `runs/r09_shift_hold_trial.tcl` is a trial of r09 outside the flow and CI, which runs at commit `1a3737c` |
