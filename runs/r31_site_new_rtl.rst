@@ -37,7 +37,7 @@ First layout, spine of 70 um
 The site flow of commit ``196d1f4`` (RTL and flow above, floorplan unchanged) ran from synthesis in an empty build
 folder. Its global route ended with congestion after the repair's incremental route (GRT-0115): overflow at the
 spine's west end and in gcells of capacity 0 over both macros' corners (x 151 to 180 um, y 900 to 1,036 um), and
-the stage ended at WNS -1.42 ns, TNS -54.80 ns, where runs r19 to r30 had ended near zero. Three nets (``_11494_``,
+the stage ended at WNS -1.42 ns, TNS -54.80 ns (the second layout's, below, ended at -0.08 ns). Three nets (``_11494_``,
 ``_05216_`` and ``net12373``) were sent down Metal4 across the upper macro's south-west corner, over its Metal4 supply
 pins and under the Metal5 straps:
 
@@ -82,7 +82,21 @@ LEVEL=seq_site gds``), with 8 routing threads.
   where the detailed router then crossed the macro's Metal4 pins and Metal5 straps. The ECO's first antenna round
   routed it again and ended at 40 faults.
 
-The run was still in the first ECO round (its antenna rounds) when this record was written; see the end.
+The ECO's antenna rounds then routed again: 37 to 40 faults in the first, and 226 in the second when the run was
+stopped, about 04:40 UTC. The second ECO round, the final stage, the abstract and the site's sign-off were not
+reached.
+
+Two ECO trials on this route, each on a copy of its ``9_route.odb`` in a scratch clone, looked for a fix:
+
+- E, the ECO's incremental global route with ``-congestion_iterations 100``: it still ended congested, with
+  ``net10615`` through the lower macro (now at x 324 to 331 um, capacity 0, overflow 1 in each gcell). Stopped
+  before its detailed route.
+- E2, the nets with pins on both sides of a macro (322 of them, clock nets left out) marked don't-touch through the
+  database for the ECO's repairs: the resizer's setup repair stopped with ODB-0373 (it connected a pin to such a net).
+
+Neither is in the flow. The next change must keep the ECO's reroute of a net that passes a macro off the macro, for
+example by routing such nets again with the congestion that the first route left, or by leaving them out of the
+repairs through the resizer's own don't-touch list.
 
 What was not made
 =================
@@ -127,4 +141,5 @@ Wall times
 .. code-block:: text
 
    first layout (spine 70)   synthesis to global route 8 min; detailed route 64 iterations; stopped in its ECO
-   second layout (spine 84)  synthesis to global route 8 min; detailed route with antenna rounds 3,693 s; ECO see below
+   second layout (spine 84)  synthesis to global route 8 min; detailed route with antenna rounds 3,693 s; first ECO
+                             round from 03:49 UTC, stopped in its antenna rounds about 04:40 UTC
