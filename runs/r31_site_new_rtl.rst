@@ -93,8 +93,12 @@ Two ECO trials on this route, each on a copy of its ``9_route.odb`` in a scratch
   before its detailed route.
 - E2, the nets with pins on both sides of a macro (322 of them, clock nets left out) marked don't-touch through the
   database for the ECO's repairs: the resizer's setup repair stopped with ODB-0373 (it connected a pin to such a net).
+- F, the ECO's reroute with no layer adjustment (the stage's hold back 0.4 of Metal2 and 0.3 of Metal3): still
+  congested, 31 of its 32 congestion items on ``net10615``, again through the macro. All of that net's pins lie within
+  the macro's x range (460 to 554 um against 132 to 818 um), so a way round the macro runs far outside the net's
+  bounding box, where the incremental route did not go in any of the trials.
 
-Neither is in the flow. The next change must keep the ECO's reroute of a net that passes a macro off the macro, for
+None of them is in the flow. The next change must keep the ECO's reroute of a net that passes a macro off the macro, for
 example by routing such nets again with the congestion that the first route left, or by leaving them out of the
 repairs through the resizer's own don't-touch list.
 
