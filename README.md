@@ -114,7 +114,7 @@ Open:
 - The new RTL has no signed-off layout. Its site (r31, 84 um spine) routed with no fault, but the first ECO round's
   reroute left 26 shorts on `net10615`, which the ECO's incremental global route sent straight through the lower
   cache macro on Metal2 ([runs/r31_site_new_rtl.rst](runs/r31_site_new_rtl.rst)); the ECO's reroute must keep such
-  a net off the macros. The top of the new RTL, its sign-off, the own checks and the hand-off views are still to be
+  a net off the macros, which three ECO trials recorded there did not. The top of the new RTL, its sign-off, the own checks and the hand-off views are still to be
   made, in one release run of both levels.
 - Flat timing (own check) fails on r29 and r30 by -0.056 ns of setup inside the site (`u_site1/_31877_/Q` to
   `u_site1/_31490_/GATE`, func, slow). It times the cells on the kit's Liberty (revision 0.1.4), which the flows
