@@ -136,6 +136,9 @@ Open:
   later. Register reads now wait out that time, but the request queues, the root-gate enable registers and the start
   logic can take a clamped site output (which reads as an idle site) in those cycles; the standby entry that follows
   resets the site and clears its queue. No test shows a lasting effect, and none was written for it.
+- Sign-off's checks that need a layout or the site's Liberty views (crossings, gate-level simulation, equivalence,
+  timing) have not run on the new RTL; the crossing reasons in `signoff/donghae_seq.toml` were rewritten from the RTL
+  and are unchecked by the tool until the next layout.
 - The register-port reset test asserts `rst_vec_n` only before the acknowledge in all 210 of its trials; its branch
   for a reset after the acknowledge (the access stays done) is not reached.
 - The top's clamps stand beside their loads, up to 1.9 mm from their site pins, so a site output drives up to
