@@ -84,6 +84,193 @@ foreach inst [$block getInsts] {
   dict set masters_before [$inst getName] [[$inst getMaster] getName]
 }
 
+# Nets across the macros
+# A net with pins on both sides of a macro was routed around it. Once the repair changed it, the incremental global
+# route took it straight through the macro (run r31: a buffer on one such net left 26 shorts), so where the level asks
+# for it these nets are don't-touch during the repair, and no buffer goes on them. Clock nets stay free for the
+# clock gates' moves.
+set kept_macro_nets {}
+if {[info exists eco_keep_macro_nets] && $eco_keep_macro_nets} {
+  set macro_boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macro_boxes [$inst getBBox]
+    }
+  }
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] eq "CLOCK" || [llength [$net getITerms]] < 2} {
+      continue
+    }
+    set clock 0
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] eq "CLK"} {
+        set clock 1
+        break
+      }
+      set box [[$iterm getInst] getBBox]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    if {$clock} {
+      continue
+    }
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    lassign [list [lindex $xs 0] [lindex $xs end] [lindex $ys 0] [lindex $ys end]] x0 x1 y0 y1
+    foreach macro $macro_boxes {
+      set across_y [expr {$y0 < [$macro yMin] && $y1 > [$macro yMax] && $x1 > [$macro xMin] && $x0 < [$macro xMax]}]
+      set across_x [expr {$x0 < [$macro xMin] && $x1 > [$macro xMax] && $y1 > [$macro yMin] && $y0 < [$macro yMax]}]
+      if {$across_y || $across_x} {
+        lappend kept_macro_nets $net
+        break
+      }
+    }
+  }
+}
+puts "Nets across macros kept from the repair: [llength $kept_macro_nets]"
+set kept_macro_net_names {}
+foreach net $kept_macro_nets {
+  lappend kept_macro_net_names [$net getName]
+}
+# Routes kept for the reroute
+# Unkept, these nets' changed routes (a resized or removed cell on one of them) went straight through the macro in
+# the incremental global route, which never searched as far as the way round. So the guides of every net on a cell
+# of a kept net are stored with the pins that they served, and a changed net whose pins all served such nets gets
+# their guides back after the global route.
+set kept_guides [dict create]
+set kept_pin_net [dict create]
+proc guide_records {net} {
+  set records {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    set via [$guide getViaLayer]
+    lappend records [list [$guide getLayer] [expr {$via eq "NULL" ? [$guide getLayer] : $via}] \
+      [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+  }
+  return $records
+}
+proc pin_key {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+foreach net $kept_macro_nets {
+  foreach iterm [$net getITerms] {
+    foreach other [[$iterm getInst] getITerms] {
+      set other_net [$other getNet]
+      if {$other_net eq "NULL" || [$other_net isSpecial] || [dict exists $kept_guides [$other_net getName]]} {
+        continue
+      }
+      dict set kept_guides [$other_net getName] [guide_records $other_net]
+      foreach pin [$other_net getITerms] {
+        dict set kept_pin_net [pin_key $pin] [$other_net getName]
+      }
+      foreach port [$other_net getBTerms] {
+        dict set kept_pin_net "port/[$port getName]" [$other_net getName]
+      }
+    }
+  }
+}
+puts "Routes kept for the reroute: [dict size $kept_guides] nets"
+proc restore_kept_routes {touched} {
+  set block [ord::get_db_block]
+  set restored {}
+  set left {}
+  foreach name $touched {
+    set net [$block findNet $name]
+    set sources {}
+    set unknown 0
+    set across 0
+    set keys {}
+    foreach iterm [$net getITerms] {
+      lappend keys [pin_key $iterm]
+    }
+    foreach port [$net getBTerms] {
+      lappend keys "port/[$port getName]"
+    }
+    foreach key $keys {
+      if {![dict exists $::kept_pin_net $key]} {
+        set unknown 1
+        continue
+      }
+      set source [dict get $::kept_pin_net $key]
+      if {$source ni $sources} {
+        lappend sources $source
+      }
+      if {$source in $::kept_macro_net_names} {
+        set across 1
+      }
+    }
+    if {!$across} {
+      continue
+    }
+    if {$unknown} {
+      lappend left $name
+      continue
+    }
+    foreach guide [$net getGuides] {
+      odb::dbGuide_destroy $guide
+    }
+    set boxes {}
+    foreach source $sources {
+      foreach record [dict get $::kept_guides $source] {
+        lassign $record layer via x0 y0 x1 y1 congested jumper term
+        set box [odb::Rect]
+        $box init $x0 $y0 $x1 $y1
+        set guide [odb::dbGuide_create $net $layer $via $box $congested]
+        $guide setIsJumper $jumper
+        $guide setIsConnectedToTerm $term
+        lappend boxes [list [$layer getName] $x0 $y0 $x1 $y1]
+      }
+    }
+    # A resized cell that the placement moved may stand outside its old guides: it gets guides on the lower layers
+    # from its pin to the nearest old guide.
+    foreach iterm [$net getITerms] {
+      set pin [$iterm getBBox]
+      set covered 0
+      set nearest ""
+      set distance -1
+      foreach box $boxes {
+        lassign $box layer x0 y0 x1 y1
+        set dx [expr {max(0, max($x0 - [$pin xMax], [$pin xMin] - $x1))}]
+        set dy [expr {max(0, max($y0 - [$pin yMax], [$pin yMin] - $y1))}]
+        if {$layer eq "Metal1" && $dx == 0 && $dy == 0} {
+          set covered 1
+          break
+        }
+        if {$distance < 0 || $dx + $dy < $distance} {
+          set distance [expr {$dx + $dy}]
+          set nearest $box
+        }
+      }
+      if {$covered || $nearest eq ""} {
+        continue
+      }
+      lassign $nearest layer x0 y0 x1 y1
+      foreach layer_name {Metal1 Metal2 Metal3} {
+        set layer [[[ord::get_db] getTech] findLayer $layer_name]
+        set box [odb::Rect]
+        $box init [expr {min($x0, [$pin xMin])}] [expr {min($y0, [$pin yMin])}] \
+          [expr {max($x1, [$pin xMax])}] [expr {max($y1, [$pin yMax])}]
+        odb::dbGuide_create $net $layer $layer $box 0
+      }
+      puts "ECO: $name: pin [pin_key $iterm] [ord::dbu_to_microns $distance] um outside its old guides"
+    }
+    lappend restored $name
+  }
+  puts "ECO: old routes restored on [llength $restored] nets across macros: $restored"
+  puts "ECO: [llength $left] nets across macros with new pins keep their global route: $left"
+}
+
+# The resizer's pin swaps and gate clones connect pins to a net without asking whether it is kept (ODB-0373 on the
+# first pass in a trial), so they are left out while nets are kept.
+set keep_repair_args [expr {[llength $kept_macro_nets] ? {-skip_pin_swap -skip_gate_cloning} : {}}]
+proc keep_macro_nets {kept} {
+  foreach net $::kept_macro_nets {
+    $net setDoNotTouch $kept
+  }
+}
+
 # Mode hold misses, with the functional hold slack at the same pins
 # An unconstrained pin reads an infinite slack, which counts as none.
 proc hold_slack {pin} {
@@ -180,7 +367,8 @@ proc buffer_slow_stages {setup_margin slew_limit buffer_cell} {
           continue
         }
         set iterm [$block findITerm [get_full_name $pin]]
-        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getName] in $treated} {
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getName] in $treated
+            || [[$iterm getNet] getName] in $::kept_macro_net_names} {
           continue
         }
         set slew [get_property $pin slew_max]
@@ -494,16 +682,22 @@ foreach inst [$block getInsts] {
     }
   }
 }
+keep_macro_nets 1
 repair_design -slew_margin $eco_electrical_margin -cap_margin $eco_electrical_margin
+keep_macro_nets 0
 foreach {iterm net} $diode_pins {
   $iterm connect $net
 }
 
-repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp
+keep_macro_nets 1
+repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp {*}$keep_repair_args
+keep_macro_nets 0
 buffer_slow_stages $eco_slow_stage_margin 0.3 sg13g2_buf_8
 eco_level_step eco_after_setup
 
-repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
+keep_macro_nets 1
+repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin {*}$keep_repair_args
+keep_macro_nets 0
 rename design_is_routed {}
 rename design_is_routed_checked design_is_routed
 strip_block_output_buffers
@@ -516,6 +710,7 @@ strip_block_output_buffers
 set delay_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 set mode_delay_cells 0
 set mode_pins_left {}
+set mode_pins_kept {}
 dict for {pin slack} $mode_misses {
   set func_hold [hold_slack $pin]
   set gain 0
@@ -527,6 +722,11 @@ dict for {pin slack} $mode_misses {
     continue
   }
   set setup [get_property [get_pins $pin] slack_max]
+  set pin_net [[$block findITerm $pin] getNet]
+  if {$pin_net ne "NULL" && [$pin_net getName] in $kept_macro_net_names} {
+    lappend mode_pins_kept $pin
+    continue
+  }
   if {[string is double -strict $setup] && $setup < $needed + $eco_setup_margin} {
     lappend mode_pins_left $pin
     continue
@@ -552,6 +752,7 @@ dict for {pin slack} $mode_misses {
   }
 }
 puts "Mode hold: $mode_delay_cells delay cells, [llength $mode_pins_left] pins left without setup room: $mode_pins_left"
+puts "Mode hold: [llength $mode_pins_kept] pins left on nets across macros: $mode_pins_kept"
 
 # Placement of the new and resized cells
 # Unchanged cells are locked, so that only new and resized cells move and the wires of the rest stay valid.
@@ -572,6 +773,8 @@ check_placement -verbose
 
 # Nets whose pins moved, changed or were added lose their wires, so that the router takes them again.
 set touched 0
+set touched_names {}
+set touched_kept {}
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getWire] eq "NULL"} {
     continue
@@ -582,15 +785,21 @@ foreach net [$block getNets] {
       odb::dbGuide_destroy $guide
     }
     incr touched
+    lappend touched_names [$net getName]
+    if {[$net getName] in $kept_macro_net_names} {
+      lappend touched_kept [$net getName]
+    }
   }
 }
 puts "ECO: $touched nets rerouted"
+puts "ECO: [llength $touched_kept] of them across macros: $touched_kept"
 
 # Global route
 # On a routed database the global router takes only the nets without wires, so it writes guides for the changed
 # nets and leaves the rest as the detailed router left them.
 routing_setup
 global_route {*}$global_route_incremental_args -congestion_report_file $build/reports/${eco_out}_congestion.rpt
+restore_kept_routes $touched_names
 
 # Detailed route
 set_thread_count $::env(ROUTE_THREADS)
