@@ -265,9 +265,34 @@ proc restore_kept_routes {touched} {
 # The resizer's pin swaps and gate clones connect pins to a net without asking whether it is kept (ODB-0373 on the
 # first pass in a trial), so they are left out while nets are kept.
 set keep_repair_args [expr {[llength $kept_macro_nets] ? {-skip_pin_swap -skip_gate_cloning} : {}}]
-proc keep_macro_nets {kept} {
+# Cells on the kept nets
+# A resized cell on a kept net makes the timer estimate the whole net from placement, as a straight wire through the
+# macro: in run r32's first site ECO the second round repaired setup to +0.068 ns on that estimate and read
+# -0.098 ns once extracted, on the path through net10615. Where the level sets eco_keep_macro_cells, the cells on the
+# kept nets are kept from the electrical and setup repairs too, so that those nets keep their extracted wires. The
+# first round leaves them free: kept from the start, the weak drivers of the kept nets (sg13g2_buf_2 on 0.29 pF)
+# could not be sized up, and a trial ended the first round at -0.549 ns. The hold repair keeps only the nets: with
+# the cells kept as well it found no load to buffer and stopped (RSZ-3009).
+set kept_macro_insts {}
+if {[info exists eco_keep_macro_cells] && $eco_keep_macro_cells} {
+  foreach net $kept_macro_nets {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![[$inst getMaster] isBlock] && $inst ni $kept_macro_insts} {
+        lappend kept_macro_insts $inst
+      }
+    }
+  }
+}
+puts "Cells on nets across macros kept from the repair: [llength $kept_macro_insts]"
+proc keep_macro_nets {kept {cells 1}} {
   foreach net $::kept_macro_nets {
     $net setDoNotTouch $kept
+  }
+  if {$cells} {
+    foreach inst $::kept_macro_insts {
+      $inst setDoNotTouch $kept
+    }
   }
 }
 
@@ -695,9 +720,9 @@ keep_macro_nets 0
 buffer_slow_stages $eco_slow_stage_margin 0.3 sg13g2_buf_8
 eco_level_step eco_after_setup
 
-keep_macro_nets 1
+keep_macro_nets 1 0
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin {*}$keep_repair_args
-keep_macro_nets 0
+keep_macro_nets 0 0
 rename design_is_routed {}
 rename design_is_routed_checked design_is_routed
 strip_block_output_buffers
