@@ -91,6 +91,16 @@ proc eco_extracted_limits {} {
     if {$buffer eq ""} {
       error "ECO limits: the buffer on $name was not found after insert_buffer"
     }
+    # The driver's side keeps the net's name, since sign-off names a crossing by its register's output net: in run
+    # r32 a buffer beside access_rdata[27]'s register left that register's output named limit_net_8_11977, and the
+    # crossings check found it unlisted. The buffer's output net takes the new name.
+    set driver_net [$driver getNet]
+    set load_net [[$buffer findITerm X] getNet]
+    set new_name [$driver_net getName]
+    if {[$load_net getName] ne $name || ![$load_net rename ${new_name}_loads] || ![$driver_net rename $name]
+        || ![$load_net rename $new_name]} {
+      error "ECO limits: the nets around [$buffer getName] could not be renamed"
+    }
     puts "ECO limits: [$buffer getName] (sg13g2_buf_8) beside [[$driver getInst] getName]/[[$driver getMTerm] getName]\
       takes net $name"
     incr index

@@ -104,9 +104,9 @@ reason = "held in clk_vec from the completion until the request falls, unless a 
 
 [[crossing]]
 scheme = "reset"
-from = ["rst_vec_n", "rst_reg_n"]
+from = ["rst_vec_n", "rst_reg_n", "u_rst_vec_sync.stage2"]
 modes = ["func", "standby"]
-reason = "asserted asynchronously and released through a two-flop reset synchroniser in its own clock. The register port also takes the clk_vec reset into clk_reg through a reset synchroniser of its own, which holds the completion synchroniser while either reset is asserted"
+reason = "asserted asynchronously and released through a two-flop reset synchroniser in its own clock. The register port also takes the clk_vec reset, as released by its synchroniser (u_rst_vec_sync), into clk_reg through a two-flop reset synchroniser of its own (u_regport.u_vec_up_sync), asserted asynchronously and released in clk_reg, which holds the completion synchroniser while either reset is asserted"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -117,8 +117,8 @@ reason = "the site supply's power-good pin, read in clk_vec through a two-flop s
 [[crossing]]
 scheme = "other"
 from = ["vdd_site_good"]
-to = ["u_power.loss_n", "u_iso_code*.loss_n", "u_iso_code*.hold_n*"]
-reason = "a low on the pin sets power control's power-loss flop and the clamp enables' copies of it asynchronously, so iso_en rises without a clock, and clk_vec logic reads power control's flop through two-flop synchronisers, its own and one in each copy. The clamps on the site outputs therefore change without a clock. Site accesses and top reads complete three edges after they take their data, and only if the synchronised loss has not arrived by then (a top read takes its value again if it has). The request queues, the root-gate enables and the start logic can take a clamped output in those edges, which reads as an idle site, and the standby entry that follows resets the site and clears its queue. Each copy's flops feed only its clamp enable, and each copy takes power control's state and holds its own for four edges after the pin returns high, through a chain that also synchronises the pin's release"
+to = ["loss_state", "u_iso_code*.loss_n", "u_iso_code*.hold_n*"]
+reason = "a low on the pin sets power control's power-loss flop (its output net is loss_state) and the clamp enables' copies of it asynchronously, so iso_en rises without a clock, and clk_vec logic reads power control's flop through two-flop synchronisers, its own and one in each copy. The clamps on the site outputs therefore change without a clock. Site accesses and top reads complete three edges after they take their data, and only if the synchronised loss has not arrived by then (a top read takes its value again if it has). The request queues, the root-gate enables and the start logic can take a clamped output in those edges, which reads as an idle site, and the standby entry that follows resets the site and clears its queue. Each copy's flops feed only its clamp enable, and each copy takes power control's state and holds its own for four edges after the pin returns high, through a chain that also synchronises the pin's release"
 
 # Scan
 [[inserted]]
