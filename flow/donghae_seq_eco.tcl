@@ -50,6 +50,7 @@ proc eco_limit_pins {kind} {
 proc eco_extracted_limits {} {
   set block [ord::get_db_block]
   set nets {}
+  set macro_clock_pins {}
   foreach kind {max_capacitance max_slew} {
     set pins [eco_limit_pins $kind]
     puts "ECO limits: [llength $pins] pins over $kind on the extracted wires: $pins"
@@ -63,6 +64,11 @@ proc eco_extracted_limits {} {
         continue
       }
       set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "CLOCK" && [[[$iterm getInst] getMaster] isBlock]
+          && $name ni $macro_clock_pins} {
+        lappend macro_clock_pins $name
+        continue
+      }
       if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getName] in $nets} {
         continue
       }
@@ -106,6 +112,23 @@ proc eco_extracted_limits {} {
     incr index
   }
   puts "ECO limits: $index buffers"
+  # Macro clock pins over the slew limit
+  # The tree builder hung the BIST clock pin of the pattern memory's u_bank1_col1 on a leaf net whose buffer stands
+  # about 370 um east of the macro, and sign-off read 0.698 ns of slew there against 0.595 at the slow corner (the
+  # first top layout of run r32). Such a pin gets a buffer of its own at the pin, on the same clock net.
+  set count 0
+  foreach name $macro_clock_pins {
+    set iterm [lindex [sta::sta_to_db_pin [sta::find_pin $name]] 0]
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    insert_buffer -load_pins [get_pins $name] -buffer_cell sg13g2_buf_8 \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name macro_clock_buffer_${count}_ -net_name macro_clock_net_${count}_
+    puts "ECO limits: a clock buffer at macro pin $name"
+    incr count
+  }
+  puts "ECO limits: $count clock buffers at macro pins"
 }
 
 # Port registers' clocks
