@@ -509,3 +509,24 @@ given). Area is the standard-cell area, macros left out.
      - 0 (26 after the ECO)
      -
      - ``r31_site_new_rtl.rst``
+   * - r32 first
+     - seq_site
+     - r31's route, ECO of commit ``f983b2a`` (kept nets across the macros): 0 faults after both rounds; sign-off
+       failed only the port registers' clocks (0.981 ns, ``_36595_``)
+     - see record
+     -
+     -
+     - 0
+     - 0
+     -
+     - ``r32_release.rst``
+   * - r32
+     - seq_site
+     - r31's route, ECO of commit ``ee36f68``; sign-off, SIGNOFF PASS (29 passed)
+     - +0.117
+     - 0
+     - +0.058 (fast)
+     - 0
+     - 0
+     - 599,071
+     - ``r32_release.rst``

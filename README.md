@@ -11,46 +11,49 @@ clamped in the top. The specification is [doc/plan.rst](doc/plan.rst), the ports
 ![donghae_seq routed: the four seq_site partitions below, the two pattern memory strips above](doc/images/donghae_seq_final.png)
 
 *donghae_seq after its ECO and final stages, run r29 (release 1.1, commit `d6db4a9`), Metal2 to TopMetal2 drawn from
-its GDS (flow/gds_image.py), with the four sites of the same run. The signed-off site alone is in
-[doc/images/seq_site_final.png](doc/images/seq_site_final.png).*
+its GDS (flow/gds_image.py), with the four sites of the same run. The new RTL's signed-off site alone, run r32
+(commit `ee36f68`), is in [doc/images/seq_site_final.png](doc/images/seq_site_final.png).*
 
 ## Status
 
 **The design is not signed off.** Release 1.1 (commit `d6db4a9`, runs r29 and r30) gave SIGNOFF PASS at both levels,
 but its own flat-timing check failed (-0.056 ns of setup inside a site), and the RTL has changed since: four faults
 were mended (the register port under `rst_vec_n`, site reads racing a power loss, the clamp-enable copies, and
-`REFILL_MAX`), each with a test that fails on the old RTL. The flow gained two ECO changes at the site for the
-flat-timing miss and a wider spine between the site's cache macros.
+`REFILL_MAX`), each with a test that fails on the old RTL.
 
-Run r31 ([runs/r31_site_new_rtl.rst](runs/r31_site_new_rtl.rst)) laid out the new RTL's site only. On the old
-floorplan its global route ended congested and the detailed router left 22 faults over a macro corner; with the
-84 um spine (commit `e334f74`) the site routed with no fault, but the first ECO round's reroute left 26 shorts on one
-net that the incremental global route sent through a macro. The site of the new RTL is therefore not signed off, and
-the top of the new RTL has not been laid out: its sign-off, flat timing, the other own checks and the hand-off views
-exist only for release 1.1's RTL. `signoff/pending` lists the flat-timing miss.
+Run r32 ([runs/r32_release.rst](runs/r32_release.rst)) laid out the new RTL. The site, `seq_site`, is signed off:
+SIGNOFF PASS, 29 checks, in func, standby and shift at all three corners (setup +0.117 ns, hold +0.058 ns), after the
+ECO changes of commits `f983b2a` (nets that pass a macro are kept from the repairs, so the reroute no longer crosses
+the macro) and `ee36f68` (the site's port registers' clocks held to the mean). The top, `donghae_seq`, is not: its
+first layout on the new RTL failed four sign-off checks (crossings, one macro clock pin's slew, one setup path at
+-0.267 ns, one port register), of which commits `1178b40` and `137ce0f` address the first two; the second top
+layout's ECO reroute ended congested, with 1,153 router faults when it was stopped. Flat timing, the own checks on
+final netlists and the hand-off views exist only for release 1.1's RTL. `signoff/pending` lists the flat-timing
+check.
 
 The figures below come from the runs named in each row. Rows of r29 and r30 are release 1.1's layouts (RTL of commit
-`d6db4a9`); the function checks (bench, coverage, mutants) are of this commit's RTL.
+`d6db4a9`); rows of r32 are the new RTL's site (commit `137ce0f`, whose site inputs equal those of `ee36f68`); the
+function checks (bench, coverage, mutants) are of this commit's RTL.
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
-| Vector clock, slow corner, 5% OCV, 0.26 ns uncertainty, extracted | 8.574 ns, no negative slack | site: setup +0.083 ns, hold +0.061 ns (fast), recovery +1.372 ns, in func, standby and shift; top r29: setup +0.280 ns (func, slow), hold +0.064 ns (fast), every mode, corner and check item met (57 of 57); r28 missed by -0.110 ns (setup) and -0.010 ns (shift hold) | r19, r29 |
-| Flow's routed timing against sign-off's | within a few percent of the path | within 18 ps on every endpoint at both corners, both levels, func and shift (r07 and r09 layouts); after the top's ECO the flow read +0.122 ns of setup where sign-off read +0.280 ns (r29; r28 -0.132 against -0.110); the site's flow -0.056 ns where sign-off read +0.083 ns: the kit's Liberty against sign-off's copy | r11, r19, r28, r29 |
-| Detailed route | no violation | site r31 (new RTL, 84 um spine): 0 after 20 iterations, antenna rounds 28, 2, 1, 0 nets, then 26 shorts on one net after its ECO's reroute (not closed); site r31 on the 70 um spine 22 faults; site r19 to r29 0; top r29 0 (antenna rounds 42, 3, 0 nets, then 9, 0 after the ECO) | r31, r19, r29 |
-| DRC and LVS | clean, no waiver | site clean, LVS matched; top r29 clean, LVS matched | r29 |
-| Antenna | no net over the ratio | site 0; top 0 | r29 |
+| Vector clock, slow corner, 5% OCV, 0.26 ns uncertainty, extracted | 8.574 ns, no negative slack | site r32 (new RTL): setup +0.117 ns, hold +0.058 ns (fast), in func, standby and shift; site r19 (old RTL): setup +0.083 ns, hold +0.061 ns, recovery +1.372 ns; top r29: setup +0.280 ns (func, slow), hold +0.064 ns (fast), every mode, corner and check item met (57 of 57); r28 missed by -0.110 ns (setup) and -0.010 ns (shift hold) | r19, r29 |
+| Flow's routed timing against sign-off's | within a few percent of the path | within 18 ps on every endpoint at both corners, both levels, func and shift (r07 and r09 layouts); after the top's ECO the flow read +0.122 ns of setup where sign-off read +0.280 ns (r29; r28 -0.132 against -0.110); the site's flow -0.056 ns where sign-off read +0.083 ns (r29), and +0.015 ns where sign-off read +0.117 ns (r32): the kit's Liberty against sign-off's copy | r11, r19, r28, r29, r32 |
+| Detailed route | no violation | site r32 (new RTL): 0 after the route (r31's, 20 iterations) and after each of its two ECO rounds; r31's first ECO left 26 shorts on one net, mended by the ECO of commit `f983b2a`; site r31 on the 70 um spine 22 faults; site r19 to r29 0; top r29 0 (antenna rounds 42, 3, 0 nets, then 9, 0 after the ECO) | r31, r19, r29 |
+| DRC and LVS | clean, no waiver | site r32 clean, LVS matched; top r29 clean, LVS matched | r32, r29 |
+| Antenna | no net over the ratio | site r32 0; top r29 0 | r32, r29 |
 | Global-route overflow, top | none | 79 tracks at the first route in r27 to r29, the same in each since the top repeats (75 and 84 in earlier runs, when it did not); the detailed router clears them | r27 to r29 |
-| Static IR drop, workload window | 1.0% site, 0.6% top | site VDD 0.411%, VSS 0.382% at 31.1 mW; top r29 VDD 0.361%, VDD_SITE 0.132%, VSS 0.482% | r29 |
-| Utilisation in partitions, final layout | 52% | site 52.70% (cells 590,270 um2 and macros, `make utilisation`'s script); top 46.51% (cells 299,113 um2 and macros) | r30 |
-| Outline for 52% | 1.6:1, 40 um channels | site as built 949.92 x 1,813.14 um (r31's database, the flow's site width of 950 um); the die as built was not read in this session, since no top database of the 950 um site is on this machine | r31 |
-| Port registers from the mean clock arrival | 0.5 ns with macros (1.2 ns in shift) | site 0.467 ns; top r29 0.425 ns at the slow corner in func and standby (`_08688_/CLK` 4.334 ns against a mean of 3.909; 0 of 415 over), 0.474 ns in shift (limit 1.2); r28 0.606 ns, r27 0.793 ns, r24 1.403 ns | r25, r29, r28 |
-| Clock-pin slew at typical | 150 ps | site 113 ps; top passes (sign-off's `clock_slew_ps` 118; r28 77) | r25, r29 |
+| Static IR drop, workload window | 1.0% site, 0.6% top | site r32 0.415% (4.98 mV, worst rail) at 31.06 mW; site r29 VDD 0.411%, VSS 0.382% at 31.1 mW; top r29 VDD 0.361%, VDD_SITE 0.132%, VSS 0.482% | r29 |
+| Utilisation in partitions, final layout | 52% | site r32 53.22% (cells 599,071 um2 and macros, sign-off's figure); site r30 52.70% (cells 590,270 um2 and macros, `make utilisation`'s script); top 46.51% (cells 299,113 um2 and macros) | r30 |
+| Outline for 52% | 1.6:1, 40 um channels | site as built 949.92 x 1,813.14 um (r31's and r32's databases, the flow's site width of 950 um); the die as built was not read in this session, since no top database of the 950 um site is on this machine | r31 |
+| Port registers from the mean clock arrival | 0.5 ns with macros (1.2 ns in shift) | site r32 0.461 ns (r25 0.467 ns); top r29 0.425 ns at the slow corner in func and standby (`_08688_/CLK` 4.334 ns against a mean of 3.909; 0 of 415 over), 0.474 ns in shift (limit 1.2); r28 0.606 ns, r27 0.793 ns, r24 1.403 ns | r25, r29, r28 |
+| Clock-pin slew at typical | 150 ps | site r32 113 ps; top passes (sign-off's `clock_slew_ps` 118; r28 77) | r25, r29 |
 | Slew, capacitance and fanout | the cells' limits | site passes; top passes (r27 to r29) | r25, r29 |
 | Sustained vector rate (`bench_vector_rate_pct`) | 100% | 100%, RTL and synthesised netlists | bench, `+test=workload` |
 | Refill, miss to buffered line, no contention | at most 8 cycles | 6 (`REFILL_MAX`, which now times every demand refill and saturates at 255) | bench, this commit's RTL |
-| Planned cells (logic, no buffers) | 17,000 a site, 14,000 top | 18,624 site, 6,142 top | r01, synthesis |
-| Mutants | 85% over all, control 70% | top 27 of 30, control 18 of 20 (this commit's RTL; survivors 18, 22, 23, 90, 92); site 30 of 30, control 19 of 20 (r14's RTL, not run again) | `signoff run`, r14 |
-| Coverage, lines and branches | 90% | top 98.7% and 98.3% (this commit's RTL); site 99.26% and 99.21% (r14's RTL, not run again) | `signoff run`, r14 |
+| Planned cells (logic, no buffers) | 17,000 a site, 14,000 top | 18,906 site (sign-off's count on r32's synthesis; 18,624 in r01), 6,142 top | r32, r01, synthesis |
+| Mutants | 85% over all, control 70% | top 27 of 30, control 18 of 20 (this commit's RTL; survivors 18, 22, 23, 90, 92); site 100% of all, 95% of control (r32, this RTL; survivor 106, argued equivalent in r14) | `signoff run`, r32 |
+| Coverage, lines and branches | 90% | top 98.7% and 98.3% (this commit's RTL); site 99.63% and 99.62% (r32, this RTL) | `signoff run`, r32 |
 | Idle ratio | at most 15% | 7.90% (standard cells 9.70 mW idle against 122.8 mW under full load) | r30, `make idle-ratio` |
 | Scan | eight balanced chains a partition, 40 in all | shift simulation passes 40 of 40 chains on the r29 netlists (longest 585 flops, 713 cycles) | r29, `make scan-sim` |
 | Four-state standby simulation | no unknown top output or register; full rate after power-up | passes on the r29 netlists | r29, `make standby-sim` |
@@ -67,6 +70,10 @@ names them; from r28 (commit `359908a`) where that is named; and the older rows 
 
 Closed:
 
+- Site of the new RTL: SIGNOFF PASS in func, standby and shift at all three corners, at the locked outline (r32,
+  [runs/r32_release.rst](runs/r32_release.rst)). r31's ECO reroute, which sent a net through a cache macro, now keeps
+  the 322 nets that pass a macro from the repairs and gives any that change their old guides (commit `f983b2a`); the
+  site's ECO holds its port registers' clocks within 0.45 ns of the mean (commit `ee36f68`).
 - Four faults of release 1.1's RTL, each with a test that fails before the fix and passes after it
   ([runs/r31_site_new_rtl.rst](runs/r31_site_new_rtl.rst)): the register port acknowledged an access that
   `rst_vec_n` had abandoned; a site read racing a power loss returned the clamped 0; a clamp-enable copy could stay
@@ -111,11 +118,14 @@ Closed:
 
 Open:
 
-- The new RTL has no signed-off layout. Its site (r31, 84 um spine) routed with no fault, but the first ECO round's
-  reroute left 26 shorts on `net10615`, which the ECO's incremental global route sent straight through the lower
-  cache macro on Metal2 ([runs/r31_site_new_rtl.rst](runs/r31_site_new_rtl.rst)); the ECO's reroute must keep such
-  a net off the macros, which three ECO trials recorded there did not. The top of the new RTL, its sign-off, the own checks and the hand-off views are still to be
-  made, in one release run of both levels.
+- The top of the new RTL is not laid out. Its first layout (r32, on a site that then failed its clocks) failed
+  sign-off's crossings (three entries, now mended in `signoff/donghae_seq.toml` and by the ECO's limit buffers keeping
+  a register's output net name, commit `1178b40`), electrical (0.698 ns of slew at `u_patmem/u_bank1_col1`'s BIST
+  clock pin; the ECO now buffers such a pin, commit `137ce0f`), slack (setup -0.267 ns, `_08981_/Q`, the register of
+  `bist_read_data[333]`, to `_10086_/D`, func and standby) and clocks (port register `_08748_` 0.596 ns from the
+  mean). The second layout's ECO added 157 mode-hold delay cells, and its reroute ended congested with 1,153 router
+  faults when it was stopped ([runs/r32_release.rst](runs/r32_release.rst)). The top's sign-off, flat timing, the own
+  checks on final netlists and the hand-off views of the new RTL are still to be made.
 - Flat timing (own check) fails on r29 and r30 by -0.056 ns of setup inside the site (`u_site1/_31877_/Q` to
   `u_site1/_31490_/GATE`, func, slow). It times the cells on the kit's Liberty (revision 0.1.4), which the flows
   use; sign-off times them on the open flow's copy (0.1.3), on which the site passes by +0.083 ns. The site's own
@@ -126,19 +136,20 @@ Open:
   read again within the ECO -0.147 ns, a second ECO round on the routed database -0.027 ns, and the gate itself
   delayed by the ECO's capture-gate step -0.004 ns (sign-off's slack and clocks passed on the last two). The flow
   now has the last two together (commit `a84887d`); run r31 is its first layout. The miss stands in `signoff/pending`.
-- Global route overflows 79 tracks before detailed routing (the detailed router clears them).
+- The top's global route overflows before detailed routing: 79 tracks in r27 to r29, 118 and 95 in r32's two top
+  layouts (the detailed router cleared them each time before the ECO).
 - Five top mutants survive on this commit's RTL: 18 and 23 (the pipeline's clock gate always open) and 22
   (`u_site0.busy` without its reset), argued equivalent in [runs/r14_loop_stack_and_mutants.rst](runs/r14_loop_stack_and_mutants.rst)
   under their numbers of then (19, 23 and 22); control 92, shown equivalent then by a proof script that is not
   kept; control 90, which needs 2^27 cycles of a counter and is not reached. One site mutant (106, argued
-  equivalent) survived in r14; the site's mutants were not run again.
+  equivalent in r14) survives in r32.
 - A power loss closes the clamps at once and reaches `clk_vec` logic through a synchroniser two to three cycles
   later. Register reads now wait out that time, but the request queues, the root-gate enable registers and the start
   logic can take a clamped site output (which reads as an idle site) in those cycles; the standby entry that follows
   resets the site and clears its queue. No test shows a lasting effect, and none was written for it.
-- Sign-off's checks that need a layout or the site's Liberty views (crossings, gate-level simulation, equivalence,
-  timing) have not run on the new RTL; the crossing reasons in `signoff/donghae_seq.toml` were rewritten from the RTL
-  and are unchecked by the tool until the next layout.
+- The crossing entries of the top were checked by the tool only on r32's first top layout, where three failed; the
+  mended entries were run there once and leave only the renamed net, which the flow no longer makes. The ECO's
+  slow-stage buffers are still inserted on the driver's side and could rename a register's output net in the same way.
 - The register-port reset test asserts `rst_vec_n` only before the acknowledge in all 210 of its trials; its branch
   for a reset after the acknowledge (the access stays done) is not reached.
 - The top's clamps stand beside their loads, up to 1.9 mm from their site pins, so a site output drives up to
