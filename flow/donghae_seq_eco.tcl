@@ -451,9 +451,183 @@ proc eco_clock_early {} {
   puts "ECO port register clocks: $added buffers for early registers"
 }
 
+# Test clock mux on a near net of the clk_vec tree
+# In shift mode the register port's registers take clk_vec through the test input (A1) of the clock mux. The tree
+# stage puts that input on the tree net whose arrival, plus 0.4 ns for each millimetre of straight distance to the
+# mux, comes nearest the registers' mean less the latency behind the mux. The mux stands in the channel between the
+# two rows of pattern macros, and on run r32's second top layout the tree stage chose clknet_4_13_0_top_clk_vec,
+# whose driver stands 310 um south of the mux on the other side of u_patmem/u_bank1_col1: the route went round the
+# macro over 1,862 um, the mux's test input arrived 0.470 ns after the driver's output at 0.899 ns of slew (slow
+# corner), and the mux itself took 0.482 ns against 0.27 ns on r32's first layout. The registers behind the mux came
+# about 0.7 ns late, and shift hold read -0.907 ns before the ECO (120 endpoints under the margin, against 24 on the
+# first layout), which the ECO's mode hold step met with 157 delay cells among the register port's registers, and
+# their reroute did not converge (1,153 router faults). Here the test input is placed again, on the extracted wires,
+# by the same rule with the distance taken round the macros and sites: along one of the two L-shaped routes where
+# either is clear of them, or else round the nearest side of the blocking box. A net that a buffer of the clk_vec
+# tree drives and that has room under the fanout limit is a candidate. Each is scored by its predicted error plus
+# 0.1 ns for each millimetre of that route, since a long route is the less certain (the router took 1,862 um where
+# the way round the macro is about 770 um), and the best is taken only if its predicted arrival at the mux's test
+# input comes at least 0.05 ns nearer the target than the extracted one.
+proc eco_block_boxes {} {
+  set boxes {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getType] eq "BLOCK"} {
+      set box [$inst getBBox]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return $boxes
+}
+# The boxes that an axis-parallel segment passes through
+proc eco_segment_boxes {x0 y0 x1 y1 boxes} {
+  set hit {}
+  lassign [list [expr {min($x0, $x1)}] [expr {max($x0, $x1)}] [expr {min($y0, $y1)}] [expr {max($y0, $y1)}]] xl xh yl yh
+  foreach box $boxes {
+    lassign $box bx0 by0 bx1 by1
+    if {$xh > $bx0 && $xl < $bx1 && $yh > $by0 && $yl < $by1} {
+      lappend hit $box
+    }
+  }
+  return $hit
+}
+# Route length (mm) between two points, round the boxes: the straight length where one of the two L-shaped routes is
+# clear, else the shortest clear route through a corridor 10 um outside a blocking box's side, else three times the
+# straight length
+proc eco_path_clear {points boxes} {
+  foreach a [lrange $points 0 end-1] b [lrange $points 1 end] {
+    if {[llength [eco_segment_boxes {*}$a {*}$b $boxes]] > 0} {
+      return 0
+    }
+  }
+  return 1
+}
+proc eco_route_distance {x0 y0 x1 y1 boxes} {
+  set straight [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  if {[eco_path_clear [list [list $x0 $y0] [list $x0 $y1] [list $x1 $y1]] $boxes]
+      || [eco_path_clear [list [list $x0 $y0] [list $x1 $y0] [list $x1 $y1]] $boxes]} {
+    return [expr {$straight / 1e6}]
+  }
+  set best [expr {3 * $straight}]
+  foreach box $boxes {
+    lassign $box bx0 by0 bx1 by1
+    foreach x [list [expr {$bx0 - 10000}] [expr {$bx1 + 10000}]] {
+      if {[eco_path_clear [list [list $x0 $y0] [list $x $y0] [list $x $y1] [list $x1 $y1]] $boxes]} {
+        set best [expr {min($best, abs($x0 - $x) + abs($x1 - $x) + abs($y1 - $y0))}]
+      }
+    }
+    foreach y [list [expr {$by0 - 10000}] [expr {$by1 + 10000}]] {
+      if {[eco_path_clear [list [list $x0 $y0] [list $x0 $y] [list $x1 $y] [list $x1 $y1]] $boxes]} {
+        set best [expr {min($best, abs($y0 - $y) + abs($y1 - $y) + abs($x1 - $x0))}]
+      }
+    }
+  }
+  return [expr {$best / 1e6}]
+}
+proc eco_registers_below {net {depth 0}} {
+  set found {}
+  if {$net eq "NULL" || $depth > 100} {
+    return $found
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set pin [[$iterm getMTerm] getName]
+    if {[regexp {^sg13g2_(buf|dlygate)} $master]} {
+      lappend found {*}[eco_registers_below [[$inst findITerm X] getNet] [expr {$depth + 1}]]
+    } elseif {[regexp {^sg13g2_s?lgcp} $master] && $pin eq "CLK"} {
+      lappend found {*}[eco_registers_below [[$inst findITerm GCLK] getNet] [expr {$depth + 1}]]
+    } elseif {$pin eq "CLK" && [[$inst getMaster] getType] ne "BLOCK"} {
+      lappend found "[$inst getName]/CLK"
+    }
+  }
+  return $found
+}
+proc eco_mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property [get_pins $pin] arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+proc eco_test_clock_mux {} {
+  set block [ord::get_db_block]
+  set clock_port [$block findBTerm clk_vec]
+  set muxes {}
+  foreach inst [$block getInsts] {
+    if {[string match sg13g2_mux2_* [[$inst getMaster] getName]]} {
+      set net [[$inst findITerm A1] getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+        lappend muxes $inst
+      }
+    }
+  }
+  if {[llength $muxes] != 1} {
+    error "ECO test clock mux: [llength $muxes] muxes with a clock on their test input, one expected"
+  }
+  set mux [lindex $muxes 0]
+  set mux_name [$mux getName]
+  set mux_registers [eco_registers_below [[$mux findITerm X] getNet]]
+  set vector_registers [eco_registers_below [$clock_port getNet]]
+  if {[llength $mux_registers] == 0 || [llength $vector_registers] == 0} {
+    error "ECO test clock mux $mux_name: [llength $mux_registers] registers behind it, [llength $vector_registers] on clk_vec"
+  }
+  set own [expr {[eco_mean_arrival $mux_registers] - [get_property [get_pins $mux_name/A0] arrival_max_rise]}]
+  set target [expr {[eco_mean_arrival $vector_registers] - $own}]
+  set home [[$mux findITerm A1] getNet]
+  set now [get_property [get_pins $mux_name/A1] arrival_max_rise]
+  set boxes [eco_block_boxes]
+  set pin_box [[$mux findITerm A1] getBBox]
+  set mx [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set my [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set scored {}
+  foreach candidate [$block getInsts] {
+    if {![regexp {^(clkbuf|delaybuf)_.*_clk_vec$} [$candidate getName]]} {
+      continue
+    }
+    set net [[$candidate findITerm X] getNet]
+    if {$net eq $home || [net_loads $net] >= $::eco_max_fanout} {
+      continue
+    }
+    set box [[$candidate findITerm X] getBBox]
+    set distance [eco_route_distance [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] \
+      $mx $my $boxes]
+    set predicted [expr {[get_property [get_pins [$candidate getName]/X] arrival_max_rise] + 0.4 * $distance}]
+    lappend scored [list [expr {abs($predicted - $target) + 0.1 * $distance}] $net $predicted $distance]
+  }
+  set scored [lsort -real -index 0 $scored]
+  puts [format "ECO test clock mux %s: target arrival %.3f ns (registers behind it %.3f ns after its function input,\
+    %d registers on clk_vec), test input on %s at %.3f ns extracted" $mux_name $target $own \
+    [llength $vector_registers] [$home getName] $now]
+  foreach entry [lrange $scored 0 4] {
+    lassign $entry score net predicted distance
+    puts [format "  %-40s predicted %.3f ns, %.0f um round the blocks, score %.3f" [$net getName] $predicted \
+      [expr {$distance * 1000}] $score]
+  }
+  if {[llength $scored] == 0} {
+    puts "ECO test clock mux $mux_name: no candidate net, left on [$home getName]"
+    return $mux_name
+  }
+  lassign [lindex $scored 0] score net predicted distance
+  if {abs($predicted - $target) > abs($now - $target) - 0.05} {
+    puts "ECO test clock mux $mux_name: left on [$home getName]"
+    return $mux_name
+  }
+  set pin [$mux findITerm A1]
+  $pin disconnect
+  $pin connect $net
+  puts [format "ECO test clock mux %s: test input from %s to %s" $mux_name [$home getName] [$net getName]]
+  return $mux_name
+}
+
 proc eco_clock_balance {} {
   set ::top_blocked_boxes [blocked_boxes]
   eco_extraction_again
+  set mux [eco_test_clock_mux]
+  eco_extraction_again
+  puts [format "ECO test clock mux: test input at %.3f ns on the estimate" [get_property [get_pins $mux/A1] arrival_max_rise]]
   set pins [eco_port_pins]
   port_clock_summary "ECO before" $pins
   eco_port_report "ECO before" $pins
@@ -570,6 +744,7 @@ proc eco_mode_view {mode} {
   }
 }
 proc eco_hold_in_modes {} {
+  set misses {}
   set function_period [get_property [get_clocks clk_vec] period]
   foreach mode {shift standby} {
     eco_mode_view $mode
@@ -578,6 +753,14 @@ proc eco_hold_in_modes {} {
       [format %.3f $margin] ns"
     repair_timing -hold -hold_margin $::eco_hold_margin -setup_margin $margin
     puts "ECO hold in $mode: [format %.3f [expr {[sta::worst_slack_cmd min] * 1e9}]] ns after"
+    foreach path [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 \
+                    -slack_max $::eco_hold_margin -unique_paths_to_endpoint] {
+      set pin [get_full_name [get_property $path endpoint]]
+      set slack [get_property $path slack]
+      if {![dict exists $misses $pin] || $slack < [dict get $misses $pin]} {
+        dict set misses $pin $slack
+      }
+    }
   }
   eco_mode_view func
   puts "ECO func after the other modes' hold: setup [format %.3f [expr {[sta::worst_slack_cmd max] * 1e9}]] ns, hold\
@@ -588,6 +771,16 @@ proc eco_hold_in_modes {} {
   repair_timing -setup -setup_margin $::eco_setup_margin -skip_last_gasp
   puts "ECO func after its setup repair: setup [format %.3f [expr {[sta::worst_slack_cmd max] * 1e9}]] ns, hold\
     [format %.3f [expr {[sta::worst_slack_cmd min] * 1e9}]] ns"
+  # The mode hold step that follows the functional hold repair takes its misses from these views, together with the
+  # functional hold slack at the same pins as it is now. The shared step takes them from the timing before the ECO,
+  # which leaves out what the ECO's clock moves and these repairs changed in the other modes: on r32's second top
+  # layout it added 157 delay cells after the shift repair's 135 buffers.
+  set ::mode_misses $misses
+  set ::func_hold_before {}
+  dict for {pin slack} $misses {
+    dict set ::func_hold_before $pin [hold_slack $pin]
+  }
+  puts "ECO mode hold misses after the modes' own repairs: [dict size $misses]"
 }
 
 # After the setup repair
