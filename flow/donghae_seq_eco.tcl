@@ -1,6 +1,42 @@
 # donghae_seq settings and steps of the timing ECO (flow/eco.tcl)
 # Read by the ECO stage only, so that a change here reruns the top's ECO and nothing before it.
 
+# Hold misses at ports
+# The timing sessions before the repair list every endpoint under the hold margin, and the mode hold step reads each
+# as an instance pin. In a second round on r32's second top layout the list held an output port (site2_code[15],
+# within the margin in standby after the first round), and the step stopped at it (STA-2200). A port's hold is left
+# to the hold repairs of the repair session, which time ports, so the lists are written without ports here.
+rename eco_session eco_session_shared
+proc eco_session {script log args} {
+  eco_session_shared $script $log {*}$args
+  foreach setting $args {
+    if {[regexp {^ECO_TIMING_MISSES=(.*)$} $setting -> file]} {
+      set input [open $file]
+      set lines [split [string trim [read $input]] "\n"]
+      close $input
+      set kept {}
+      set ports {}
+      foreach line $lines {
+        if {$line eq ""} {
+          continue
+        }
+        if {[string first "/" [lindex $line 0]] < 0} {
+          lappend ports [lindex $line 0]
+        } else {
+          lappend kept $line
+        }
+      }
+      set output [open $file w]
+      puts -nonewline $output [join $kept "\n"]
+      if {[llength $kept]} {
+        puts $output ""
+      }
+      close $output
+      puts "ECO hold misses of $log: [llength $kept] pins, [llength $ports] ports left to the hold repairs: $ports"
+    }
+  }
+}
+
 # Wire model of changed nets
 # On the top's ECO of run r23, the wires of the buffers that the ECO inserted or moved came out 29 to 38% heavier
 # after rerouting than the placement estimate scaled by the site's 1.17 (place7656 0.190 against 0.246 pF,
@@ -242,9 +278,13 @@ proc eco_estimate_net {name} {
   $net setSigType $type
   return 1
 }
-# A resized or moved cell keeps its wires, so only the instance and pin names count as a change.
+# A net counts as changed when its pins' names, places or cells changed. Up to r32 only the names counted, on the
+# view that a resized or moved cell keeps its wires; but the ECO routes every such net again, and on r32's second
+# top layout the cells that the setup repair sized up were legalised up to 240 um away (_09996_; _06872_ and
+# _06873_, 61 and 63 um, on the worst path), so that the ECO read +0.127 ns of setup on the old wires and the
+# extraction after its route -0.911 ns. The first place of each cell is that before the ECO.
 proc eco_pin_names {pins} {
-  return [lsort [lmap pin $pins {lrange $pin 0 1}]]
+  return [lsort $pins]
 }
 proc eco_extraction_again {} {
   foreach timing_corner $::corners {
@@ -757,6 +797,10 @@ proc eco_hold_in_modes {} {
                     -slack_max $::eco_hold_margin -unique_paths_to_endpoint] {
       set pin [get_full_name [get_property $path endpoint]]
       set slack [get_property $path slack]
+      if {[get_property [get_property $path endpoint] is_port]} {
+        puts "ECO hold in $mode: port $pin at [format %.3f $slack] ns, left to the hold repairs"
+        continue
+      }
       if {![dict exists $misses $pin] || $slack < [dict get $misses $pin]} {
         dict set misses $pin $slack
       }
@@ -787,11 +831,39 @@ proc eco_hold_in_modes {} {
 # The extraction is read again (the diodes' round trip through the electrical repair left their nets on estimates),
 # the setup repair runs once more on that view, and a register that still misses setup on a clock net of its own
 # is delayed. Hold is then repaired in the other modes, ahead of the functional hold repair.
+# Legalisation ahead of the final one
+# The setup repair's resized and new cells are legalised at once, with the other cells locked as in the ECO's own
+# legalisation, so that the repair that follows, and the hold repairs, time them where they will stand; the nets
+# of the cells that moved are then estimated (eco_extraction_again). Two rounds of legalisation and setup repair
+# run.
+proc eco_legalise {} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $::masters_before $name]
+        && [dict get $::masters_before $name] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement {*}$::detail_place_args
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
 proc eco_after_setup {} {
   set ::top_blocked_boxes [blocked_boxes]
+  for {set round 1} {$round <= 2} {incr round} {
+    eco_legalise
+    eco_extraction_again
+    puts "ECO setup after legalisation $round, on the extraction read again:\
+      [format %.3f [expr {[sta::worst_slack_cmd max] * 1e9}]] ns"
+    repair_timing -setup -setup_margin $::eco_setup_margin -skip_last_gasp
+  }
+  eco_legalise
   eco_extraction_again
-  puts "ECO setup on the extraction read again: [format %.3f [expr {[sta::worst_slack_cmd max] * 1e9}]] ns"
-  repair_timing -setup -setup_margin $::eco_setup_margin -skip_last_gasp
+  puts "ECO setup after legalisation 3: [format %.3f [expr {[sta::worst_slack_cmd max] * 1e9}]] ns"
   eco_capture_register_delay 4 -0.3e-9
   eco_hold_in_modes
 }
