@@ -530,3 +530,25 @@ given). Area is the standard-cell area, macros left out.
      - 0
      - 599,071
      - ``r32_release.rst``
+   * - r33 trial
+     - donghae_seq
+     - r32's routed top, ECO of commit ``409c49e`` (test clock mux moved, mode hold from the ECO's views): 5 mode
+       hold cells against 157, 0 faults; extracted after it (flow, kit's Liberty) against +0.127 in its own view
+     - -0.911
+     - -15.31
+     - +0.010 (fast)
+     -
+     - 0
+     -
+     - ``r33_release.rst``
+   * - r33
+     - donghae_seq
+     - r32's routed top, two ECO rounds of commit ``6dfcd1c``; sign-off SIGNOFF FAIL (29 passed, ``clocks``: port
+       register ``_08695_`` 0.622 ns from the mean); flat timing -0.140 ns on the kit's Liberty
+     - +0.047
+     - 0
+     - +0.024 (fast)
+     - 95
+     - 0
+     - 316,772
+     - ``r33_release.rst``

@@ -10,8 +10,8 @@ clamped in the top. The specification is [doc/plan.rst](doc/plan.rst), the ports
 
 ![donghae_seq routed: the four seq_site partitions below, the two pattern memory strips above](doc/images/donghae_seq_final.png)
 
-*donghae_seq after its ECO and final stages, run r29 (release 1.1, commit `d6db4a9`), Metal2 to TopMetal2 drawn from
-its GDS (flow/gds_image.py), with the four sites of the same run. The new RTL's signed-off site alone, run r32
+*donghae_seq after its two ECO rounds and final stage, run r33 (commit `6dfcd1c`, the new RTL), Metal2 to TopMetal2
+drawn from its GDS (flow/gds_image.py), with the four sites of r32's layout, which r33 reused. The site alone, run r32
 (commit `ee36f68`), is in [doc/images/seq_site_final.png](doc/images/seq_site_final.png).*
 
 ## Status
@@ -21,55 +21,60 @@ but its own flat-timing check failed (-0.056 ns of setup inside a site), and the
 were mended (the register port under `rst_vec_n`, site reads racing a power loss, the clamp-enable copies, and
 `REFILL_MAX`), each with a test that fails on the old RTL.
 
-Run r32 ([runs/r32_release.rst](runs/r32_release.rst)) laid out the new RTL. The site, `seq_site`, is signed off:
-SIGNOFF PASS, 29 checks, in func, standby and shift at all three corners (setup +0.117 ns, hold +0.058 ns), after the
-ECO changes of commits `f983b2a` (nets that pass a macro are kept from the repairs, so the reroute no longer crosses
-the macro) and `ee36f68` (the site's port registers' clocks held to the mean). The top, `donghae_seq`, is not: its
-first layout on the new RTL failed four sign-off checks (crossings, one macro clock pin's slew, one setup path at
--0.267 ns, one port register), of which commits `1178b40` and `137ce0f` address the first two; the second top
-layout's ECO reroute ended congested, with 1,153 router faults when it was stopped. Flat timing, the own checks on
-final netlists and the hand-off views exist only for release 1.1's RTL. `signoff/pending` lists the flat-timing
-check.
+Run r33 ([runs/r33_release.rst](runs/r33_release.rst), commit `6dfcd1c`) laid out the new RTL's top on the
+signed-off site of r32. The site is SIGNOFF PASS (29 checks, figures equal to r32's). The top, `donghae_seq`, is
+SIGNOFF FAIL on one check: `clocks`, where one port register, `_08695_` (the register of `bist_read_data[47]`),
+takes its clock 0.622 ns after the registers' mean at the slow corner against a limit of 0.5 ns (2 of 414 over, in
+func and standby). Every other check passes, setup +0.047 ns and hold +0.024 ns among them. The ECO's balance and the
+own clock report count 412 port registers, without `_08695_`, and read 0.26 ns. `signoff/pending` lists that item
+and the own flat-timing check, which fails on r33 by -0.140 ns of setup (func, slow, on the kit's Liberty) and
+-0.094 ns of hold (shift, fast). The hand-off views of r33 are in the run record.
 
-The figures below come from the runs named in each row. Rows of r29 and r30 are release 1.1's layouts (RTL of commit
-`d6db4a9`); rows of r32 are the new RTL's site (commit `137ce0f`, whose site inputs equal those of `ee36f68`); the
-function checks (bench, coverage, mutants) are of this commit's RTL.
+The figures below come from the runs named in each row. Rows of r33 are the new RTL's top (commit `6dfcd1c`) on the
+site of r32 (commit `137ce0f`, whose site inputs equal those of `ee36f68` and `6dfcd1c`); rows of r29 and r30 are
+release 1.1's layouts (RTL of commit `d6db4a9`); the function checks (bench, coverage, mutants) are of this commit's
+RTL.
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
-| Vector clock, slow corner, 5% OCV, 0.26 ns uncertainty, extracted | 8.574 ns, no negative slack | site r32 (new RTL): setup +0.117 ns, hold +0.058 ns (fast), in func, standby and shift; site r19 (old RTL): setup +0.083 ns, hold +0.061 ns, recovery +1.372 ns; top r29: setup +0.280 ns (func, slow), hold +0.064 ns (fast), every mode, corner and check item met (57 of 57); r28 missed by -0.110 ns (setup) and -0.010 ns (shift hold) | r19, r29 |
-| Flow's routed timing against sign-off's | within a few percent of the path | within 18 ps on every endpoint at both corners, both levels, func and shift (r07 and r09 layouts); after the top's ECO the flow read +0.122 ns of setup where sign-off read +0.280 ns (r29; r28 -0.132 against -0.110); the site's flow -0.056 ns where sign-off read +0.083 ns (r29), and +0.015 ns where sign-off read +0.117 ns (r32): the kit's Liberty against sign-off's copy | r11, r19, r28, r29, r32 |
-| Detailed route | no violation | site r32 (new RTL): 0 after the route (r31's, 20 iterations) and after each of its two ECO rounds; r31's first ECO left 26 shorts on one net, mended by the ECO of commit `f983b2a`; site r31 on the 70 um spine 22 faults; site r19 to r29 0; top r29 0 (antenna rounds 42, 3, 0 nets, then 9, 0 after the ECO) | r31, r19, r29 |
-| DRC and LVS | clean, no waiver | site r32 clean, LVS matched; top r29 clean, LVS matched | r32, r29 |
-| Antenna | no net over the ratio | site r32 0; top r29 0 | r32, r29 |
-| Global-route overflow, top | none | 79 tracks at the first route in r27 to r29, the same in each since the top repeats (75 and 84 in earlier runs, when it did not); the detailed router clears them | r27 to r29 |
-| Static IR drop, workload window | 1.0% site, 0.6% top | site r32 0.415% (4.98 mV, worst rail) at 31.06 mW; site r29 VDD 0.411%, VSS 0.382% at 31.1 mW; top r29 VDD 0.361%, VDD_SITE 0.132%, VSS 0.482% | r29 |
-| Utilisation in partitions, final layout | 52% | site r32 53.22% (cells 599,071 um2 and macros, sign-off's figure); site r30 52.70% (cells 590,270 um2 and macros, `make utilisation`'s script); top 46.51% (cells 299,113 um2 and macros) | r30 |
-| Outline for 52% | 1.6:1, 40 um channels | site as built 949.92 x 1,813.14 um (r31's and r32's databases, the flow's site width of 950 um); the die as built was not read in this session, since no top database of the 950 um site is on this machine | r31 |
-| Port registers from the mean clock arrival | 0.5 ns with macros (1.2 ns in shift) | site r32 0.461 ns (r25 0.467 ns); top r29 0.425 ns at the slow corner in func and standby (`_08688_/CLK` 4.334 ns against a mean of 3.909; 0 of 415 over), 0.474 ns in shift (limit 1.2); r28 0.606 ns, r27 0.793 ns, r24 1.403 ns | r25, r29, r28 |
-| Clock-pin slew at typical | 150 ps | site r32 113 ps; top passes (sign-off's `clock_slew_ps` 118; r28 77) | r25, r29 |
-| Slew, capacitance and fanout | the cells' limits | site passes; top passes (r27 to r29) | r25, r29 |
+| Vector clock, slow corner, 5% OCV, 0.26 ns uncertainty, extracted | 8.574 ns, no negative slack | top r33 (new RTL): setup +0.047 ns (func and standby, `_10340_/Q` to `_10156_/D`), hold +0.050 ns and output hold +0.024 ns (fast), 57 of 57 items; site r32 (new RTL): setup +0.117 ns, hold +0.058 ns (fast), in func, standby and shift; top r29 (old RTL): setup +0.280 ns, hold +0.064 ns | r33, r32, r29 |
+| Flow's routed timing against sign-off's | within a few percent of the path | within 18 ps on every endpoint at both corners, both levels, func and shift (r07 and r09 layouts); after the top's second ECO round the flow read -0.140 ns of setup where sign-off read +0.047 ns (r33), and the site's +0.015 ns where sign-off read +0.117 ns (r32): the kit's Liberty against sign-off's copy; the top's first round read +0.119 ns on its own estimate and -0.528 ns once routed (r33) | r11, r32, r33 |
+| Detailed route | no violation | top r33: 0 after each of its two ECO rounds (r32's route, 0, before them); site r32: 0 after the route and each ECO round; r32's second top ECO, before commit `409c49e`, stood at 1,153 faults when stopped | r32, r33 |
+| DRC and LVS | clean, no waiver | top r33 clean (862 rules), LVS matched; site r32 and r33 clean, LVS matched | r33, r32 |
+| Antenna | no net over the ratio | top r33 0 (8 nets, then 0, in ECO round 1's antenna rounds; 0 in round 2); site r32 0 | r33, r32 |
+| Global-route overflow, top | none | 95 tracks after the rounds of r32's second top layout, which r33 reused (118 on the first; 79 in r27 to r29); the detailed router clears them | r32 |
+| Static IR drop, workload window | 1.0% site, 0.6% top | top r33 VDD 0.403%, VDD_SITE 0.132%, VSS 0.456% at 172.6 mW; site r32 0.415% (4.98 mV, worst rail) at 31.06 mW | r33, r32 |
+| Utilisation in partitions, final layout | 52% | site r32 53.22% (cells 599,071 um2 and macros, sign-off's figure); top r33 47.06% (cells 316,772 um2 and macros, `make utilisation`) | r32, r33 |
+| Outline for 52% | 1.6:1, 40 um channels | site as built 949.92 x 1,813.14 um (the flow's site width of 950 um); die as built 4,039.20 x 2,524.62 um (r33) | r32, r33 |
+| Port registers from the mean clock arrival | 0.5 ns with macros (1.2 ns in shift) | top r33 **0.622 ns** at the slow corner in func and standby (`_08695_/CLK` 4.824 ns against a mean of 4.203; 2 of 414 over), typical 0.456, fast 0.350, shift 0.854 ns (limit 1.2); site r32 0.461 ns; top r29 (old RTL) 0.425 ns | r33, r32 |
+| Clock-pin slew at typical | 150 ps | top r33 99.4 ps; site r32 113 ps | r33, r32 |
+| Slew, capacitance and fanout | the cells' limits | top r33 passes (28 items); site r32 passes | r33, r32 |
 | Sustained vector rate (`bench_vector_rate_pct`) | 100% | 100%, RTL and synthesised netlists | bench, `+test=workload` |
 | Refill, miss to buffered line, no contention | at most 8 cycles | 6 (`REFILL_MAX`, which now times every demand refill and saturates at 255) | bench, this commit's RTL |
 | Planned cells (logic, no buffers) | 17,000 a site, 14,000 top | 18,906 site (sign-off's count on r32's synthesis; 18,624 in r01), 6,142 top | r32, r01, synthesis |
 | Mutants | 85% over all, control 70% | top 27 of 30, control 18 of 20 (this commit's RTL; survivors 18, 22, 23, 90, 92); site 100% of all, 95% of control (r32, this RTL; survivor 106, argued equivalent in r14) | `signoff run`, r32 |
 | Coverage, lines and branches | 90% | top 98.7% and 98.3% (this commit's RTL); site 99.63% and 99.62% (r32, this RTL) | `signoff run`, r32 |
-| Idle ratio | at most 15% | 7.90% (standard cells 9.70 mW idle against 122.8 mW under full load) | r30, `make idle-ratio` |
-| Scan | eight balanced chains a partition, 40 in all | shift simulation passes 40 of 40 chains on the r29 netlists (longest 585 flops, 713 cycles) | r29, `make scan-sim` |
-| Four-state standby simulation | no unknown top output or register; full rate after power-up | passes on the r29 netlists | r29, `make standby-sim` |
-| Flat timing across the hierarchy | no negative slack | not run on the new RTL (no top layout); r29, on the kit's Liberty: func setup -0.056 ns at the slow corner inside a site (`u_site1/_31877_/Q` to `u_site1/_31490_/GATE`, TNS -0.448 ns), the path on which the site's own flow reads -0.06 ns and sign-off, on its copy of the Liberty, +0.083 ns; every other mode and corner meets (shift hold +0.004 ns, fast), and the partition ports meet (setup +0.214 ns, hold +0.028 ns) | r29, `make flat-timing` |
+| Idle ratio | at most 15% | 8.89% (standard cells 11.04 mW idle against 124.1 mW under full load); r30 (old RTL) 7.90% | r33, `make idle-ratio` |
+| Scan | eight balanced chains a partition, 40 in all | shift simulation passes 40 of 40 chains on the r33 netlists (longest 589 flops, 717 cycles) | r33, `make scan-sim` |
+| Four-state standby simulation | no unknown top output or register; full rate after power-up | passes on the r33 netlists | r33, `make standby-sim` |
+| Flat timing across the hierarchy | no negative slack | **fails** on r33, on the kit's Liberty: func setup -0.140 ns (slow, `_10340_/Q` to `_10156_/D` in the top, TNS -0.559 ns), func hold -0.039 ns (fast, `_09823_/D`), shift hold -0.094 ns (fast, `reg_addr[1]` to `_10177_/D`, behind the test clock mux); the partition ports meet (setup +0.259 ns, hold +0.094 ns); sign-off, on its copy of the Liberty, meets all three | r33, `make flat-timing` |
 | Protocol models | no error or deadlock | bus 1.72 M states, refill 59 k states, both pass | `make model` |
 
-Rows that name r31 are the new RTL's site layout (commit `e334f74`). The site's sign-off figures come from r19
-(layout built by commit `d5c4f4c`) and r29 (commit `d6db4a9`), which are equal, on release 1.1's RTL. The top's come
-from r29 and r30, the release runs of commit `d6db4a9` (sign-off and own checks, equal where both ran), where a row
-names them; from r28 (commit `359908a`) where that is named; and the older rows from the runs named, whose records in
-[runs/](runs/README.rst) give their commits.
+Rows that name r31 are the new RTL's site layout (commit `e334f74`). Rows that name r33 come from its release run of
+commit `6dfcd1c` (sign-off and own checks); r32's from commit `137ce0f`; r29 and r30 are release 1.1's runs of commit
+`d6db4a9`; the older rows come from the runs named, whose records in [runs/](runs/README.rst) give their commits.
 
 ## Closed and open
 
 Closed:
 
+- Top of the new RTL laid out and routed (r33, [runs/r33_release.rst](runs/r33_release.rst)): r32's ECO reroute, which
+  had stopped at 1,153 faults, came from the register port's test clock routed round a pattern macro (the registers
+  behind the mux 0.7 ns late in shift, 157 mode-hold cells); the ECO now places that clock again and takes the mode
+  misses from its own views (commit `409c49e`), legalises its setup repair's cells before timing them again, and runs
+  two rounds (commit `6dfcd1c`). Both rounds routed with 0 faults. Sign-off passes 29 checks, among them slack
+  (setup +0.047 ns), crossings, electrical, DRC, LVS and IR; the miss is in Open below. The scan, standby, UPF and
+  utilisation checks pass on r33.
 - Site of the new RTL: SIGNOFF PASS in func, standby and shift at all three corners, at the locked outline (r32,
   [runs/r32_release.rst](runs/r32_release.rst)). r31's ECO reroute, which sent a net through a cache macro, now keeps
   the 322 nets that pass a macro from the repairs and gives any that change their old guides (commit `f983b2a`); the
@@ -118,26 +123,23 @@ Closed:
 
 Open:
 
-- The top of the new RTL is not laid out. Its first layout (r32, on a site that then failed its clocks) failed
-  sign-off's crossings (three entries, now mended in `signoff/donghae_seq.toml` and by the ECO's limit buffers keeping
-  a register's output net name, commit `1178b40`), electrical (0.698 ns of slew at `u_patmem/u_bank1_col1`'s BIST
-  clock pin; the ECO now buffers such a pin, commit `137ce0f`), slack (setup -0.267 ns, `_08981_/Q`, the register of
-  `bist_read_data[333]`, to `_10086_/D`, func and standby) and clocks (port register `_08748_` 0.596 ns from the
-  mean). The second layout's ECO added 157 mode-hold delay cells, and its reroute ended congested with 1,153 router
-  faults when it was stopped ([runs/r32_release.rst](runs/r32_release.rst)). The top's sign-off, flat timing, the own
-  checks on final netlists and the hand-off views of the new RTL are still to be made.
-- Flat timing (own check) fails on r29 and r30 by -0.056 ns of setup inside the site (`u_site1/_31877_/Q` to
-  `u_site1/_31490_/GATE`, func, slow). It times the cells on the kit's Liberty (revision 0.1.4), which the flows
-  use; sign-off times them on the open flow's copy (0.1.3), on which the site passes by +0.083 ns. The site's own
-  flow reads the same -0.06 ns. The cause is in the site's ECO: its setup repair ends at +0.056 ns in its own view,
-  whose changed nets are placement estimates, and the gate takes its clock 0.79 ns before the path's launch, which
-  the ECO's clock-gate steps do not treat. Four trials on r30's routed site
-  ([runs/r30_release_repeat.rst](runs/r30_release_repeat.rst)): a larger setup margin -0.054 ns, the extraction
-  read again within the ECO -0.147 ns, a second ECO round on the routed database -0.027 ns, and the gate itself
-  delayed by the ECO's capture-gate step -0.004 ns (sign-off's slack and clocks passed on the last two). The flow
-  now has the last two together (commit `a84887d`); run r31 is its first layout. The miss stands in `signoff/pending`.
+- Top of the new RTL (r33): sign-off's `clocks` fails at the slow corner in func and standby, 0.622 ns for
+  `_08695_/CLK` (limit 0.5; 2 of 414 port registers over). `_08695_` holds `bist_read_data[47]`, whose D comes from a
+  pattern macro; the ECO's port-register balance and `make clock-report` find port registers as those that an input
+  reaches at D or that start a path to an output, 412 of them, and leave it out, so the ECO never treated it. The two
+  sets are not reconciled, and no layout has been made since. Listed in `signoff/pending`.
+- Flat timing (own check) fails on r33 on the kit's Liberty: func setup -0.140 ns on the top's pipeline-queue path
+  `_10340_/Q` to `_10156_/D` (sign-off reads +0.047 ns on its copy), func hold -0.039 ns (fast) at `_09823_/D`, and
+  shift hold -0.094 ns (fast) from `reg_addr[1]` to `_10177_/D`, a register behind the test clock mux. That path
+  carries five hold delay cells (3.6 ns). The top's ECO read +0.110 ns on its own estimate in its second round.
+- The hand-off views of the new RTL were made from r33's layouts, whose top is not signed off
+  ([runs/r33_release.rst](runs/r33_release.rst)).
+- Flat timing on release 1.1 (r29, r30) failed by -0.056 ns of setup inside the site (`u_site1/_31877_/Q` to
+  `u_site1/_31490_/GATE`); the flow has since delayed such a gate and runs two ECO rounds, and r33's flat timing
+  has no setup miss in the new RTL's site (func, slow; the six endpoints under zero are in the top).
 - The top's global route overflows before detailed routing: 79 tracks in r27 to r29, 118 and 95 in r32's two top
-  layouts (the detailed router cleared them each time before the ECO).
+  layouts (the detailed router cleared them each time before the ECO). The ECO's reroutes work in the same dense rows
+  beside the pattern macros, where the cells it sizes up are legalised up to 240 um away.
 - Five top mutants survive on this commit's RTL: 18 and 23 (the pipeline's clock gate always open) and 22
   (`u_site0.busy` without its reset), argued equivalent in [runs/r14_loop_stack_and_mutants.rst](runs/r14_loop_stack_and_mutants.rst)
   under their numbers of then (19, 23 and 22); control 92, shown equivalent then by a proof script that is not
@@ -147,9 +149,9 @@ Open:
   later. Register reads now wait out that time, but the request queues, the root-gate enable registers and the start
   logic can take a clamped site output (which reads as an idle site) in those cycles; the standby entry that follows
   resets the site and clears its queue. No test shows a lasting effect, and none was written for it.
-- The crossing entries of the top were checked by the tool only on r32's first top layout, where three failed; the
-  mended entries were run there once and leave only the renamed net, which the flow no longer makes. The ECO's
-  slow-stage buffers are still inserted on the driver's side and could rename a register's output net in the same way.
+- The ECO's slow-stage buffers are still inserted on the driver's side and rename the driver's output net (in a
+  trial on r32's top, `_10508_`'s output `candidate_line[39]` came to drive only its buffer); no crossing has met it (crossings passes on
+  r33, 10 of 10).
 - The register-port reset test asserts `rst_vec_n` only before the acknowledge in all 210 of its trials; its branch
   for a reset after the acknowledge (the access stays done) is not reached.
 - The top's clamps stand beside their loads, up to 1.9 mm from their site pins, so a site output drives up to
