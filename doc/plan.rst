@@ -210,8 +210,10 @@ a miss.
 A pointer walks these lines one a cycle. A line that is in the cache, filling, or in a buffer is passed over. A missing
 line gets a free buffer and a request, if the site holds a credit. A demand miss of the issue address goes ahead of
 the walk, takes the free buffer and credit first, and is sent with ``req_demand`` set. The pointer restarts from the
-line after the current one whenever the site is not running, the current line has reached it, or it is more than one
-line past the window. An invalidate of a line between the current line and the pointer pulls the pointer back to that
+line after the current one whenever the site is not running, in the first running cycle after each start (the walk
+makes no probe in that cycle), whenever the current line has reached it, and whenever it is more than one line past
+the window. A start is the only move of the current line behind the pointer outside a running loop, so the walk
+never passes over lines between a new start line and a pointer left by the previous run. An invalidate of a line between the current line and the pointer pulls the pointer back to that
 line. Lines past 1,023 are never requested. Because the walk requests the next line in the same cycle that the current
 line advances, the cover budget below is met with a cycle to spare. Requests leave the site from a register (edge E0) and need one credit
 each. The site starts with two credits and gets one back on each ``req_credit`` pulse.

@@ -174,11 +174,25 @@ module site_lookahead #(
   logic        send_walk;
   logic        walk_step;
 
+  // A start moves the issue line to the start line on the edge that raises running, while the pointer still holds
+  // the line after the previous run's last line. Starts are the only moves of the issue line behind the pointer
+  // outside a running loop, so the pointer restarts in every cycle whose previous edge did not see the site running
+  // (the first running cycle), and the walk makes no probe in that cycle.
+  logic        ran_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ran_q <= 1'b0;
+    end else begin
+      ran_q <= running;
+    end
+  end
+
   assign window_base = loop_active && loop_end_line > issue_line ? loop_end_line : issue_line;
   assign window_last = {1'b0, window_base} + 11'(LOOKAHEAD_LINES);
   assign walk_after_current = walk_q > {1'b0, issue_line};
-  assign walk_in_window = running && walk_after_current && walk_q <= window_last && !walk_q[10];
-  assign walk_restart = !running || !walk_after_current || walk_q > window_last + 11'd1;
+  assign walk_in_window = running && ran_q && walk_after_current && walk_q <= window_last && !walk_q[10];
+  assign walk_restart = !running || !ran_q || !walk_after_current || walk_q > window_last + 11'd1;
   assign walk_pull_back = inv_valid_q && inv_line_q > issue_line && {1'b0, inv_line_q} <= walk_q;
 
   // Probe of the walk line
