@@ -107,8 +107,8 @@ $(BUILD_DIR)/6_dplace.odb: $(BUILD_DIR)/6_dplace.stamp
 	$(call run_stage,6_dplace,$(OPENROAD) flow/detail_place.tcl)
 
 # Stages after the clock tree time both corners: setup at the slow one, hold at the fast one.
-# The top's detailed route runs alone once the site is built, on more threads.
-SITE_ROUTE_THREADS ?= 8
+# Each level's detailed route runs with no other flow beside it. The site leaves a few cores free.
+SITE_ROUTE_THREADS ?= 12
 TOP_ROUTE_THREADS ?= 14
 ROUTE_THREADS := $(if $(filter donghae_seq,$(LEVEL)),$(TOP_ROUTE_THREADS),$(SITE_ROUTE_THREADS))
 export ROUTE_THREADS
