@@ -1,7 +1,9 @@
 `timescale 1ns/1ps
 
-// Port-level testbench of one seq_site: line requests and the vectors of two short runs
-module seq_site_tb;
+// Port-level testbench of one seq_site: line requests and the vectors of short runs
+module seq_site_tb #(
+  parameter int LOOKAHEAD_LINES = 4
+);
 
   localparam int BUS_DELAY = 4;
   localparam int MAX_ERRORS = 10;
@@ -10,6 +12,7 @@ module seq_site_tb;
   localparam logic [7:0] START_ADDR = 8'h01;
   localparam logic [7:0] SITE_STATUS = 8'h03;
   localparam logic [7:0] VECTOR_COUNT = 8'h05;
+  localparam logic [7:0] STALL_COUNT = 8'h07;
   localparam logic [7:0] REFILL_MAX = 8'h08;
   localparam logic [7:0] FLUSH = 8'h0A;
 
@@ -45,7 +48,9 @@ module seq_site_tb;
   logic [7:0] scan_in;
   logic [7:0] scan_out;
 
-  seq_site dut (
+  seq_site #(
+    .LOOKAHEAD_LINES(LOOKAHEAD_LINES)
+  ) dut (
     .clk_vec(clk_vec),
     .rst_n(rst_n),
     .bus_valid(bus_valid),
@@ -127,6 +132,8 @@ module seq_site_tb;
   int hold_next;
   int longest_refill;
   int most_demands_out;
+  int logged_line [$];
+  bit logged_demand [$];
 
   function automatic int demands_out();
     int n;
@@ -153,6 +160,8 @@ module seq_site_tb;
                             (req_demand === 1'b1 && demands_out() > 0 ? hold_when_busy : 0));
       pending_from.push_back(edge_count);
       pending_demand.push_back(req_demand === 1'b1);
+      logged_line.push_back(int'(req_line));
+      logged_demand.push_back(req_demand === 1'b1);
       hold_next = 0;
       req_credit = 1;
       if (demands_out() > most_demands_out)
@@ -222,6 +231,28 @@ module seq_site_tb;
         played++;
       end else if (code !== 48'h0) begin
         fail_check($sformatf("code is 0x%012x while code_valid is low", code));
+      end
+    end
+  end
+
+  // cycles without a vector before each fall-through vector of the match loop, and body vectors played
+  int quiet_cycles;
+  int exit_stalls;
+  int fall_through_played;
+  int body_played;
+
+  always @(negedge clk_vec) begin
+    if (monitor_on && rst_n === 1'b1) begin
+      if (code_valid === 1'b1) begin
+        if (int'(code[11:0]) > match_end && int'(code[11:0]) <= halt_address) begin
+          exit_stalls += quiet_cycles;
+          fall_through_played++;
+        end
+        if (int'(code[11:0]) > match_address && int'(code[11:0]) <= match_end)
+          body_played++;
+        quiet_cycles = 0;
+      end else begin
+        quiet_cycles++;
       end
     end
   end
@@ -330,7 +361,7 @@ module seq_site_tb;
 
   always @(posedge clk_vec) begin
     #0.5;
-    if (test == "refill_max")
+    if (test inside {"refill_max", "walk_start"})
       fail = answer_open ? 24'h0 : 24'hFF_FFFF;
   end
 
@@ -420,10 +451,108 @@ module seq_site_tb;
     end
   endtask
 
+  // ------------------------------------------------------------------
+  // walk_start: the walk after a start before the previous run's last line
+
+  task automatic test_walk_start();
+    logic [31:0] value;
+    int start_address;
+    int start_line;
+    int walk_line;
+    string requested;
+
+    // short run, halted in line 872
+    // The HALT is decoded two issues later and leaves the issue address in line 873, past the next start line, with
+    // the walk pointer on line 874.
+    in_order = 1;
+    halt_address = 'hDA3;
+    cfg_write(FLUSH, 1);
+    run_from('hDA0);
+
+    // next program: MATCH in 0xD9B over lines 871 and 872, fall-through lines 873 to 877
+    match_address = 'hD9B;
+    match_end = 'hDA3;
+    halt_address = 'hDB5;
+    start_address = 'hD98;
+    start_line = start_address / 4;
+
+    // The bus model reads the program when it sends a line, so every line that either run can reach is invalidated
+    // here, as the loader would after writing it, and the new run starts on a cold cache.
+    for (int line = start_line; line <= halt_address / 4 + 2 * LOOKAHEAD_LINES; line++) begin
+      @(posedge clk_vec);
+      #1.0;
+      bus_inv_valid = 1;
+      bus_inv_line = 10'(line);
+      @(posedge clk_vec);
+      #1.0;
+      bus_inv_valid = 0;
+    end
+
+    // match answered after four passes
+    in_order = 0;
+    answer_open = 0;
+    answer_after = match_address + 1 - start_address + 4 * (match_end - match_address);
+    logged_line.delete();
+    logged_demand.delete();
+    exit_stalls = 0;
+    fall_through_played = 0;
+    body_played = 0;
+    start_run(start_address);
+    while (busy === 1'b1 && !answer_open) begin
+      @(negedge clk_vec);
+      if (played >= answer_after)
+        answer_open = 1;
+    end
+    answer_open = 1;
+    finish_run(start_address);
+    cfg_read(STALL_COUNT, value);
+
+    requested = "";
+    foreach (logged_line[i]) begin
+      requested = {requested, $sformatf(" %0d", logged_line[i])};
+      if (logged_demand[i])
+        requested = {requested, "d"};
+    end
+    $display("walk_start: requests after the start (d: demand)%s", requested);
+    $display("walk_start: %0d body vectors, %0d stall cycles from the exit to the HALT, STALL_COUNT %0d",
+             body_played, exit_stalls, value);
+
+    if (body_played < 2 * (match_end - match_address))
+      fail_check($sformatf("the match loop ran %0d body vectors before its exit, two passes or more expected",
+                           body_played));
+
+    // start line on demand, then the walk from the line after it
+    if (logged_line.size() == 0 || logged_line[0] != start_line || !logged_demand[0])
+      fail_check($sformatf("first request after the start is not a demand request for start line %0d", start_line));
+    for (int i = 1; i <= LOOKAHEAD_LINES; i++) begin
+      walk_line = start_line + i;
+      if (i >= logged_line.size())
+        fail_check($sformatf("only %0d requests after the start, line %0d missing", logged_line.size(), walk_line));
+      else if (logged_demand[i])
+        fail_check($sformatf("request %0d after the start is a demand for line %0d, lookahead line %0d expected", i,
+                             logged_line[i], walk_line));
+      else if (logged_line[i] != walk_line)
+        fail_check($sformatf("request %0d after the start is lookahead line %0d, lookahead line %0d expected", i,
+                             logged_line[i], walk_line));
+    end
+    for (int i = 1; i < logged_line.size(); i++) begin
+      if (logged_demand[i])
+        fail_check($sformatf("demand request for line %0d after the start, the walk had passed over it",
+                             logged_line[i]));
+    end
+
+    // no stall after the exit
+    if (fall_through_played != halt_address - match_end)
+      fail_check($sformatf("%0d fall-through vectors played after the match exit, %0d expected",
+                           fall_through_played, halt_address - match_end));
+    if (exit_stalls != 0)
+      fail_check($sformatf("%0d stall cycles between the match exit and the HALT", exit_stalls));
+  endtask
+
   initial begin
     if (!$value$plusargs("test=%s", test))
       test = "requests";
-    if (!(test inside {"requests", "refill_max"})) begin
+    if (!(test inside {"requests", "refill_max", "walk_start"})) begin
       $display("BENCH FAIL: unknown test %s", test);
       $finish;
     end
@@ -445,6 +574,10 @@ module seq_site_tb;
     match_end = 0;
     in_order = 1;
     last_played = 0;
+    quiet_cycles = 0;
+    exit_stalls = 0;
+    fall_through_played = 0;
+    body_played = 0;
     last_demand = 0;
     last_line = 0;
     rst_n = 0;
@@ -479,8 +612,10 @@ module seq_site_tb;
 
     if (test == "requests")
       test_requests();
-    else
+    else if (test == "refill_max")
       test_refill_max();
+    else
+      test_walk_start();
 
     repeat (4) @(posedge clk_vec);
     $display("seq_site_tb: %0d errors", errors);
