@@ -174,10 +174,37 @@ proc eco_extracted_limits {} {
 # corner against 0.336 ns at the tree stage. A clock gate's move is now kept only if it leaves the port registers
 # within 0.45 ns of the mean, or no further from it than before the move. The registers are found once, on the
 # functional constraints.
+#
+# Sign-off counts a register as a port register when a timed path from an input ends at it, and the tree stage's
+# count (port_register_clock_pins) follows the fanout of the inputs instead. In r33 sign-off found 414 such
+# registers on clk_vec and the tree stage's count 412. The six that it missed have no input in their data's fanin
+# cone, but a timed path from an input reaches them through a pattern macro's clock pin (three of them take their D
+# from A_DOUT), and one of them (_08695_) ended 0.622 ns after the mean, against 0.5. The ECO adds the ends of the
+# timed paths from the inputs to that count.
 set eco_clock_spread_limit 0.45
+proc eco_path_port_pins {} {
+  set inputs [all_inputs -no_clocks]
+  set cells {}
+  foreach end [sta::find_timing_paths -from $inputs -path_delay max -group_path_count 10000000] {
+    if {[$end is_check]} {
+      dict set cells [get_full_name [get_cells -of_objects [[$end target_clk_path] pin]]] 1
+    }
+  }
+  set pins {}
+  foreach cell [dict keys $cells] {
+    if {![string match sg13g2_*df* [get_property [get_cells $cell] ref_name]]} {
+      continue
+    }
+    set pin [get_pins -quiet $cell/CLK]
+    if {[llength $pin] == 1 && "clk_vec" in [lmap clock [get_property $pin clocks] {get_name $clock}]} {
+      lappend pins [get_full_name $pin]
+    }
+  }
+  return $pins
+}
 proc eco_port_pins {} {
   if {![info exists ::eco_port_clock_pins]} {
-    set ::eco_port_clock_pins [port_register_clock_pins]
+    set ::eco_port_clock_pins [lsort -unique [concat [port_register_clock_pins] [eco_path_port_pins]]]
     if {[llength $::eco_port_clock_pins] == 0} {
       error "ECO clock spread: no port registers found"
     }
