@@ -142,10 +142,8 @@ $(BUILD_DIR)/9_eco.stamp: $(BUILD_DIR)/9_route.odb flow/eco.tcl $(wildcard flow/
 $(BUILD_DIR)/9_eco.odb: $(BUILD_DIR)/9_eco.stamp
 	$(call run_stage,9_eco,$(TWO_CORNERS) ECO_IN=9_route ECO_OUT=9_eco $(OPENROAD) flow/eco.tcl)
 
-# Second ECO round, at both levels: the first round's repairs are timed on estimated wires for the nets it changes,
-# so the second starts from their extraction. The top's first round on r32's second layout read +0.127 ns of setup on
-# its estimate and -0.911 ns once rerouted and extracted: the cells that it sized up in the dense rows beside the
-# pattern macros were legalised up to 240 um away, and their nets routed longer than their old wires.
+# Second ECO round, at both levels
+# The first round times the nets that it changes on estimated wires, so the second starts from their extraction.
 $(BUILD_DIR)/9_eco2.stamp: $(BUILD_DIR)/9_eco.odb flow/eco.tcl $(wildcard flow/eco_*.tcl) $(wildcard flow/$(LEVEL)_eco.tcl) $(SDC_INPUTS) $(ROUTE_INPUTS) FORCE
 	$(call content_stamp,$^,ROUTE_THREADS=$(ROUTE_THREADS))
 

@@ -247,14 +247,15 @@ Status
 ======
 
 The block is not signed off. Release 1.1 (commit ``d6db4a9``) gave SIGNOFF PASS at both levels, but the project's
-own flat-timing check failed on it (-0.056 ns of setup inside a site), and the RTL has changed since (the register
-port under ``rst_vec_n``, site reads racing a power loss, the clamp-enable copies and ``REFILL_MAX``). The new RTL's site
-is signed off (run r32: SIGNOFF PASS, setup +0.117 ns, hold +0.058 ns). Its top was laid out in run r33 (commit
-``6dfcd1c``) and fails sign-off on one item: a port register of the pattern memory's read data takes its clock
-0.622 ns after the registers' mean at the slow corner (limit 0.5 ns); every other check passes (setup +0.047 ns, hold
-+0.024 ns). r33's ``make handoff`` gave HANDOFF PASS with 48 files, but those views are of a top that is not signed
-off and are not a release. The figures below are release 1.1's. The site, ``seq_site``: runs r19 and r23 to r29 (rebuilt from synthesis each time, with
-the same figures) gave SIGNOFF PASS in func, standby and shift at all three corners (setup +0.083 ns, hold +0.061 ns,
+own flat-timing check failed on it (-0.056 ns of setup inside a site), and five faults of its RTL have been mended
+since (the register port under ``rst_vec_n``, site reads racing a power loss, the clamp-enable copies, ``REFILL_MAX``
+and the lookahead walk after a start). The last layouts, of the RTL before the lookahead mend, are the site of run
+r32 (SIGNOFF PASS) and the top of run r33, which fails sign-off on one port register's clock (0.622 ns from the
+registers' mean at the slow corner, limit 0.5 ns). r33's ``make handoff`` gave HANDOFF PASS with 48 files, but those
+views are of a top that is not signed off and are not a release.
+
+The figures below are release 1.1's. The site, ``seq_site``: runs r19 and r23 to r29 (rebuilt from synthesis each
+time, with the same figures) gave SIGNOFF PASS in func, standby and shift at all three corners (setup +0.083 ns, hold +0.061 ns,
 clock-pin slew 113 ps, port registers 0.467 ns, ``VDD`` drop 0.411%), with DRC and LVS clean and no waiver. The top,
 ``donghae_seq``: release 1.1, runs r29 and r30 (commit ``d6db4a9``, the second a repeat of the first on another
 machine, with the same figures), gave SIGNOFF PASS with 30 checks passed and nothing pending. The views come from

@@ -1,10 +1,11 @@
 `timescale 1ns/1ps
 
 // Port-level testbench of one seq_site: line requests and the vectors of short runs
-module seq_site_tb #(
-  parameter int LOOKAHEAD_LINES = 4
-);
+module seq_site_tb;
 
+  // The site is built with its default LOOKAHEAD_LINES, as in the planned build. Sign-off's mutant runs take the
+  // site from a netlist with its parameters resolved, so the bench gives it none.
+  localparam int LOOKAHEAD_LINES = 4;
   localparam int BUS_DELAY = 4;
   localparam int MAX_ERRORS = 10;
 
@@ -48,9 +49,7 @@ module seq_site_tb #(
   logic [7:0] scan_in;
   logic [7:0] scan_out;
 
-  seq_site #(
-    .LOOKAHEAD_LINES(LOOKAHEAD_LINES)
-  ) dut (
+  seq_site dut (
     .clk_vec(clk_vec),
     .rst_n(rst_n),
     .bus_valid(bus_valid),
