@@ -56,6 +56,18 @@ foreach pin [get_fanout -from [all_inputs -no_clocks] -endpoints_only -flat -tra
   }
 }
 
+# Registers at the end of a timed path from an input port
+# Sign-off counts these too. Some have no input in their data's fanin, since the path comes through a macro's clock
+# pin (the pattern memory's read data registers).
+foreach end [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -group_path_count 10000000] {
+  if {[$end is_check]} {
+    set cell [get_full_name [get_cells -of_objects [[$end target_clk_path] pin]]]
+    if {[dict exists $flops $cell]} {
+      dict set port_registers $cell input
+    }
+  }
+}
+
 # Registers whose Q reaches an output port
 foreach pin [get_fanin -to [all_outputs] -startpoints_only -flat -trace_arcs enabled] {
   if {[get_property $pin is_port]} {
