@@ -73,10 +73,11 @@ run clamp_enable "$work/clamp_enable/bench"
 run site_requests "$work/seq_site/bench" +test=requests +period_ns=8.574
 run site_refill_max "$work/seq_site/bench" +test=refill_max +period_ns=8.574
 run site_walk_start "$work/seq_site/bench" +test=walk_start +period_ns=8.574
+run site_demand_during_walk "$work/seq_site/bench" +test=demand_during_walk +period_ns=8.574
 
 echo "unit sim time $(( $(date +%s) - start )) s"
 if [ $failed -ne 0 ]; then
-  echo "UNIT SIM FAIL: $failed of 4 runs failed, logs in $work"
+  echo "UNIT SIM FAIL: $failed of 5 runs failed, logs in $work"
   exit 1
 fi
 echo "UNIT SIM PASS"

@@ -15,11 +15,11 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
 # The site alone at its ports, for what the top bench does not show: the request fields between requests, refill
-# times and the walk after a start
+# times, the walk after a start, and a demand request that meets a walk probe
 [[extra_bench]]
 top = "seq_site_tb"
 files = ["tb/seq_site_tb.sv"]
-plusargs = ["+test=requests", "+test=refill_max", "+test=walk_start"]
+plusargs = ["+test=requests", "+test=refill_max", "+test=walk_start", "+test=demand_during_walk"]
 
 # Modes
 [[mode]]

@@ -121,7 +121,8 @@ module seq_site_tb;
 
   // Top side: every request returns its credit on the next edge and its line BUS_DELAY edges later, or later
   // still by the hold that the test gives it. A demand request that meets another one still out waits
-  // hold_when_busy cycles more. One line a cycle, the earliest due first.
+  // hold_when_busy cycles more. One line a cycle, the earliest due first. Credits held back by hold_credits come
+  // back one a cycle once it drops.
   int pending_line [$];
   int pending_due [$];
   int pending_from [$];
@@ -129,6 +130,8 @@ module seq_site_tb;
   int requests;
   int demands;
   int hold_next;
+  bit hold_credits;
+  int credits_owed;
   int longest_refill;
   int most_demands_out;
   int logged_line [$];
@@ -162,9 +165,13 @@ module seq_site_tb;
       logged_line.push_back(int'(req_line));
       logged_demand.push_back(req_demand === 1'b1);
       hold_next = 0;
-      req_credit = 1;
+      credits_owed++;
       if (demands_out() > most_demands_out)
         most_demands_out = demands_out();
+    end
+    if (credits_owed > 0 && !hold_credits) begin
+      req_credit = 1;
+      credits_owed--;
     end
 
     first = -1;
@@ -548,10 +555,118 @@ module seq_site_tb;
       fail_check($sformatf("%0d stall cycles between the match exit and the HALT", exit_stalls));
   endtask
 
+  // ------------------------------------------------------------------
+  // demand_during_walk: a demand request in a cycle in which the walk probes a missing line ahead
+
+  task automatic demand_trial(int lines_ahead);
+    logic [31:0] value;
+    int demand_line;
+    int walk_line;
+    int demand_index;
+    int times_requested;
+    string requested;
+
+    // straight run from a flushed cache
+    in_order = 1;
+    halt_address = 79;
+    cfg_write(FLUSH, 1);
+    logged_line.delete();
+    logged_demand.delete();
+    start_run(0);
+
+    // Credits are held back from line 3 on, so the walk stops on the line after the last one requested.
+    while (played < 12 && busy === 1'b1)
+      @(negedge clk_vec);
+    hold_credits = 1;
+    while (credits_owed < 2 && busy === 1'b1)
+      @(negedge clk_vec);
+    walk_line = 0;
+    foreach (logged_line[i]) begin
+      if (logged_line[i] >= walk_line)
+        walk_line = logged_line[i] + 1;
+    end
+    demand_line = walk_line - lines_ahead;
+
+    // The invalidate is sent while vector 2 of the line before is at the ports, so it drops the demand line after
+    // two of its vectors have been issued. The pointer stays on the walk line, because an invalidate pulls it back
+    // only for a line after the issue line.
+    @(posedge clk_vec);
+    #1.0;
+    while (!(code_valid === 1'b1 && int'(code[11:0]) >= 4 * demand_line - 2) && busy === 1'b1) begin
+      @(posedge clk_vec);
+      #1.0;
+    end
+    if (int'(code[11:0]) != 4 * demand_line - 2)
+      fail_check($sformatf("vector %0d at the ports when line %0d was to be invalidated, vector %0d expected",
+                           code[11:0], demand_line, 4 * demand_line - 2));
+    bus_inv_valid = 1;
+    bus_inv_line = 10'(demand_line);
+    @(posedge clk_vec);
+    #1.0;
+    bus_inv_valid = 0;
+
+    // credits back while the site waits on the miss
+    repeat (8) @(posedge clk_vec);
+    #1.0;
+    hold_credits = 0;
+    finish_run(0);
+    cfg_read(STALL_COUNT, value);
+
+    requested = "";
+    foreach (logged_line[i]) begin
+      requested = {requested, $sformatf(" %0d", logged_line[i])};
+      if (logged_demand[i])
+        requested = {requested, "d"};
+    end
+    $display("demand_during_walk: line %0d invalidated with the walk on line %0d, requests (d: demand)%s",
+             demand_line, walk_line, requested);
+    $display("demand_during_walk: STALL_COUNT %0d", value);
+
+    // demand for the invalidated line, then the line that the walk was on
+    demand_index = -1;
+    foreach (logged_line[i]) begin
+      if (i > 0 && logged_demand[i] && logged_line[i] == demand_line && demand_index < 0)
+        demand_index = i;
+    end
+    if (demand_index < 0)
+      fail_check($sformatf("no demand request for line %0d after its invalidate", demand_line));
+    else if (demand_index + 1 >= logged_line.size())
+      fail_check($sformatf("no request after the demand for line %0d, lookahead line %0d expected", demand_line,
+                           walk_line));
+    else if (logged_demand[demand_index + 1] || logged_line[demand_index + 1] != walk_line)
+      fail_check($sformatf("request after the demand for line %0d is %s line %0d, lookahead line %0d expected",
+                           demand_line, logged_demand[demand_index + 1] ? "demand" : "lookahead",
+                           logged_line[demand_index + 1], walk_line));
+
+    // no other demand after the start line
+    for (int i = 1; i < logged_line.size(); i++) begin
+      if (logged_demand[i] && logged_line[i] != demand_line)
+        fail_check($sformatf("demand request for line %0d, the walk passed over it while line %0d was on demand",
+                             logged_line[i], demand_line));
+    end
+
+    // every later line of the run requested once
+    for (int line = demand_line + 1; line <= halt_address / 4; line++) begin
+      times_requested = 0;
+      foreach (logged_line[i]) begin
+        if (logged_line[i] == line)
+          times_requested++;
+      end
+      if (times_requested != 1)
+        fail_check($sformatf("line %0d requested %0d times with line %0d invalidated, once expected", line,
+                             times_requested, demand_line));
+    end
+  endtask
+
+  task automatic test_demand_during_walk();
+    for (int lines_ahead = 1; lines_ahead <= LOOKAHEAD_LINES; lines_ahead++)
+      demand_trial(lines_ahead);
+  endtask
+
   initial begin
     if (!$value$plusargs("test=%s", test))
       test = "requests";
-    if (!(test inside {"requests", "refill_max", "walk_start"})) begin
+    if (!(test inside {"requests", "refill_max", "walk_start", "demand_during_walk"})) begin
       $display("BENCH FAIL: unknown test %s", test);
       $finish;
     end
@@ -562,6 +677,8 @@ module seq_site_tb;
     demands = 0;
     holds_after_demand = 0;
     hold_next = 0;
+    hold_credits = 0;
+    credits_owed = 0;
     hold_when_busy = 0;
     longest_refill = 0;
     most_demands_out = 0;
@@ -613,8 +730,10 @@ module seq_site_tb;
       test_requests();
     else if (test == "refill_max")
       test_refill_max();
-    else
+    else if (test == "walk_start")
       test_walk_start();
+    else
+      test_demand_during_walk();
 
     repeat (4) @(posedge clk_vec);
     $display("seq_site_tb: %0d errors", errors);

@@ -54,7 +54,7 @@ Each row below names its run. r32 and r33 are layouts of the RTL of commit `6dfc
 | Sustained vector rate (`bench_vector_rate_pct`) | 100% | 100%, RTL and synthesised netlists | bench, `+test=workload` |
 | Refill, miss to buffered line, no contention | at most 8 cycles | 6 (`REFILL_MAX`) | bench, this commit's RTL |
 | Planned cells (logic, no buffers) | 17,000 a site, 14,000 top | 18,906 site (sign-off's count on r32's synthesis), 6,142 top | r32, synthesis |
-| Mutants | 85% over all, control 70% | top 27 of 30, control 18 of 20 (survivors 18, 22, 23, 90, 92); site 100% of all, control 85% by the top bench (90% with the site's unit bench; survivors 99 and 107) | `signoff run`, this commit's RTL |
+| Mutants | 85% over all, control 70% | top 27 of 30, control 18 of 20 (survivors 18, 22, 23, 90, 92); site 100% of all, control 85% by the top bench (95% with the site's unit bench, which catches 99; survivor 107) | `signoff run`, this commit's RTL |
 | Coverage, lines and branches | 90% | top 98.7% and 98.3%; site 99.3% and 98.5% by the top bench | `signoff run`, this commit's RTL |
 | Idle ratio | at most 15% | 8.89% (standard cells 11.04 mW idle against 124.1 mW under full load) | r33, `make idle-ratio` |
 | Scan | eight balanced chains a partition, 40 in all | shift simulation passes 40 of 40 chains (longest 589 flops, 717 cycles) | r33, `make scan-sim` |
@@ -109,9 +109,10 @@ Open:
   that its estimate step rebuilds lose their wires before the count.
 - The unit bench's walk-start test runs the planned build (`LOOKAHEAD_LINES` 4) only, and reads its stall count
   after the run.
-- Site control mutant 99 (the lookahead's `!demand` stuck at 1 in `send_walk`) survives the benches: at a start the
-  walk no longer probes in the demand's cycle, and no test meets a demand with a walk probe of another missing line.
-  Site mutant 107 (`fill_first`) is argued equivalent in [runs/r14_loop_stack_and_mutants.rst](runs/r14_loop_stack_and_mutants.rst), as 106.
+- Site control mutant 107 (`fill_first`) survives, argued equivalent in
+  [runs/r14_loop_stack_and_mutants.rst](runs/r14_loop_stack_and_mutants.rst) (as 106 there) but not proved.
+- The unit bench's `demand_during_walk` test meets a demand with a walk probe only when credits run out, with the
+  walk always on line 9, and does not check the stall count.
 
 ## RTL freeze
 
@@ -139,7 +140,7 @@ Tools needed: `signoff` (the sign-off command on the machine; only SIGNOFF PASS 
 | `make top` | the site's views, then the top to GDS |
 | `make signoff` | both levels to GDS, `signoff run` at both levels (the site's beside the top's flow) and the own checks below, with each step's time in build/release/times.txt (hours, outside CI) |
 | `make handoff` | views for the chip top from the final databases into build/handoff, each checked, with a manifest ([doc/integration.rst](doc/integration.rst)) |
-| `make unit-sim` | the clamp enable copies against power control, and the site alone at its ports (requests, refill_max, walk_start), on the RTL in Verilator, in build/unit_sim |
+| `make unit-sim` | the clamp enable copies against power control, and the site alone at its ports (requests, refill_max, walk_start, demand_during_walk), on the RTL in Verilator, in build/unit_sim |
 | `make scan-sim`, `make standby-sim` | 40-chain shift simulation and four-state standby simulation on the final netlists |
 | `make flat-timing`, `make clock-report`, `make idle-ratio` | flat timing across the hierarchy, skew and slew at port registers, idle against full-load power |
 | `make utilisation`, `make outline`, `make ir-maps`, `make upf-check` | final utilisation, outline derivation, IR pictures, power-intent check |
