@@ -707,8 +707,16 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# The resizer stops with RSZ-3006 where it would buffer ahead of a net's loads and one of them is a kept cell (r34's
+# second site round, net10286 with wire16491 on a kept net). The repair then runs again with the cells free and the
+# nets kept, as in the first round.
 keep_macro_nets 1
-repair_design -slew_margin $eco_electrical_margin -cap_margin $eco_electrical_margin
+if {[catch {repair_design -slew_margin $eco_electrical_margin -cap_margin $eco_electrical_margin} message]} {
+  puts "ECO electrical repair with the kept cells stopped ($message), again with only the nets kept"
+  keep_macro_nets 0
+  keep_macro_nets 1 0
+  repair_design -slew_margin $eco_electrical_margin -cap_margin $eco_electrical_margin
+}
 keep_macro_nets 0
 foreach {iterm net} $diode_pins {
   $iterm connect $net
