@@ -11,51 +11,49 @@ clamped in the top. The specification is [doc/plan.rst](doc/plan.rst), the ports
 ![donghae_seq routed: the four seq_site partitions below, the two pattern memory strips above](doc/images/donghae_seq_final.png)
 
 *donghae_seq after its two ECO rounds and final stage, run r33 (commit `6dfcd1c`), Metal2 to TopMetal2 drawn from its
-GDS by flow/gds_image.py, with the four sites of run r32. The site alone, run r32 (commit `ee36f68`), is in
-[doc/images/seq_site_final.png](doc/images/seq_site_final.png).*
+GDS by flow/gds_image.py, with the four sites of run r32. The site of this RTL alone, run r34 (commit `3c2195a`),
+drawn the same way, is in [doc/images/seq_site_final.png](doc/images/seq_site_final.png).*
 
 ## Status
 
-**The design is not signed off.** The RTL of this commit has no layout yet. Since the last layouts, the site's
-lookahead restarts its walk pointer after the start line at every start (commit `c1ed16c`), so a start a few lines
-before the previous run's end no longer leaves the lines in between to demand misses. Run r34, which lays out both
-levels of this RTL, is recorded in [runs/r34_release.rst](runs/r34_release.rst) as far as it has gone.
+**The design is not signed off.** Since release 1.1 five faults of its RTL have been mended (see RTL freeze), the
+last in the site's lookahead, which now restarts its walk pointer after the start line at every start (commit
+`c1ed16c`). Run r34 lays out this RTL at both levels ([runs/r34_release.rst](runs/r34_release.rst)):
 
-The latest layouts are of the RTL before `c1ed16c` (commit `6dfcd1c`):
+- site, r34 (commit `3c2195a`): SIGNOFF PASS in func, standby and shift at all three corners, 29 checks;
+- top, r34: its layout on r34's site had reached global routing when this commit was made. No sign-off, own
+  checks on final netlists or hand-off views of this RTL exist yet.
 
-- site, run r32: SIGNOFF PASS in func, standby and shift at all three corners;
-- top, run r33, on r32's site: SIGNOFF FAIL on `clocks` alone. Port register `_08695_` (`bist_read_data[47]`) takes
-  its clock 0.622 ns after the registers' mean at the slow corner, against 0.5 ns. The ECO balanced the 412 port
-  registers of the tree stage's count, which left out six that sign-off counts (414). Commit `c7bbfb2` gives the
-  ECO sign-off's count; no layout has used it yet;
-- flat timing (own check) fails on r33 on the kit's Liberty.
+The top rows below are still those of r33 (commit `6dfcd1c`), the top of the RTL before `c1ed16c` on the site of
+r32. r33's top is SIGNOFF FAIL on `clocks` alone: port register `_08695_` (`bist_read_data[47]`) took its clock
+0.622 ns after the registers' mean at the slow corner, against 0.5 ns, because the ECO balanced the tree stage's 412
+port registers and not the six more that sign-off counts. Since commit `c7bbfb2` the ECO balances sign-off's set. The
+own flat-timing check fails on r33 on the kit's Liberty. `signoff/pending` lists both items. Release 1.1 (commit
+`d6db4a9`, runs r29 and r30) is the last design with SIGNOFF PASS at both levels.
 
-`signoff/pending` lists both items. Release 1.1 (commit `d6db4a9`, runs r29 and r30) is the last design with SIGNOFF
-PASS at both levels, on the RTL before the mends listed under RTL freeze.
-
-Each row below names its run. r32 and r33 are layouts of the RTL of commit `6dfcd1c`; r29 and r30 are release 1.1's
-(commit `d6db4a9`); the function checks (bench, coverage, mutants) are of this commit's RTL. The run records in
-[runs/](runs/README.rst) give every run's commit.
+Each row below names its run: r34 is the site of this RTL, r33 the top of the RTL before `c1ed16c`, and the function
+checks (bench, coverage, mutants) are of this commit's RTL. The run records in [runs/](runs/README.rst) give every
+run's commit.
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
-| Vector clock, slow corner, 5% OCV, 0.26 ns uncertainty, extracted | 8.574 ns, no negative slack | top: setup +0.047 ns (func and standby, `_10340_/Q` to `_10156_/D`), hold +0.050 ns and output hold +0.024 ns (fast), 57 of 57 items; site: setup +0.117 ns, hold +0.058 ns (fast), in func, standby and shift | r33, r32 |
-| Flow's routed timing against sign-off's | within a few percent of the path | within 18 ps on every endpoint at both corners (r07, r09 layouts, same Liberty). The flow keeps the kit's Liberty and sign-off uses the open flow's copy: after the top's ECO the flow read -0.140 ns where sign-off read +0.047 ns, and on the site +0.015 against +0.117 ns | r11, r33, r32 |
-| Detailed route | no violation | 0 at both levels, after the route and after each ECO round | r33, r32 |
-| DRC and LVS | clean, no waiver | clean (862 rules at the top), LVS matched at both levels | r33, r32 |
-| Antenna | no net over the ratio | 0 at both levels | r33, r32 |
+| Vector clock, slow corner, 5% OCV, 0.26 ns uncertainty, extracted | 8.574 ns, no negative slack | top: setup +0.047 ns (func and standby, `_10340_/Q` to `_10156_/D`), hold +0.050 ns and output hold +0.024 ns (fast), 57 of 57 items; site: setup +0.071 ns, hold +0.070 ns (fast), in func, standby and shift | r33, r34 |
+| Flow's routed timing against sign-off's | within a few percent of the path | within 18 ps on every endpoint at both corners (r07, r09 layouts, same Liberty). The flow keeps the kit's Liberty and sign-off uses the open flow's copy: after the top's ECO the flow read -0.140 ns where sign-off read +0.047 ns | r11, r33 |
+| Detailed route | no violation | 0 at both levels, after the route and after each ECO round | r33, r34 |
+| DRC and LVS | clean, no waiver | clean (862 rules at the top), LVS matched at both levels | r33, r34 |
+| Antenna | no net over the ratio | 0 at both levels | r33, r34 |
 | Global-route overflow, top | none | 95 tracks after the rounds (79 in r27 to r29); the detailed router clears them | r32 |
-| Static IR drop, workload window | 1.0% site, 0.6% top | top VDD 0.403%, VDD_SITE 0.132%, VSS 0.456% at 172.6 mW; site 0.415% (4.98 mV, worst rail) at 31.06 mW | r33, r32 |
-| Utilisation in partitions, final layout | 52% | site 53.22% (cells 599,071 um2 and macros, sign-off's figure); top 47.06% (cells 316,772 um2 and macros, `make utilisation`) | r32, r33 |
-| Outline for 52% | 1.6:1, 40 um channels | site as built 949.92 x 1,813.14 um; die as built 4,039.20 x 2,524.62 um | r32, r33 |
-| Port registers from the mean clock arrival | 0.5 ns with macros (1.2 ns in shift) | top **0.622 ns** at the slow corner in func and standby (`_08695_/CLK` at 4.824 ns, mean 4.203 ns, 2 of 414 over), typical 0.456, fast 0.350, shift 0.854 ns; site 0.461 ns | r33, r32 |
-| Clock-pin slew at typical | 150 ps | top 99.4 ps; site 113 ps | r33, r32 |
-| Slew, capacitance and fanout | the cells' limits | pass at both levels | r33, r32 |
+| Static IR drop, workload window | 1.0% site, 0.6% top | top VDD 0.403%, VDD_SITE 0.132%, VSS 0.456% at 172.6 mW; site 0.419% (5.02 mV, worst rail) at 31.32 mW | r33, r34 |
+| Utilisation in partitions, final layout | 52% | site 53.30% (cells 600,441 um2 and macros, sign-off's figure); top 47.06% (cells 316,772 um2 and macros, `make utilisation`) | r34, r33 |
+| Outline for 52% | 1.6:1, 40 um channels | site as built 949.92 x 1,813.14 um; die as built 4,039.20 x 2,524.62 um | r34, r33 |
+| Port registers from the mean clock arrival | 0.5 ns with macros (1.2 ns in shift) | top **0.622 ns** at the slow corner in func and standby (`_08695_/CLK` at 4.824 ns, mean 4.203 ns, 2 of 414 over), typical 0.456, fast 0.350, shift 0.854 ns; site 0.453 ns | r33, r34 |
+| Clock-pin slew at typical | 150 ps | top 99.4 ps; site 119.6 ps | r33, r34 |
+| Slew, capacitance and fanout | the cells' limits | pass at both levels | r33, r34 |
 | Sustained vector rate (`bench_vector_rate_pct`) | 100% | 100%, RTL and synthesised netlists | bench, `+test=workload` |
 | Refill, miss to buffered line, no contention | at most 8 cycles | 6 (`REFILL_MAX`) | bench, this commit's RTL |
-| Planned cells (logic, no buffers) | 17,000 a site, 14,000 top | 18,906 site (sign-off's count on r32's synthesis), 6,142 top | r32, synthesis |
-| Mutants | 85% over all, control 70% | top 27 of 30, control 18 of 20 (survivors 18, 22, 23, 90, 92); site 100% of all, control 85% by the top bench (95% with the site's unit bench, which catches 99; survivor 107) | `signoff run`, this commit's RTL |
-| Coverage, lines and branches | 90% | top 98.7% and 98.3%; site 99.3% and 98.5% by the top bench | `signoff run`, this commit's RTL |
+| Planned cells (logic, no buffers) | 17,000 a site, 14,000 top | 18,983 site (sign-off's count on r34's synthesis), 6,142 top | r34, synthesis |
+| Mutants | 85% over all, control 70% | top 27 of 30, control 18 of 20 (survivors 18, 22, 23, 90, 92); site 100% of all, control 95% with the site's unit bench (85% by the top bench alone; survivor 107) | `signoff run`, this commit's RTL, r34 |
+| Coverage, lines and branches | 90% | top 98.7% and 98.3%; site 99.64% and 99.62% (99.3% and 98.5% by the top bench alone) | `signoff run`, this commit's RTL, r34 |
 | Idle ratio | at most 15% | 8.89% (standard cells 11.04 mW idle against 124.1 mW under full load) | r33, `make idle-ratio` |
 | Scan | eight balanced chains a partition, 40 in all | shift simulation passes 40 of 40 chains (longest 589 flops, 717 cycles) | r33, `make scan-sim` |
 | Four-state standby simulation | no unknown top output or register; full rate after power-up | passes | r33, `make standby-sim` |
@@ -68,7 +66,7 @@ Closed:
 
 - Five faults of release 1.1's RTL are mended, each with a test that fails on the RTL before its commit (see RTL
   freeze). The specification, interface specification and crossing reasons state the new behaviour.
-- Site of the RTL before `c1ed16c`: SIGNOFF PASS (r32, [runs/r32_release.rst](runs/r32_release.rst)).
+- Site of this RTL: SIGNOFF PASS (r34, [runs/r34_release.rst](runs/r34_release.rst)).
 - Top of the RTL before `c1ed16c`, laid out, routed with 0 faults and signed off on every check but `clocks` (r33,
   [runs/r33_release.rst](runs/r33_release.rst)); scan, standby, UPF and utilisation checks pass on it.
 - Release 1.1 (commit `d6db4a9`): SIGNOFF PASS at both levels in func, standby and shift at all three corners, at
@@ -81,7 +79,7 @@ Closed:
 
 Open:
 
-- Layout and sign-off of this commit's RTL at both levels, with the own checks and the hand-off views (r34).
+- Top of this RTL: layout, sign-off, the own checks and the hand-off views (r34 under way).
 - Top `clocks`: the ECO now balances sign-off's port registers (commit `c7bbfb2`); no layout has used it yet.
 - Flat timing (own check) fails on r33: func setup -0.140 ns on the top's pipeline-queue path `_10340_/Q` to
   `_10156_/D`, which carries five hold delay cells (3.6 ns) and whose capture clock comes 0.87 ns after its launch clock;
