@@ -82,7 +82,8 @@ Open:
 - Top of this RTL: layout, sign-off, the own checks and the hand-off views (r34 under way).
 - Top `clocks`: the ECO now balances sign-off's port registers (commit `c7bbfb2`); no layout has used it yet.
 - Flat timing (own check) fails on r33: func setup -0.140 ns on the top's pipeline-queue path `_10340_/Q` to
-  `_10156_/D`, which carries five hold delay cells (3.6 ns) and whose capture clock comes 0.87 ns after its launch clock;
+  `_10156_/D`, which carries five hold delay cells (3.6 ns) and whose capture clock comes 0.87 ns after its launch clock; the
+  slow-stage buffer that the ECO put on it was legalised 99 um from its driver;
   hold -0.039 ns (func) and -0.094 ns (shift) at the fast corner on two input paths, where sign-off, which times the
   sites by their views, meets hold. On release 1.1 it failed by -0.056 ns inside a site.
 - The top's global route overflows before detailed routing (79 to 118 tracks); the detailed router clears them.
