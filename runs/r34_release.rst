@@ -80,6 +80,18 @@ the nets kept when that happens. A scratch run of the second round on the first 
 change to ``flow/eco.tcl`` made the first round run again (719 s against 738), and its database came out byte for
 byte the same as the first pass's.
 
+Top
+===
+
+The top was synthesised and laid out on r34's site views from commit ``3c2195a`` on.
+
+.. code-block:: text
+
+   stage                          r34                                    r32's second top layout (reused by r33)
+   synthesis to the tree          2 min                                  3 min
+   global route                   1,556 s; 59 tracks over after its      1,814 s; 95 tracks
+                                  rounds; setup +0.05 ns, hold +0.10 ns  setup -0.06 ns, hold +0.07 ns
+
 What was not made
 =================
 
