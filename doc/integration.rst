@@ -285,9 +285,8 @@ x1.27 to x1.35). At the top, sign-off reads ``VDD_SITE`` and ``VSS`` at each sit
 r21, 1.58 and at most 4.90 mV in r22 (5.09 mV in r23), where the worst ``VSS`` point, 5.48 mV, is no longer at a site), so the sum
 holds the sites' straps' drop from both runs. ``build/handoff/ir/ir_summary.txt`` gives every term.
 
-The r09 GDS holds every shape of the leaf cells that the top and the sites share twice, on the same spots, because
-the site's GDS was read after the kit's cell layouts. The geometry is unchanged, and the file passed DRC and LVS as
-it is. The GDS stage now skips a cell that an earlier layout has filled.
+The GDS stage skips a cell that an earlier layout has filled, so a leaf cell that the top and the sites share is
+written once.
 
 At the slow corner ``clk_vec`` reaches the top's port registers 2.56 to 4.48 ns after the pin (1.17 to 2.03 ns at
 the fast corner), by the clock report of run r21; in r09 it was 4.69 to 5.75 ns. In the views of r09,

@@ -17,7 +17,7 @@ drawn the same way, is in [doc/images/seq_site_final.png](doc/images/seq_site_fi
 ## Status
 
 **The design is not signed off.** Since release 1.1 five faults of its RTL have been mended (see RTL freeze), the
-last in the site's lookahead, which now restarts its walk pointer after the start line at every start (commit
+last in the site's lookahead, which restarts its walk pointer after the start line at every start (commit
 `c1ed16c`). Run r34 lays out this RTL at both levels ([runs/r34_release.rst](runs/r34_release.rst)):
 
 - site, r34 (commit `3c2195a`): SIGNOFF PASS in func, standby and shift at all three corners, 29 checks;
@@ -80,7 +80,7 @@ Closed:
 Open:
 
 - Top of this RTL: layout, sign-off, the own checks and the hand-off views (r34 under way).
-- Top `clocks`: the ECO now balances sign-off's port registers (commit `c7bbfb2`); no layout has used it yet.
+- Top `clocks`: the ECO balances sign-off's port registers since commit `c7bbfb2`; no finished layout has used it yet.
 - Flat timing (own check) fails on r33: func setup -0.140 ns on the top's pipeline-queue path `_10340_/Q` to
   `_10156_/D`, which carries five hold delay cells (3.6 ns) and whose capture clock comes 0.87 ns after its launch clock; the
   slow-stage buffer that the ECO put on it was legalised 99 um from its driver;
