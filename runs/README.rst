@@ -552,3 +552,24 @@ given). Area is the standard-cell area, macros left out.
      - 0
      - 316,772
      - ``r33_release.rst``
+   * - r34
+     - seq_site
+     - RTL of commit ``c1ed16c`` from synthesis, two ECO rounds of commit ``3c2195a``; sign-off SIGNOFF PASS (29
+       passed)
+     - +0.071
+     - 0
+     - +0.070 (fast)
+     -
+     - 0
+     - 600,441
+     - ``r34_release.rst``
+   * - r34
+     - donghae_seq
+     - global route on r34's site (commit ``3c2195a``)
+     - +0.05
+     -
+     - +0.10
+     - 59
+     -
+     -
+     - ``r34_release.rst``
