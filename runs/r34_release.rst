@@ -91,6 +91,8 @@ The top was synthesised and laid out on r34's site views from commit ``3c2195a``
    synthesis to the tree          2 min                                  3 min
    global route                   1,556 s; 59 tracks over after its      1,814 s; 95 tracks
                                   rounds; setup +0.05 ns, hold +0.10 ns  setup -0.06 ns, hold +0.07 ns
+   detailed route                 3,881 s (14 threads), 0 faults;        5,075 s, 0 faults
+                                  antenna rounds 55, 7, then 0 nets
 
 What was not made
 =================
