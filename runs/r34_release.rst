@@ -4,8 +4,9 @@ r34: both levels of the lookahead mend, laid out afresh
 
 r34 lays out the RTL of commit ``c1ed16c``, whose site lookahead restarts its walk pointer after the start line at
 every start, at both levels from synthesis, in a clone of commit ``1fff89d`` (the site's detailed route on 12
-threads). The top's ECO takes sign-off's port registers from commit ``c7bbfb2`` on. This record gives what had run
-when the run was stopped; the stages that finished are reused by content stamp when ``make signoff`` runs again.
+threads). The top's ECO takes sign-off's port registers from commit ``c7bbfb2`` on. The run stopped in the top's
+second ECO round, when the machine was shut down; its build folder was lost with the machine. This record gives what
+had run by then. r35 (``r35_release.rst``) lays out the same sources again from an empty build.
 
 The mend and its test
 =====================
@@ -93,8 +94,21 @@ The top was synthesised and laid out on r34's site views from commit ``3c2195a``
                                   rounds; setup +0.05 ns, hold +0.10 ns  setup -0.06 ns, hold +0.07 ns
    detailed route                 3,881 s (14 threads), 0 faults;        5,075 s, 0 faults
                                   antenna rounds 55, 7, then 0 nets
+   ECO round 1                    2,339 s; port registers 0.691 ns from
+                                  the mean (8 over) -> 0.302 ns slow,
+                                  0.174 ns fast (415 registers); 3
+                                  gates moved, 10 limit buffers, 1 macro
+                                  clock buffer; setup +0.094 ns on its
+                                  view after legalisation
+   ECO round 2                    before its edits: port registers
+                                  0.407 ns slow, 0.331 ns fast; 199
+                                  func hold misses; shift hold -0.191
+                                  -> -0.015 ns with 105 hold buffers;
+                                  func setup +0.169 ns on its view
 
 What was not made
 =================
 
-Filled in when the run stops.
+The top's second ECO round was in its detailed route when the machine stopped. The top's final stage, GDS, sign-off,
+the own checks on its final netlist and layout, and the hand-off views of r34 were not made. The site's sign-off and
+the top's stages above are the last figures of r34; its databases are gone.

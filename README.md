@@ -21,8 +21,9 @@ last in the site's lookahead, which restarts its walk pointer after the start li
 `c1ed16c`). Run r34 lays out this RTL at both levels ([runs/r34_release.rst](runs/r34_release.rst)):
 
 - site, r34 (commit `3c2195a`): SIGNOFF PASS in func, standby and shift at all three corners, 29 checks;
-- top, r34: its layout on r34's site had reached global routing when this commit was made. No sign-off, own
-  checks on final netlists or hand-off views of this RTL exist yet.
+- top, r34: stopped in its second ECO round when its machine was shut down, and its build was lost. r35 lays out
+  the same sources at both levels again from an empty build. No top sign-off, own checks on final netlists or
+  hand-off views of this RTL exist yet.
 
 The top rows below are still those of r33 (commit `6dfcd1c`), the top of the RTL before `c1ed16c` on the site of
 r32. r33's top is SIGNOFF FAIL on `clocks` alone: port register `_08695_` (`bist_read_data[47]`) took its clock
@@ -79,7 +80,7 @@ Closed:
 
 Open:
 
-- Top of this RTL: layout, sign-off, the own checks and the hand-off views (r34 under way).
+- Top of this RTL: layout, sign-off, the own checks and the hand-off views (r35 under way).
 - Top `clocks`: the ECO balances sign-off's port registers since commit `c7bbfb2`; no finished layout has used it yet.
 - Flat timing (own check) fails on r33: func setup -0.140 ns on the top's pipeline-queue path `_10340_/Q` to
   `_10156_/D`, which carries five hold delay cells (3.6 ns) and whose capture clock comes 0.87 ns after its launch clock; the
