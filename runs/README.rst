@@ -565,7 +565,8 @@ given). Area is the standard-cell area, macros left out.
      - ``r34_release.rst``
    * - r34
      - donghae_seq
-     - global route on r34's site (commit ``3c2195a``)
+     - global route on r34's site (commit ``3c2195a``); detailed route 0 faults and the first ECO round followed,
+       and the run stopped in the second round when its machine was shut down
      - +0.05
      -
      - +0.10
