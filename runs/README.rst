@@ -574,3 +574,24 @@ given). Area is the standard-cell area, macros left out.
      -
      -
      - ``r34_release.rst``
+   * - r35
+     - seq_site
+     - r34's sources (commit ``04e9110``) from an empty build; sign-off SIGNOFF PASS (29 passed), r34's figures
+     - +0.071
+     - 0
+     - +0.070 (fast)
+     -
+     - 0
+     - 600,441
+     - ``r35_release.rst``
+   * - r35
+     - donghae_seq
+     - r34's sources from an empty build, two ECO rounds; sign-off SIGNOFF PASS (30 passed, commit ``6723c92``);
+       flat timing -0.092 ns on the kit's Liberty
+     - +0.022
+     - 0
+     - +0.070 (fast)
+     - 59
+     - 0
+     - 314,577
+     - ``r35_release.rst``

@@ -5,19 +5,19 @@ donghae_seq,bench_refill_max_cycles,6
 donghae_seq,bench_vector_rate_pct,100
 donghae_seq,bench_workload_end_ns,60446.7
 donghae_seq,bench_workload_start_ns,23891.3
-donghae_seq,cell_area_um2,316772
+donghae_seq,cell_area_um2,314577
 donghae_seq,core_area_um2,1.0114e+07
 donghae_seq,die_area_um2,1.01974e+07
-donghae_seq,excepted_endpoints,1256
+donghae_seq,excepted_endpoints,1296
 donghae_seq,exceptions,17
-donghae_seq,hold_slack_ns,0.024036
+donghae_seq,hold_slack_ns,0.069617
 donghae_seq,max_delays_ns,48.574
 donghae_seq,period_ns,8.574
-donghae_seq,power_mw,172.577
-donghae_seq,setup_slack_ns,0.04722
+donghae_seq,power_mw,172.83
+donghae_seq,setup_slack_ns,0.022403
 donghae_seq,synth_cells,6761
-donghae_seq,timed_endpoints,19592
-donghae_seq,wire_length_um,3.55798e+06
+donghae_seq,timed_endpoints,19584
+donghae_seq,wire_length_um,3.49095e+06
 seq_site,bench_idle_end_ns,74070.8
 seq_site,bench_idle_start_ns,61211.3
 seq_site,bench_refill_max_cycles,6
