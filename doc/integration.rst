@@ -246,44 +246,35 @@ the clock that samples it.
 Status
 ======
 
-The block is not signed off. Release 1.1 (commit ``d6db4a9``) gave SIGNOFF PASS at both levels, but the project's
-own flat-timing check failed on it (-0.056 ns of setup inside a site), and five faults of its RTL have been mended
-since (the register port under ``rst_vec_n``, site reads racing a power loss, the clamp-enable copies, ``REFILL_MAX``
-and the lookahead walk after a start). The last layouts, of the RTL before the lookahead mend, are the site of run
-r32 (SIGNOFF PASS) and the top of run r33, which fails sign-off on one port register's clock (0.622 ns from the
-registers' mean at the slow corner, limit 0.5 ns). r33's ``make handoff`` gave HANDOFF PASS with 48 files, but those
-views are of a top that is not signed off and are not a release.
-
-The figures below are release 1.1's. The site, ``seq_site``: runs r19 and r23 to r29 (rebuilt from synthesis each
-time, with the same figures) gave SIGNOFF PASS in func, standby and shift at all three corners (setup +0.083 ns, hold +0.061 ns,
-clock-pin slew 113 ps, port registers 0.467 ns, ``VDD`` drop 0.411%), with DRC and LVS clean and no waiver. The top,
-``donghae_seq``: release 1.1, runs r29 and r30 (commit ``d6db4a9``, the second a repeat of the first on another
-machine, with the same figures), gave SIGNOFF PASS with 30 checks passed and nothing pending. The views come from
-r30. r30's ``make handoff`` gave HANDOFF PASS with 48 files. The table lists the top's figures, and the drop of each chip
-rail as the hand-off measured it.
+Both levels are signed off on run r35 (RTL of commit ``c1ed16c``, flow of commit ``04e9110``): the site,
+``seq_site``, with SIGNOFF PASS and 29 checks passed, and the top, ``donghae_seq``, with SIGNOFF PASS and 30 checks
+passed, in func, standby and shift at all three corners, DRC and LVS clean and no waiver. The project's own flat
+timing across the hierarchy fails on r35 on the kit's Liberty (func setup -0.092 ns, hold -0.020 ns at the fast
+corner); ``signoff/pending`` lists it with its cause. r35's ``make handoff`` gave HANDOFF PASS with 48 files, and the
+views come from r35. The table lists the top's figures, and the drop of each chip rail as the hand-off measured it.
 
 =============================  ==============================================================  =============
 Item                           Figure                                                          Measured by
 =============================  ==============================================================  =============
-Top setup and hold             setup +0.280 ns (func, slow), hold +0.064 ns (fast); every      sign-off, r29
+Top setup and hold             setup +0.022 ns (func, slow), hold +0.070 ns (fast); every      sign-off, r35
                                mode and corner met
-Top DRC and LVS                clean, matched                                                  sign-off, r29
-Top port registers             up to 0.425 ns from the mean arrival (limit 0.5 ns)             sign-off, r29
-Top clock-pin slew             118 ps (limit 150 ps at the typical corner)                     sign-off, r29
-Top slew, capacitance, fanout  pass                                                            sign-off, r29
-Top antenna                    no net over the ratio                                           sign-off, r29
-Top ``VDD`` drop               0.361% (limit 0.6%)                                             sign-off, r29
-Top ``VDD_SITE``, ``VSS``      0.132% and 0.482% (limit 0.6%)                                  sign-off, r29
-Drop of ``VDD``                0.49% at 1.25 times full-load power (limit 2%)                  hand-off, r30
-Drop of ``VDD_SITE``           0.91% at 1.25 times full-load power (limit 2%)                  hand-off, r30
-Drop of ``VSS``                1.35% at 1.25 times full-load power (limit 2%)                  hand-off, r30
+Top DRC and LVS                clean, matched                                                  sign-off, r35
+Top port registers             up to 0.432 ns from the mean arrival (limit 0.5 ns)             sign-off, r35
+Top clock-pin slew             94 ps (limit 150 ps at the typical corner)                      sign-off, r35
+Top slew, capacitance, fanout  pass                                                            sign-off, r35
+Top antenna                    no net over the ratio                                           sign-off, r35
+Top ``VDD`` drop               0.385% (limit 0.6%)                                             sign-off, r35
+Top ``VDD_SITE``, ``VSS``      0.133% and 0.470% (limit 0.6%)                                  sign-off, r35
+Site setup and hold            setup +0.071 ns (slow), hold +0.070 ns (fast)                   sign-off, r35
+Drop of ``VDD``                0.52% at 1.25 times full-load power (limit 2%)                  hand-off, r35
+Drop of ``VDD_SITE``           0.92% at 1.25 times full-load power (limit 2%)                  hand-off, r35
+Drop of ``VSS``                1.36% at 1.25 times full-load power (limit 2%)                  hand-off, r35
 =============================  ==============================================================  =============
 
 Each rail's figure is the top's drop and the site's own, each from its sign-off run in the workload's window, scaled
 to 1.25 times the full-load power of the project's own power run on the idle-ratio check's dump (top x1.09, sites
-x1.27 to x1.35). At the top, sign-off reads ``VDD_SITE`` and ``VSS`` at each site's centre (10.91 and 9.07 mV in
-r21, 1.58 and at most 4.90 mV in r22 (5.09 mV in r23), where the worst ``VSS`` point, 5.48 mV, is no longer at a site), so the sum
-holds the sites' straps' drop from both runs. ``build/handoff/ir/ir_summary.txt`` gives every term.
+x1.27 to x1.35). At the top, sign-off reads ``VDD_SITE`` and ``VSS`` at each site's centre, so the sum holds the
+sites' straps' drop from both runs. ``build/handoff/ir/ir_summary.txt`` gives every term.
 
 The GDS stage skips a cell that an earlier layout has filled, so a leaf cell that the top and the sites share is
 written once.

@@ -146,3 +146,25 @@ Own checks
    flat-timing   FAIL: func setup -0.092 ns (slow, _09996_/Q to _10028_/D, TNS -0.164 ns); hold -0.020 ns
                  (func) and -0.023 ns (shift) at the fast corner, scan_in[4] to _08748_/SCD; partition ports meet
                  (setup +0.155 ns, hold +0.059 ns)
+   idle-ratio    IDLE_RATIO PASS, 8.53% (standard cells 10.62 mW idle, 124.5 mW under full load)
+   ir-maps       pictures of both levels' rails from sign-off's IR runs (doc/images/ir_*.png)
+
+The release script: 10 steps passed, 2 failed (``signoff_donghae_seq``, on the pending row alone, and
+``flat_timing``); site flow 3,692 s, top flow 12,064 s, top sign-off 1,315 s, flat timing 314 s, idle ratio 652 s.
+
+Hand-off
+========
+
+``make handoff HANDOFF_TOP_RUN=r35 HANDOFF_SITE_RUN=r35`` on the final databases, with the second sign-off run's
+reports and parasitics and the idle-ratio dump (4 threads): HANDOFF PASS, 48 files, every damaged-input check failing
+as it must. Rails at 1.25 times full-load power (top 51.69 mW, sites 39.74 to 42.31 mW): ``VDD`` 0.52%,
+``VDD_SITE`` 0.92%, ``VSS`` 1.36% (limit 2%).
+
+What was not made
+=================
+
+- Flat timing's misses were not worked on: func setup -0.092 ns on ``_09996_/Q`` to ``_10028_/D``, the path where
+  sign-off reads +0.022 ns on its copy of the Liberty, and the fast hold misses on ``scan_in[4]`` to
+  ``_08748_/SCD`` (-0.020 ns func, -0.023 ns shift).
+- The second ECO round's detailed route spent its last rounds on one region (one worker for minutes a round); which
+  region was not looked at.

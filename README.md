@@ -47,7 +47,7 @@ r35's sign-off on this RTL. The run records in [runs/](runs/README.rst) give eve
 | Planned cells (logic, no buffers) | 17,000 a site, 14,000 top | 18,983 site, 6,355 top (sign-off's counts on r35's synthesis) | r35 |
 | Mutants | 85% over all, control 70% | top 27 of 30 (90%), control 18 of 20 (survivors 18, 22, 23, 90, 92); site 100% of all, control 95% with the site's unit bench (85% by the top bench alone; survivor 107) | r35 |
 | Coverage, lines and branches | 90% | top 98.7% and 98.3%; site 99.64% and 99.62% (99.3% and 98.5% by the top bench alone) | r35 |
-| Idle ratio | at most 15% | 8.89% (standard cells 11.04 mW idle against 124.1 mW under full load) | r33, `make idle-ratio` |
+| Idle ratio | at most 15% | 8.53% (standard cells 10.62 mW idle against 124.5 mW under full load) | r35, `make idle-ratio` |
 | Scan | eight balanced chains a partition, 40 in all | shift simulation passes 40 of 40 chains (longest 589 flops, 717 cycles) | r35, `make scan-sim` |
 | Four-state standby simulation | no unknown top output or register; full rate after power-up | passes | r35, `make standby-sim` |
 | Flat timing across the hierarchy | no negative slack | **fails** on the kit's Liberty: func setup -0.092 ns (slow, `_09996_/Q` to `_10028_/D` in the top, TNS -0.164 ns), hold -0.020 ns in func and -0.023 ns in shift (fast, `scan_in[4]` to `_08748_/SCD`); the partition ports meet (setup +0.155 ns, hold +0.059 ns) | r35, `make flat-timing` |
@@ -65,6 +65,8 @@ Closed:
   from the mean at the slow corner.
 - r35 repeated r34 stage by stage where both ran, at the pinned thread counts, and the site's sign-off figures to
   the last digit.
+- `make handoff` on r35's final databases: HANDOFF PASS, 48 files, every damaged-input check failing as it must
+  ([doc/integration.rst](doc/integration.rst)).
 - Release 1.1 (commit `d6db4a9`): SIGNOFF PASS at both levels, r29 and r30.
 
 Open:
@@ -73,7 +75,6 @@ Open:
   the top, where sign-off reads +0.022 ns on its copy of the Liberty; hold -0.020 ns (func) and -0.023 ns (shift) at
   the fast corner on `scan_in[4]` to `_08748_/SCD`, an input path whose budget counts from the mean over the sites'
   and the top's registers together, where sign-off counts from the top's. The partition ports meet.
-- The hand-off views of r35 (`make handoff`): see the r35 record for whether they were made.
 - The top's global route overflows before detailed routing (59 tracks on r35); the detailed router clears them.
   The ECO's reroutes work in the dense rows beside the pattern macros, where the cells it sizes up are legalised up
   to 240 um away. The second ECO round's detailed route took 21 rounds and 45 minutes on r35.
