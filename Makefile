@@ -275,6 +275,7 @@ ci:
 	  "top_early=signoff run signoff/donghae_seq.toml --early build/donghae_seq/1_synth.v --out build/ci/early_donghae_seq" \
 	  "site_floorplan=$(MAKE) LEVEL=seq_site check-floorplan" \
 	  "site_floorplan_fails=$(MAKE) LEVEL=seq_site check-floorplan-fails" \
+	  "antenna_gds_fails=$(MAKE) antenna-gds-fails" \
 	  "unit=$(MAKE) unit-sim"
 
 #############################################################################
@@ -407,6 +408,40 @@ idle-ratio:
 	scripts/idle_ratio.sh $(TOP_NETLIST) $(SITE_NETLIST) $(TOP_SPEF_slow) $(SITE_SPEF_slow) $(IDLE_RATIO_DIR)
 
 .PHONY: flat-timing clock-report idle-ratio
+
+#############################################################################
+# Antennas on the whole GDS of each level, with the metal and gates inside the partitions and SRAMs (outside CI;
+# the top takes over half an hour). scripts/antenna_gds.sh says what its copy of the kit's deck counts.
+#############################################################################
+
+ANTENNA_GDS_DIR ?= $(CHECKS_DIR)/antenna_gds
+ANTENNA_CASES_DIR ?= build/antenna_cases
+
+.PHONY: antenna-gds antenna-gds-seq_site antenna-gds-donghae_seq antenna-gds-fails
+
+antenna-gds: antenna-gds-seq_site antenna-gds-donghae_seq
+
+antenna-gds-seq_site antenna-gds-donghae_seq: antenna-gds-%:
+	scripts/antenna_gds.sh build/$*/10_final.gds $* $(ANTENNA_GDS_DIR)/$*
+
+# The check on four small layouts of its own (scripts/antenna_gds_cases.py): it must fail the two whose names
+# begin with fail_, one of them a diode that only Metal3 joins, which the kit's deck passes, and pass the others.
+antenna-gds-fails:
+	rm -rf $(ANTENNA_CASES_DIR)
+	mkdir -p $(ANTENNA_CASES_DIR)
+	klayout -b -r scripts/antenna_gds_cases.py -rd out=$(ANTENNA_CASES_DIR) > $(ANTENNA_CASES_DIR)/cases.log 2>&1
+	for case in pass_short fail_metal1 pass_diode_m1 fail_diode_m3; do \
+	  [ -f $(ANTENNA_CASES_DIR)/$$case.gds ] || { echo "no layout for $$case"; exit 1; }; \
+	  ANTENNA_THREADS=1 scripts/antenna_gds.sh $(ANTENNA_CASES_DIR)/$$case.gds $$case $(ANTENNA_CASES_DIR)/$$case \
+	    > $(ANTENNA_CASES_DIR)/$$case.txt; status=$$?; \
+	  tail -1 $(ANTENNA_CASES_DIR)/$$case.txt; \
+	  case $$case in \
+	    fail_*) [ $$status -ne 0 ] && grep -q "^fails .*Ant.b_Metal" $(ANTENNA_CASES_DIR)/$$case.txt \
+	      || { echo "the check did not fail $$case"; exit 1; } ;; \
+	    *) [ $$status -eq 0 ] || { echo "the check failed $$case"; exit 1; } ;; \
+	  esac; \
+	done
+	echo "the GDS antenna check failed both bad layouts and passed both good ones, as it must"
 
 #############################################################################
 # Scan shift simulation of the final netlists (outside CI)

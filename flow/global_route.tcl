@@ -86,13 +86,20 @@ if {[llength $site_boxes] > 1} {
 }
 puts "Nets across the sites, buffered at a channel: $crossing_nets"
 
-# Diodes at the partition edge
-# The abstract of a hardened site carries no antenna values, so a net that crosses its edge can break the rule
-# in the merged layout while check_antennas passes at either level. The site puts a diode beside each of its
-# inputs, and the top one beside each gate that a site output drives.
+# Diodes at the edges of hardened blocks
+# A site's abstract carries no antenna values, and an SRAM's LEF gives only its pins' own share, so a net that
+# crosses a block's edge can break the rule in the merged layout while check_antennas passes at either level. In
+# the kit's rule a driver or diode protects a gate only from the metal that joins them, so the diodes stand beside
+# the pins and gates that they protect, where a short wire on the lowest layers joins them. The modes in
+# edge_diodes are:
+#   inputs       beside each input port of this level
+#   input_loads  beside each gate that an input port of this level drives
+#   block_loads  beside each gate that an output of a partition drives
+#   block_inputs beside each input pin of each partition and SRAM, just outside its keep-out on the pin's side
 set block [ord::get_db_block]
 set diode_master [[ord::get_db] findMaster $antenna_diode]
 set diodes 0
+set diode_counts {}
 proc add_diode {net x y} {
   set name edge_diode_$::diodes
   set inst [odb::dbInst_create $::block $::diode_master $name]
@@ -101,17 +108,41 @@ proc add_diode {net x y} {
   [$inst findITerm A] connect $net
   incr ::diodes
 }
-if {$edge_diodes eq "inputs"} {
-  foreach bterm [$block getBTerms] {
+proc signal_input_ports {} {
+  set ports {}
+  foreach bterm [$::block getBTerms] {
     if {[$bterm getIoType] ne "INPUT" || [[$bterm getNet] getSigType] ne "SIGNAL"} {
       continue
     }
+    lappend ports $bterm
+  }
+  return $ports
+}
+# The placement blockage that holds an instance's box, which floorplan.tcl's keep_out lays over its halo
+proc keep_out_box {inst} {
+  set box [$inst getBBox]
+  set found [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  foreach blockage [$::block getBlockages] {
+    set b [$blockage getBBox]
+    if {[$b xMin] <= [$box xMin] && [$b yMin] <= [$box yMin] && [$b xMax] >= [$box xMax] && [$b yMax] >= [$box yMax]} {
+      set found [list [$b xMin] [$b yMin] [$b xMax] [$b yMax]]
+      break
+    }
+  }
+  return $found
+}
+set mode_start $diodes
+if {"inputs" in $edge_diodes} {
+  foreach bterm [signal_input_ports] {
     set box [$bterm getBBox]
     set x [expr {min(max([$box xCenter], 2000), [[$block getCoreArea] xMax] - 2000)}]
     set y [expr {min(max([$box yCenter], [[$block getCoreArea] yMin]), [[$block getCoreArea] yMax] - 4000)}]
     add_diode [$bterm getNet] $x $y
   }
-} elseif {$edge_diodes eq "block_loads"} {
+}
+lappend diode_counts inputs [expr {$diodes - $mode_start}]
+set mode_start $diodes
+if {"block_loads" in $edge_diodes} {
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ni $block_masters} {
       continue
@@ -130,7 +161,52 @@ if {$edge_diodes eq "inputs"} {
     }
   }
 }
-puts "Edge diodes: $diodes"
+lappend diode_counts block_loads [expr {$diodes - $mode_start}]
+set mode_start $diodes
+if {"input_loads" in $edge_diodes} {
+  foreach bterm [signal_input_ports] {
+    foreach load [[$bterm getNet] getITerms] {
+      if {[$load isInputSignal] && [[[$load getInst] getMaster] getName] ne $antenna_diode} {
+        set box [[$load getInst] getBBox]
+        add_diode [$bterm getNet] [$box xMin] [$box yMin]
+      }
+    }
+  }
+}
+lappend diode_counts input_loads [expr {$diodes - $mode_start}]
+set mode_start $diodes
+if {"block_inputs" in $edge_diodes} {
+  set dbu [$block getDbUnitsPerMicron]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni [concat $block_masters $macro_masters]} {
+      continue
+    }
+    lassign [keep_out_box $inst] kx1 ky1 kx2 ky2
+    set box [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set pin [$iterm getBBox]
+      set px [$pin xCenter]
+      set py [$pin yCenter]
+      # The side of the block nearest the pin; the diode stands one row outside the keep-out there.
+      set side [lindex [lsort -integer -index 1 [list \
+        [list west [expr {$px - [$box xMin]}]] [list east [expr {[$box xMax] - $px}]] \
+        [list south [expr {$py - [$box yMin]}]] [list north [expr {[$box yMax] - $py}]]]] 0 0]
+      switch $side {
+        west  { set x [expr {$kx1 - 2 * $dbu}]; set y $py }
+        east  { set x [expr {$kx2 + $dbu}]; set y $py }
+        south { set x $px; set y [expr {$ky1 - 4 * $dbu}] }
+        north { set x $px; set y [expr {$ky2 + $dbu}] }
+      }
+      add_diode $net [expr {$x + 720}] $y
+    }
+  }
+}
+lappend diode_counts block_inputs [expr {$diodes - $mode_start}]
+puts "Edge diodes: $diodes ($diode_counts)"
 global_connect
 detailed_placement {*}$detail_place_args
 

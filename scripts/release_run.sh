@@ -24,7 +24,7 @@ finish() {
     echo "FAIL $name ($seconds s); last lines of $out/$name.log:"
     tail -25 "$out/$name.log"
   fi
-  grep -h "^SIGNOFF \|^PASS \|^FAIL \|^OPEN " "$out/$name.log" | sed 's/^/    /' || true
+  grep -h "^SIGNOFF \|^PASS \|^FAIL \|^OPEN \|^ANTENNA GDS " "$out/$name.log" | sed 's/^/    /' || true
 }
 
 step() {
@@ -47,9 +47,15 @@ start=$(date +%s)
 echo "=== signoff_seq_site (beside top_flow)"
 signoff run signoff/seq_site.toml -j "$site_jobs" --record > "$out/signoff_seq_site.log" 2>&1 &
 site_pid=$!
+# The site's GDS antenna check, one thread, beside the same flow
+antenna_site_start=$(date +%s)
+ANTENNA_THREADS=1 $make antenna-gds-seq_site > "$out/antenna_gds_seq_site.log" 2>&1 &
+antenna_site_pid=$!
 step top_flow "$make LEVEL=donghae_seq gds"
 wait "$site_pid"
 finish signoff_seq_site $? "$start"
+wait "$antenna_site_pid"
+finish antenna_gds_seq_site $? "$antenna_site_start"
 
 # Top sign-off, with the own checks that read only the final netlists and layouts beside it; the checks that read
 # sign-off's parasitics or IR results follow it. The checks run one at a time, on the cores that sign-off leaves.
@@ -57,11 +63,17 @@ start=$(date +%s)
 echo "=== signoff_donghae_seq (beside the layout-only checks)"
 signoff run signoff/donghae_seq.toml -j "$top_jobs" --record > "$out/signoff_donghae_seq.log" 2>&1 &
 top_pid=$!
+# The top's GDS antenna check (over half an hour) beside them, on two threads
+antenna_top_start=$(date +%s)
+ANTENNA_THREADS=2 $make antenna-gds-donghae_seq > "$out/antenna_gds_donghae_seq.log" 2>&1 &
+antenna_top_pid=$!
 for check in scan-sim standby-sim upf-check utilisation; do
   step "${check//-/_}" "$make $check"
 done
 wait "$top_pid"
 finish signoff_donghae_seq $? "$start"
+wait "$antenna_top_pid"
+finish antenna_gds_donghae_seq $? "$antenna_top_start"
 for check in flat-timing clock-report idle-ratio ir-maps; do
   step "${check//-/_}" "$make $check"
 done
