@@ -421,8 +421,14 @@ ANTENNA_CASES_DIR ?= build/antenna_cases
 
 antenna-gds: antenna-gds-seq_site antenna-gds-donghae_seq
 
+# The cells under the listed gates are named from the final databases into named.txt, pass or fail.
 antenna-gds-seq_site antenna-gds-donghae_seq: antenna-gds-%:
-	scripts/antenna_gds.sh build/$*/10_final.gds $* $(ANTENNA_GDS_DIR)/$*
+	scripts/antenna_gds.sh build/$*/10_final.gds $* $(ANTENNA_GDS_DIR)/$*; status=$$?; \
+	SUMMARY=$(ANTENNA_GDS_DIR)/$*/summary.txt DB=build/$*/10_final.odb OUT=$(ANTENNA_GDS_DIR)/$*/named.txt \
+	  $(if $(filter donghae_seq,$*),BLOCK_DB=build/seq_site/10_final.odb) \
+	  $(OPENROAD) scripts/antenna_gds_names.tcl > $(ANTENNA_GDS_DIR)/$*/named.log 2>&1 \
+	  || { tail -5 $(ANTENNA_GDS_DIR)/$*/named.log; exit 1; }; \
+	cat $(ANTENNA_GDS_DIR)/$*/named.txt; exit $$status
 
 # The check on four small layouts of its own (scripts/antenna_gds_cases.py): it must fail the two whose names
 # begin with fail_, one of them a diode that only Metal3 joins, which the kit's deck passes, and pass the others.
