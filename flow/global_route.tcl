@@ -240,7 +240,20 @@ estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $route_setup_margin -skip_last_gasp
 repair_macro_hold $hold_repair_margin $route_setup_margin -global_routing
 repair_timing -hold -hold_margin $hold_repair_margin -setup_margin $route_setup_margin
-repair_hold_in_modes -global_routing $hold_repair_margin $route_setup_margin
+# The resizer can stop with RSZ-0074 where the incremental router leaves a pin of a net that the repair changed
+# outside its route (GRT-0304 before it). Then the whole design is routed again and the functional repairs that
+# end repair_hold_in_modes are run once more; a second stop ends the stage.
+if {[catch {repair_hold_in_modes -global_routing $hold_repair_margin $route_setup_margin} message]} {
+  if {![string match *RSZ-0074* $message]} {
+    error $message
+  }
+  puts "Repair stopped ($message); global route again, then the functional repairs once more"
+  global_route {*}$global_route_args -congestion_report_file $build/reports/8_congestion_reroute.rpt
+  estimate_parasitics -global_routing
+  read_mode_constraints func -global_routing
+  repair_timing -setup -setup_margin $route_setup_margin -skip_last_gasp
+  repair_timing -hold -hold_margin $hold_repair_margin -setup_margin $route_setup_margin
+}
 strip_block_output_buffers
 global_route -start_incremental
 detailed_placement {*}$detail_place_args
