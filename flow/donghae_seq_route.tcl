@@ -28,7 +28,8 @@ set clock_leaf_reach 100
 # routing
 set antenna_diode sg13g2_antennanp
 set crossing_buffer sg13g2_buf_16
-# Diodes beside each gate that a site output drives and each input pin of a site or SRAM (flow/global_route.tcl)
+# Diodes beside each gate that a site output drives and each input pin of a site or SRAM that no tie cell drives
+# (flow/global_route.tcl)
 set edge_diodes {block_loads block_inputs}
 set route_layer_adjustments {Metal2 0.4 Metal3 0.3 Metal4 0.1 Metal5 0.1 TopMetal1 0.1}
 set route_setup_margin 0.05

@@ -93,9 +93,12 @@ puts "Nets across the sites, buffered at a channel: $crossing_nets"
 # the pins and gates that they protect, where a short wire on the lowest layers joins them. The modes in
 # edge_diodes are:
 #   inputs       beside each input port of this level
-#   input_loads  beside each gate that an input port of this level drives
 #   block_loads  beside each gate that an output of a partition drives
-#   block_inputs beside each input pin of each partition and SRAM, just outside its keep-out on the pin's side
+#   block_inputs beside each input pin of each partition and SRAM, just outside its keep-out on the pin's side,
+#                unless a tie cell drives the pin: repair_tie_fanout stands one beside each pin that it drives, and
+#                its diffusion, joined by that short wire, protects the pin as a diode would. Each SRAM of the site
+#                has 202 such pins of 308; with diodes beside them as well, and beside each gate that an input port
+#                drives, the site's first global route overflowed by 2,170 tracks, most of them round its SRAMs.
 set block [ord::get_db_block]
 set diode_master [[ord::get_db] findMaster $antenna_diode]
 set diodes 0
@@ -163,18 +166,6 @@ if {"block_loads" in $edge_diodes} {
 }
 lappend diode_counts block_loads [expr {$diodes - $mode_start}]
 set mode_start $diodes
-if {"input_loads" in $edge_diodes} {
-  foreach bterm [signal_input_ports] {
-    foreach load [[$bterm getNet] getITerms] {
-      if {[$load isInputSignal] && [[[$load getInst] getMaster] getName] ne $antenna_diode} {
-        set box [[$load getInst] getBBox]
-        add_diode [$bterm getNet] [$box xMin] [$box yMin]
-      }
-    }
-  }
-}
-lappend diode_counts input_loads [expr {$diodes - $mode_start}]
-set mode_start $diodes
 if {"block_inputs" in $edge_diodes} {
   set dbu [$block getDbUnitsPerMicron]
   foreach inst [$block getInsts] {
@@ -186,6 +177,10 @@ if {"block_inputs" in $edge_diodes} {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set driver [$net getFirstOutput]
+      if {$driver ne "NULL" && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
         continue
       }
       set pin [$iterm getBBox]
