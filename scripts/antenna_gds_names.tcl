@@ -27,7 +27,7 @@ proc cell_at {block x y} {
     if {[string match sg13g2_fill* [[$inst getMaster] getName]] || [string match sg13g2_decap* [[$inst getMaster] getName]]} {
       continue
     }
-    set area [expr {double([$box dx]) * [$box dy]}]
+    set area [expr {double([$box getDX]) * [$box getDY]}]
     if {$found eq "" || $area < $found_area} {
       set found $inst
       set found_area $area
