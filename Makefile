@@ -150,7 +150,18 @@ $(BUILD_DIR)/9_eco2.stamp: $(BUILD_DIR)/9_eco.odb flow/eco.tcl $(wildcard flow/e
 $(BUILD_DIR)/9_eco2.odb: $(BUILD_DIR)/9_eco2.stamp
 	$(call run_stage,9_eco2,$(TWO_CORNERS) ECO_IN=9_eco ECO_OUT=9_eco2 $(OPENROAD) flow/eco.tcl)
 
-FINAL_IN := 9_eco2
+# Third ECO round, at the site
+# With diodes at its SRAM pins the site left the second round with func setup -0.151 ns and hold -0.034 ns on its
+# own extraction (sign-off: -0.055 and -0.001 ns), both on flops whose output nets carry a scan link across an SRAM.
+# A third round, with the cells of those nets free again and delay cells at their hold-missing pins, met sign-off's
+# slack on r36's second-round database (setup +0.071 ns, hold +0.047 ns), tried outside the flow.
+$(BUILD_DIR)/9_eco3.stamp: $(BUILD_DIR)/9_eco2.odb flow/eco.tcl $(wildcard flow/eco_*.tcl) $(wildcard flow/$(LEVEL)_eco.tcl) $(SDC_INPUTS) $(ROUTE_INPUTS) FORCE
+	$(call content_stamp,$^,ROUTE_THREADS=$(ROUTE_THREADS))
+
+$(BUILD_DIR)/9_eco3.odb: $(BUILD_DIR)/9_eco3.stamp
+	$(call run_stage,9_eco3,$(TWO_CORNERS) ECO_IN=9_eco2 ECO_OUT=9_eco3 $(OPENROAD) flow/eco.tcl)
+
+FINAL_IN := $(if $(filter seq_site,$(LEVEL)),9_eco3,9_eco2)
 
 # Fill, final database, netlist and parasitics
 $(BUILD_DIR)/10_final.stamp: $(BUILD_DIR)/$(FINAL_IN).odb flow/final.tcl $(SDC_INPUTS) $(ROUTE_INPUTS) FORCE

@@ -755,10 +755,12 @@ dict for {pin slack} $mode_misses {
     continue
   }
   set setup [get_property [get_pins $pin] slack_max]
+  # A pin on a net kept across a macro gets its delay cell too. The cell stands beside the pin, so the kept net
+  # ends there instead of at the pin and keeps its global route (above); left out, u_lookahead/data_q[1005]'s scan
+  # link missed sign-off's hold by 0.001 ns at _33978_/SCD in r36's site.
   set pin_net [[$block findITerm $pin] getNet]
   if {$pin_net ne "NULL" && [$pin_net getName] in $kept_macro_net_names} {
     lappend mode_pins_kept $pin
-    continue
   }
   if {[string is double -strict $setup] && $setup < $needed + $eco_setup_margin} {
     lappend mode_pins_left $pin
@@ -785,7 +787,7 @@ dict for {pin slack} $mode_misses {
   }
 }
 puts "Mode hold: $mode_delay_cells delay cells, [llength $mode_pins_left] pins left without setup room: $mode_pins_left"
-puts "Mode hold: [llength $mode_pins_kept] pins left on nets across macros: $mode_pins_kept"
+puts "Mode hold: [llength $mode_pins_kept] of the pins on nets across macros: $mode_pins_kept"
 
 # Placement of the new and resized cells
 # Unchanged cells are locked, so that only new and resized cells move and the wires of the rest stay valid.

@@ -1,8 +1,10 @@
 # ECO settings of seq_site
 # Nets with pins on both sides of a macro are kept from the repair (see eco.tcl, Nets across the macros).
 set eco_keep_macro_nets 1
-# Their cells are kept too in the second round, which then times them on the first round's extraction.
-set eco_keep_macro_cells [expr {$eco_in ne "9_route"}]
+# Their cells are kept too in the second round, which then times them on the first round's extraction. The third
+# round frees them again: kept, the flop that drives match_flag (0.23 pF, a scan link round the lower SRAM) stayed
+# at sg13g2_sdfrbpq_1 and its path missed sign-off's setup by 0.030 ns after a third round (r36, outside the flow).
+set eco_keep_macro_cells [expr {$eco_in eq "9_eco"}]
 
 # Port registers' clocks
 # Sign-off holds every register on a port path within 0.5 ns of the mean clock arrival of the site's registers, as
