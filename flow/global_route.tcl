@@ -94,11 +94,12 @@ puts "Nets across the sites, buffered at a channel: $crossing_nets"
 # edge_diodes are:
 #   inputs       beside each input port of this level
 #   block_loads  beside each gate that an output of a partition drives
-#   block_inputs beside each input pin of each partition and SRAM, just outside its keep-out on the pin's side,
-#                unless a tie cell drives the pin: repair_tie_fanout stands one beside each pin that it drives, and
-#                its diffusion, joined by that short wire, protects the pin as a diode would. Each SRAM of the site
-#                has 202 such pins of 308; with diodes beside them as well, and beside each gate that an input port
-#                drives, the site's first global route overflowed by 2,170 tracks, most of them round its SRAMs.
+#   block_inputs beside each input pin of each partition, just outside its keep-out on the pin's side
+#   macro_inputs the same beside each input pin of each SRAM
+# A pin that a tie cell drives gets none: repair_tie_fanout stands one beside each pin that it drives, and its
+# diffusion, joined by that short wire, protects the pin as a diode would. Each SRAM of the site has 202 such pins
+# of 308; with diodes beside them as well, and beside each gate that an input port drives, the site's first global
+# route overflowed by 2,170 tracks, most of them round its SRAMs (r36).
 set block [ord::get_db_block]
 set diode_master [[ord::get_db] findMaster $antenna_diode]
 set diodes 0
@@ -166,10 +167,10 @@ if {"block_loads" in $edge_diodes} {
 }
 lappend diode_counts block_loads [expr {$diodes - $mode_start}]
 set mode_start $diodes
-if {"block_inputs" in $edge_diodes} {
-  set dbu [$block getDbUnitsPerMicron]
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ni [concat $block_masters $macro_masters]} {
+proc diodes_at_inputs {masters} {
+  set dbu [$::block getDbUnitsPerMicron]
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] getName] ni $masters} {
       continue
     }
     lassign [keep_out_box $inst] kx1 ky1 kx2 ky2
@@ -200,7 +201,15 @@ if {"block_inputs" in $edge_diodes} {
     }
   }
 }
+if {"block_inputs" in $edge_diodes} {
+  diodes_at_inputs $block_masters
+}
 lappend diode_counts block_inputs [expr {$diodes - $mode_start}]
+set mode_start $diodes
+if {"macro_inputs" in $edge_diodes} {
+  diodes_at_inputs $macro_masters
+}
+lappend diode_counts macro_inputs [expr {$diodes - $mode_start}]
 puts "Edge diodes: $diodes ($diode_counts)"
 global_connect
 detailed_placement {*}$detail_place_args

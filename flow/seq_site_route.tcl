@@ -24,7 +24,7 @@ set antenna_diode sg13g2_antennanp
 set route_layer_adjustments {Metal2 0.4 Metal3 0.3 Metal4 0.1 Metal5 0.1}
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 # Diodes beside each input port and each SRAM input pin that no tie cell drives (flow/global_route.tcl)
-set edge_diodes {inputs block_inputs}
+set edge_diodes {inputs macro_inputs}
 set route_setup_margin 0.05
 set route_electrical_margin 40
 # Overflow that remains after the rounds is reported and left to the detailed router rather than stopping the stage.
