@@ -30,9 +30,8 @@ set antenna_diode sg13g2_antennanp
 set crossing_buffer sg13g2_buf_16
 # Diodes beside each gate that a site output drives and each site input pin that no tie cell drives
 # (flow/global_route.tcl). With diodes at the pattern memories' 1,224 such input pins as well, setup read -0.73 ns
-# after the global route stage's first setup repair and -2.55 ns at its end (a 0.48 pF net across a memory),
-# where a trial without them read +0.04 ns after that repair (r36). The memories' pins are left to
-# repair_antennas and make antenna-gds.
+# after the global route stage's first setup repair, where a trial without them read +0.04 ns (r36). The
+# memories' pins are left to repair_antennas and make antenna-gds.
 set edge_diodes {block_loads block_inputs}
 set route_layer_adjustments {Metal2 0.4 Metal3 0.3 Metal4 0.1 Metal5 0.1 TopMetal1 0.1}
 set route_setup_margin 0.05
