@@ -36,7 +36,11 @@ proc cell_at {block x y} {
   return $found
 }
 
+# A macro's inputs are too many to list; a cell's are given with their nets.
 proc describe {inst} {
+  if {[[$inst getMaster] getType] eq "BLOCK"} {
+    return "[$inst getName] ([[$inst getMaster] getName]), a gate inside it"
+  }
   set nets {}
   foreach iterm [$inst getITerms] {
     if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
@@ -50,15 +54,21 @@ set in [open $::env(SUMMARY)]
 set out [open $::env(OUT) w]
 set rows 0
 while {[gets $in line] >= 0} {
-  if {![regexp {^(fails|stands)\s+(\S+)\s+(\S+)\s+(\S+)\s+\d+\s+\(([-0-9.]+), ([-0-9.]+)\)} $line -> verdict rule ratio largest x y]} {
+  if {![regexp {^(fails|stands)\s+(\S+)\s+(\S+)\s+(\S+)\s+\d+\s+\(([-0-9.]+), ([-0-9.]+)\) in (\S+)} $line -> verdict rule ratio largest x y cell]} {
     continue
   }
   incr rows
   set px [expr {round($x * $dbu)}]
   set py [expr {round($y * $dbu)}]
+  # A net wholly inside the partition is given in the partition's own coordinates.
+  if {$inner_block ne "" && $cell eq [$inner_block getName]} {
+    set inner [cell_at $inner_block $px $py]
+    puts $out "$verdict $rule $ratio $largest ($x, $y) in $cell: [expr {$inner eq {} ? {no cell here} : [describe $inner]}]"
+    continue
+  }
   set inst [cell_at $block $px $py]
   if {$inst eq ""} {
-    puts $out "$verdict $rule $ratio $largest ($x, $y): no cell here"
+    puts $out "$verdict $rule $ratio $largest ($x, $y) in $cell: no cell here"
     continue
   }
   set name [describe $inst]
@@ -72,7 +82,7 @@ while {[gets $in line] >= 0} {
     set inner [cell_at $inner_block $lx $ly]
     set name "[$inst getName] / [expr {$inner eq {} ? {no cell here} : [describe $inner]}]"
   }
-  puts $out "$verdict $rule $ratio $largest ($x, $y): $name"
+  puts $out "$verdict $rule $ratio $largest ($x, $y) in $cell: $name"
 }
 close $in
 close $out

@@ -6,7 +6,8 @@ Usage: antenna_gds_report.py REPORT.lyrdb STAND_RATIO
 Each item of the report is one gate polygon under one rule. The gates of one net carry the same ratios, so items
 are grouped into nets by their set of ratio values. For each net the summary gives the first layer at which it
 breaks the rule, its ratio there and its largest ratio, and the centre of one of its gates in the top cell's
-coordinates (um). A net whose only breaks are metal ratios (Ant.b) up to STAND_RATIO is listed as standing; any
+coordinates (um), with the cell that holds it: a net that lies wholly inside a partition is reported once in the
+partition's cell, in that cell's coordinates. A net whose only breaks are metal ratios (Ant.b) up to STAND_RATIO is listed as standing; any
 other item fails the check: a larger metal ratio, a via ratio (Ant.d), poly or contact ratios (Ant.a, Ant.c),
 diffusion (Ant.g), or an item of a rule this script does not know.
 """
@@ -48,6 +49,7 @@ def main():
     nets = {}
     for item in items.findall("item"):
         rule = item.findtext("category", "").strip("'")
+        cell = item.findtext("cell", "").strip("'") or "?"
         values = {}
         polygon = None
         for value in item.iter("value"):
@@ -69,8 +71,8 @@ def main():
             ratio = None
         if kind in ("Ant.b", "Ant.d") and ratio is None:
             fail(f"an item of {rule} carries no ratio")
-        key = tuple(sorted((k, round(v, 6)) for k, v in values.items() if not k.startswith("sum_")))
-        net = nets.setdefault(key, {"rules": {}, "gate": polygon, "gates": set()})
+        key = (cell,) + tuple(sorted((k, round(v, 6)) for k, v in values.items() if not k.startswith("sum_")))
+        net = nets.setdefault(key, {"rules": {}, "gate": polygon, "gates": set(), "cell": cell})
         net["gates"].add(polygon)
         net["rules"][rule] = ratio
     standing = []
@@ -83,7 +85,7 @@ def main():
         ratios = [v for v in rules.values() if v is not None]
         row = {
             "first": first_rule, "ratio": rules[first_rule], "max": max(ratios) if ratios else None,
-            "gate": net["gate"], "gates": len(net["gates"]),
+            "gate": net["gate"], "gates": len(net["gates"]), "cell": net["cell"],
         }
         stands = all(r.startswith("Ant.b_") and v is not None and v <= stand for r, v in rules.items())
         (standing if stands else failing).append(row)
@@ -93,10 +95,11 @@ def main():
             ratio = "-" if row["ratio"] is None else f"{row['ratio']:.1f}"
             largest = "-" if row["max"] is None else f"{row['max']:.1f}"
             x, y = row["gate"] if row["gate"] else (float("nan"), float("nan"))
-            print(f"{label:8s} {row['first']:16s} {ratio:>8s} {largest:>8s} {row['gates']:5d}  ({x:.2f}, {y:.2f})")
+            print(f"{label:8s} {row['first']:16s} {ratio:>8s} {largest:>8s} {row['gates']:5d}  ({x:.2f}, {y:.2f}) "
+                  f"in {row['cell']}")
 
     print(f"rules in the report: {len(categories)}; items: {len(items.findall('item'))}; nets: {len(nets)}")
-    print(f"{'net':8s} {'first break':16s} {'ratio':>8s} {'largest':>8s} {'gates':>5s}  gate centre (um)")
+    print(f"{'net':8s} {'first break':16s} {'ratio':>8s} {'largest':>8s} {'gates':>5s}  gate centre (um) in cell")
     show(failing, "fails")
     show(standing, "stands")
     print(f"nets over the ratio: {len(failing)} failing, {len(standing)} standing (metal ratio up to {stand:g})")
