@@ -251,7 +251,12 @@ Both levels are signed off on run r35 (RTL of commit ``c1ed16c``, flow of commit
 passed, in func, standby and shift at all three corners, DRC and LVS clean and no waiver. The project's own flat
 timing across the hierarchy fails on r35 on the kit's Liberty (func setup -0.092 ns, hold -0.020 ns at the fast
 corner); ``signoff/pending`` lists it with its cause. r35's ``make handoff`` gave HANDOFF PASS with 48 files, and the
-views come from r35. The table lists the top's figures, and the drop of each chip rail as the hand-off measured it.
+views come from r35. Read on a stricter copy of the kit's antenna deck, with the metal and gates inside the sites
+and SRAMs, r35's top GDS has two nets into the sites over the antenna ratio, ``u_site3/bus_data[118]`` at 396 and
+``u_site0/bus_data[76]`` at 229 on Metal4 against 200, which ``check_antennas`` does not see; r35's build was not
+kept, so that read was not repeated here. The flow that puts diodes at the blocks' inputs has not yet made a
+signed-off layout (donghae-seq, Status). The table lists the top's figures, and the drop of each chip rail as the
+hand-off measured it.
 
 =============================  ==============================================================  =============
 Item                           Figure                                                          Measured by
@@ -262,7 +267,8 @@ Top DRC and LVS                clean, matched                                   
 Top port registers             up to 0.432 ns from the mean arrival (limit 0.5 ns)             sign-off, r35
 Top clock-pin slew             94 ps (limit 150 ps at the typical corner)                      sign-off, r35
 Top slew, capacitance, fanout  pass                                                            sign-off, r35
-Top antenna                    no net over the ratio                                           sign-off, r35
+Top antenna                    ``check_antennas``: no net over the ratio. Read with the        sign-off, r35
+                               sites' and SRAMs' insides, 2 nets over (above)
 Top ``VDD`` drop               0.385% (limit 0.6%)                                             sign-off, r35
 Top ``VDD_SITE``, ``VSS``      0.133% and 0.470% (limit 0.6%)                                  sign-off, r35
 Site setup and hold            setup +0.071 ns (slow), hold +0.070 ns (fast)                   sign-off, r35

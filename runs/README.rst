@@ -595,3 +595,25 @@ given). Area is the standard-cell area, macros left out.
      - 0
      - 314,577
      - ``r35_release.rst``
+   * - r36
+     - seq_site
+     - diodes at ports and SRAM pins (commit ``81da799``), two ECO rounds; sign-off SIGNOFF FAIL on slack alone;
+       GDS antenna check passes (one net at 200.4)
+     - -0.055
+     - -0.137
+     - -0.001 (fast)
+     - 0
+     - 0
+     - 602,740
+     - ``r36_diodes.rst``
+   * - r36
+     - donghae_seq
+     - diodes at site and memory pins; the flow's report at the end of global route; stopped after the detailed
+       route
+     - -2.55
+     - -15.80
+     - +0.02 (fast)
+     - 156
+     -
+     -
+     - ``r36_diodes.rst``

@@ -16,17 +16,34 @@ GDS by flow/gds_image.py, with the four sites of the same run. The site alone, r
 
 ## Status
 
-**Both levels are SIGNOFF PASS on run r35**, in func, standby and shift at all three corners: the site with 29
-checks, the top with 30 ([runs/r35_release.rst](runs/r35_release.rst)). r35 lays out the RTL of commit `c1ed16c`
-with the flow of commit `04e9110`, from an empty build; the top's sign-off ran at commit `6723c92`, whose pending list
-no longer holds the `clocks` row that r35's layout cleared. Since release 1.1 five faults of the RTL have been mended
-(see RTL freeze).
+**Open: no layout of this commit's flow is signed off yet.** On r35's top GDS, read on a stricter copy of the kit's
+antenna deck with the metal and gates inside the sites and the SRAMs, two nets into the sites break the antenna rule
+(`u_site3/bus_data[118]` 396 and `u_site0/bus_data[76]` 229 on Metal4, against 200), where `check_antennas` and
+sign-off see none; r35's build was not kept, so that read was not repeated here. The flow now puts a diode beside
+each input pin of a site or SRAM that no tie cell drives, and `make antenna-gds` checks each level's GDS on that
+stricter copy of the deck. Runs r36 and r37 ([runs/r36_diodes.rst](runs/r36_diodes.rst)):
 
-Open: the own flat-timing check fails on r35 on the kit's Liberty (func setup -0.092 ns, hold -0.020 ns func and
--0.023 ns shift at the fast corner; `signoff/pending` lists it with its cause), and the items listed below.
+- r36's site (commit `81da799`): its GDS passes the new check (one net stands at 200.4, within the 220 that may
+  stand), but its sign-off is **SIGNOFF FAIL** on slack alone (func setup -0.055 ns on `_36591_/Q` to `_36886_/D`,
+  fast hold -0.001 ns on `_36503_/Q` to `_33978_/SCD`; 28 checks pass). Both paths start on a flop whose output net
+  also carries a scan link across an SRAM, a net that the ECO keeps from its repairs. A third ECO round with those
+  nets' cells free and delay cells at their hold pins met sign-off's slack in a trial (setup +0.071 ns, hold
+  +0.047 ns), and is now the site's flow (commit `5b44381`);
+- r37, the site with that third round (commit `96bab9b`, from r36's placement): its ECO rounds were still running
+  when this was written, and it has no sign-off yet;
+- r36's top, with diodes at the site and memory pins: on its routed layout, after the route's antenna rounds, the
+  GDS check passes (**ANTENNA GDS PASS**, no net failing, four standing between 200.3 and 202.0). That layout is
+  before the ECO rounds, whose reroutes can move faults; the run was stopped there. Its timing is not closed: the
+  global route stage ended at setup -2.55 ns (open, below). No top of this flow has been laid out to the end.
 
-Every row below is from r35 unless it names another run; the function checks (bench, coverage, mutants) are those of
-r35's sign-off on this RTL. The run records in [runs/](runs/README.rst) give every run's commit.
+The last layouts signed off are r35's, both levels SIGNOFF PASS in func, standby and shift at all three corners
+([runs/r35_release.rst](runs/r35_release.rst)), from the RTL of commit `c1ed16c` and the flow of commit `04e9110`;
+their top GDS holds the two antenna faults above. Since release 1.1 five faults of the RTL have been mended (see RTL
+freeze). The own flat-timing check fails on r35 on the kit's Liberty (func setup -0.092 ns, hold -0.020 ns func and
+-0.023 ns shift at the fast corner; `signoff/pending` lists it with its cause).
+
+Every row below is from r35, the last signed-off layouts, unless it names another run; the function checks (bench,
+coverage, mutants) are those of r35's sign-off on this RTL. The run records in [runs/](runs/README.rst) give every run's commit.
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
@@ -34,7 +51,7 @@ r35's sign-off on this RTL. The run records in [runs/](runs/README.rst) give eve
 | Flow's routed timing against sign-off's | within a few percent of the path | within 18 ps on every endpoint at both corners (r07, r09 layouts, same Liberty). The flow keeps the kit's Liberty and sign-off uses the open flow's copy: on r35's top the own flat timing reads -0.092 ns on the path where sign-off reads +0.022 ns | r11, r35 |
 | Detailed route | no violation | 0 at both levels, after the route and after each ECO round | r35 |
 | DRC and LVS | clean, no waiver | clean, LVS matched at both levels | r35 |
-| Antenna | no net over the ratio | 0 at both levels | r35 |
+| Antenna | no net over the ratio | `check_antennas` (sign-off): 0 at both levels (r35). On the GDS with the sites' and SRAMs' insides: r35's top has 2 nets over (396 and 229 on Metal4, against 200; not repeated here); r36's site has none over 220 (`make antenna-gds`, one at 200.4, which may stand) | r35, r36 |
 | Global-route overflow, top | none | 59 tracks after the rounds; the detailed router clears them | r35 |
 | Static IR drop, workload window | 1.0% site, 0.6% top | top VDD 0.385%, VDD_SITE 0.133%, VSS 0.470% at 172.8 mW; site 0.419% (5.02 mV, worst rail) at 31.32 mW | r35 |
 | Utilisation in partitions, final layout | 52% | site 53.30% (cells 600,441 um2 and macros, sign-off's figure); top 46.99% (cells 314,577 um2 and macros, `make utilisation`) | r35 |
@@ -59,8 +76,10 @@ Closed:
 
 - Five faults of release 1.1's RTL are mended, each with a test that fails on the RTL before its commit (see RTL
   freeze). The specification, interface specification and crossing reasons state the new behaviour.
-- Both levels of this RTL: SIGNOFF PASS on r35 ([runs/r35_release.rst](runs/r35_release.rst)); scan, standby, UPF
-  and utilisation checks pass on its final netlists and layout.
+- Both levels of this RTL: SIGNOFF PASS on r35 ([runs/r35_release.rst](runs/r35_release.rst)), with the flow of
+  commit `04e9110`; scan, standby, UPF and utilisation checks pass on its final netlists and layout.
+- `make antenna-gds` reads each level's GDS with the partitions' and SRAMs' insides, and fails the bad layouts of
+  its own test (`make antenna-gds-fails`, in CI).
 - The top's `clocks`: the ECO balances sign-off's 415 port registers (commit `c7bbfb2`), and r35 reads 0.432 ns
   from the mean at the slow corner.
 - r35 repeated r34 stage by stage where both ran, at the pinned thread counts, and the site's sign-off figures to
@@ -71,6 +90,16 @@ Closed:
 
 Open:
 
+- No layout of the current flow is signed off at the top, and the antenna faults of r35's top are not yet shown
+  mended on a final top GDS (see Status).
+- The top's global route stage loses its slack after its first setup repair (r36: -0.73 ns there, -2.55 ns at the
+  end; without the memory-pin diodes +0.04 ns and -4.53 ns), each time on an `sg13g2_nand3_1` driving about 0.5 pF
+  into one of the `_100xx_` flops; r35 ended the stage at +0.05 ns. Where the slack goes (the hook's hold cells, the
+  antenna repair's jumpers and diodes, or the incremental routes between them) was not traced.
+- Before the route's antenna rounds, r36's top had one net ending on a gate inside `u_bank1_col2` at 285.9 on
+  Metal3, though that memory's pins had diodes; the rounds cleared it, and which pin it was was not found.
+- `signoff/pending` holds a `tool:` row for the antenna check, which cannot see inside the sites and SRAMs; the own
+  check `make antenna-gds` stands in for it.
 - Flat timing (own check) fails on r35 on the kit's Liberty: func setup -0.092 ns on `_09996_/Q` to `_10028_/D` in
   the top, where sign-off reads +0.022 ns on its copy of the Liberty; hold -0.020 ns (func) and -0.023 ns (shift) at
   the fast corner on `scan_in[4]` to `_08748_/SCD`, an input path whose budget counts from the mean over the sites'
@@ -128,7 +157,7 @@ Tools needed: `signoff` (the sign-off command on the machine; only SIGNOFF PASS 
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: function checks (`signoff run --only lock,design,bench,coverage,mutants`), the site through detailed placement with scan chains, `signoff run --early` at both levels, the floorplan and chain check with its failing case, and the unit benches |
+| `make ci` | the test command: function checks (`signoff run --only lock,design,bench,coverage,mutants`), the site through detailed placement with scan chains, `signoff run --early` at both levels, the floorplan and chain check with its failing case, the GDS antenna check on its own layouts, and the unit benches |
 | `make gds LEVEL=seq_site` | site flow from synthesis to GDS, in build/seq_site; `make abstract` writes its LEF and Liberty views; `make image-final LEVEL=...` draws the routed layout |
 | `make top` | the site's views, then the top to GDS |
 | `make signoff` | both levels to GDS, `signoff run` at both levels (the site's beside the top's flow) and the own checks below, with each step's time in build/release/times.txt (hours, outside CI) |
@@ -137,6 +166,7 @@ Tools needed: `signoff` (the sign-off command on the machine; only SIGNOFF PASS 
 | `make scan-sim`, `make standby-sim` | 40-chain shift simulation and four-state standby simulation on the final netlists |
 | `make flat-timing`, `make clock-report`, `make idle-ratio` | flat timing across the hierarchy, skew and slew at port registers, idle against full-load power |
 | `make utilisation`, `make outline`, `make ir-maps`, `make upf-check` | final utilisation, outline derivation, IR pictures, power-intent check |
+| `make antenna-gds`, `make antenna-gds-LEVEL` | antennas on each level's final GDS with the metal and gates inside the sites and SRAMs, on a stricter copy of the kit's deck made at run time (over half an hour at the top); `make antenna-gds-fails` runs it on four small layouts of its own |
 | `make check-floorplan LEVEL=...` | floorplan, scan-chain and layer targets on the placed database |
 | `make model` | both Murphi models (outside CI) |
 | `python3 tests/cases/generate.py` | regenerates the bench's inputs and expected results |
@@ -152,6 +182,6 @@ Each flow stage saves a database under build/LEVEL and reruns only when the cont
 | upf/ | power intent of both domains |
 | protocol/ | Murphi models |
 | signoff/, design.json, designs/ | sign-off configurations and design files |
-| scripts/ | own checks (scan shift, standby, flat timing, clock report, idle ratio, utilisation, outline, IR maps, UPF) and the CI step runner |
+| scripts/ | own checks (scan shift, standby, flat timing, clock report, idle ratio, utilisation, outline, IR maps, UPF, antennas on the GDS) and the CI step runner |
 | doc/ | specification, interface, integration notes, review, protocol models |
 | runs/ | table of runs and a record of each run that decided something; `runs/r09_shift_hold_trial.tcl` is a trial of r09 outside the flow and CI, which runs at commit `1a3737c` |
