@@ -16,10 +16,11 @@ gate.
 What changed
 ============
 
-- ``flow/global_route.tcl`` (commits ``eb2061d``, ``81da799``): ``edge_diodes`` is a list of modes. The new
-  ``block_inputs`` puts an ``sg13g2_antennanp`` one row outside the keep-out beside each input pin of each site and
-  SRAM, unless a tie cell drives the pin. The top uses ``{block_loads block_inputs}``, the site ``{inputs
-  block_inputs}``.
+- ``flow/global_route.tcl`` (commits ``eb2061d`` and ``81da799``, which r36 ran; split into two modes in
+  ``96bab9b``): ``edge_diodes`` is a list of modes. ``block_inputs`` puts an ``sg13g2_antennanp`` one row outside
+  the keep-out beside each input pin of each site, and ``macro_inputs`` beside each input pin of each SRAM, unless a
+  tie cell drives the pin. The top now uses ``{block_loads block_inputs macro_inputs}`` (commit ``263683d``; r36's
+  top had the same diodes), the site ``{inputs macro_inputs}``.
 - ``scripts/antenna_gds.sh``, ``scripts/antenna_gds_report.py``, ``scripts/antenna_gds_names.tcl`` and ``make
   antenna-gds``: the kit's antenna deck, edited at run time into the build folder so that a layer's area counts
   until a diode or driver joins the gate through that layer or a lower one, run on a level's final GDS. The summary
@@ -44,7 +45,7 @@ files in the same build folder.
             global route overflowed by 2,170 tracks (Metal2 898, Metal4 1,271), most of them round the SRAMs;
             the stage stopped with RSZ-0074 in the last setup repair of repair_hold_in_modes (GRT-0304 had left
             rebuffer14852/A outside net11080's route)
-   ad147aa  the same diodes, with the RSZ-0074 retry; stopped by hand at the same overflow
+   ad147aa  the same diodes, with the RSZ-0074 retry; stopped after the first global route, at the same overflow
    81da799  site: 569 diodes (357 port, 212 at SRAM pins, none beside the 202 tie-driven pins of each SRAM);
             first global route 0 overflow after 14 rounds; no RSZ-0074
 
@@ -82,7 +83,7 @@ keeps such nets from its repairs, and their cells too from the second round on.
 
 ``make antenna-gds-seq_site`` on the site's GDS (439 s, one thread): **ANTENNA GDS PASS**; one net stands, at 200.4
 on Metal4, on clock gate ``_32145_`` (inputs ``_01173_``, ``net13889`` and a clock leaf net). The names step
-stopped on an odb call in this run (fixed in commit ``c369916``) and was run again by hand.
+stopped on an odb call in this run (fixed in commit ``c369916``) and was run again outside make.
 
 Site ECO trials, outside the flow
 =================================
@@ -114,7 +115,7 @@ Top (commit ``81da799``)
                          over after 40 rounds (10 min); setup -5.225 ns before the first setup repair (at a memory
                          pin), -0.732 ns after it; 111 hold cells buffered off long wires by the hook; antenna
                          repair 277 nets, then 0 (jumpers and 205 diodes); at the stage's end setup -2.55 ns
-                         (_07488_, an sg13g2_nand3_1, drives 0.48 pF to _10013_/D across bank1_col1), hold +0.02 ns
+                         (_07488_, an sg13g2_nand3_1 below bank1_col1, drives 0.48 pF to _10013_/D above it), hold +0.02 ns
    detailed route        6,719 s (was 3,837 s on r35), 0 faults; antenna rounds 61, 6 and 1 net, then 0; the run was
                          stopped in its first ECO round, for the cores
 
@@ -131,7 +132,7 @@ GDS antenna check on the top's routed layout
 
 The top's flow was stopped after its detailed route (see below), so no final top GDS of r36 exists. Its routed
 database was streamed with the site's final GDS and the memories' GDS by ``flow/stream_gds.py`` and read by
-``scripts/antenna_gds.sh`` (two threads), and named by ``scripts/antenna_gds_names.tcl``, by hand outside make:
+``scripts/antenna_gds.sh`` (two threads), and named by ``scripts/antenna_gds_names.tcl``, outside make:
 
 .. code-block:: text
 
