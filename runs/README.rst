@@ -617,3 +617,14 @@ given). Area is the standard-cell area, macros left out.
      -
      -
      - ``r36_diodes.rst``
+   * - r37
+     - seq_site
+     - r36's site with the third ECO round (commit ``96bab9b``); sign-off SIGNOFF FAIL on electrical alone (two
+       memory outputs over 64 fF); GDS antenna check passes
+     - +0.081
+     - 0
+     - +0.047 (fast)
+     - 0
+     - 0
+     - 602,920
+     - ``r36_diodes.rst``

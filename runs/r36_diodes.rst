@@ -165,6 +165,32 @@ r37: the site with the third ECO round
 ======================================
 
 Commit ``96bab9b`` (the site's flow as in ``5b44381``), from r36's placement (same files, copied build stages),
-in a clean clone: clock tree 233 s, global route 407 s and detailed route 3,128 s gave r36's figures (setup -0.23 ns
-at the end of global route, antenna rounds 17, 2, then 0); ECO round 1 966 s, with r36's figures (-0.373 ns after).
-Its second and third rounds were still running when this record was written.
+in a clean clone, beside the top's detailed route and the GDS checks:
+
+.. code-block:: text
+
+   stage                 wall time and result
+   clock tree            233 s
+   global route          407 s; setup -0.23 ns at the end, as r36
+   detailed route        3,128 s, 0 faults; antenna rounds 17, 2, then 0, as r36
+   ECO round 1           966 s; after: -0.373 ns, as r36
+   ECO round 2           904 s; after: setup -0.208 ns, hold -0.034 ns; 2 mode-hold delay cells
+   ECO round 3           611 s; after: setup -0.021 ns, hold +0.025 ns (own extraction); 5 mode-hold delay
+                         cells, 3 of them on pins of kept nets (_33978_, _33972_, _33929_ SCD)
+   final, views, GDS     96 s
+   site flow step        6,346 s
+
+``signoff run signoff/seq_site.toml -j 8 --record`` (1,276 s): **SIGNOFF FAIL** on ``electrical`` alone, 28 passed.
+Slack passes, 63 of 63 items: setup +0.080746 ns (slow), hold +0.047141 ns (fast). The fail:
+
+.. code-block:: text
+
+   fail capacitance/func/slow_1p08V_125C: 2 pins over; worst u_cache/u_data_lo/u_macro/B_DOUT[15] 66.28 fF
+        (at most 64), u_cache/u_data_lo/u_macro/B_DOUT[12] 65.3 fF (at most 64); standby and shift the same
+   cell area 602,920 um2, power 31.592 mW; DRC, LVS, routing and antenna (check_antennas) pass
+
+Why these two memory outputs carry more wire than in r36 (which passed ``electrical``) was not traced; the third
+round is the only stage that differs in kind.
+
+``scripts/antenna_gds.sh`` on its GDS (563 s, two threads): **ANTENNA GDS PASS**; one net stands at 200.4 on Metal4,
+clock gate ``_32145_`` again.

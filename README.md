@@ -29,8 +29,10 @@ stricter copy of the deck. Runs r36 and r37 ([runs/r36_diodes.rst](runs/r36_diod
   also carries a scan link across an SRAM, a net that the ECO keeps from its repairs. A third ECO round with those
   nets' cells free and delay cells at their hold pins met sign-off's slack in a trial (setup +0.071 ns, hold
   +0.047 ns), and is now the site's flow (commit `5b44381`);
-- r37, the site with that third round (commit `96bab9b`, from r36's placement): its ECO rounds were still running
-  when this was written, and it has no sign-off yet;
+- r37, the site with that third round (commit `96bab9b`): sign-off's slack passes (63 of 63 items; setup +0.081 ns,
+  hold +0.047 ns), but its sign-off is **SIGNOFF FAIL** on `electrical`: two output pins of the lower SRAM drive
+  more than their 64 fF (`B_DOUT[15]` 66.28 fF, `B_DOUT[12]` 65.3 fF), which was not traced. Its GDS passes the
+  antenna check (the same clock-gate net stands at 200.4);
 - r36's top, with diodes at the site and memory pins: on its routed layout, after the route's antenna rounds, the
   GDS check passes (**ANTENNA GDS PASS**, no net failing, four standing between 200.3 and 202.0). That layout is
   before the ECO rounds, whose reroutes can move faults; the run was stopped there. Its timing is not closed: the
