@@ -94,6 +94,8 @@ Open:
 
 - No layout of the current flow is signed off at the top, and the antenna faults of r35's top are not yet shown
   mended on a final top GDS (see Status).
+- The site of the current flow (r37) fails sign-off's `electrical` on two outputs of its lower SRAM, 66.28 and
+  65.3 fF against 64 fF; r36, without the third ECO round, met it. Not traced; `signoff/pending` lists it.
 - The top's global route stage loses its slack after its first setup repair (r36: -0.73 ns there, -2.55 ns at the
   end; without the memory-pin diodes +0.04 ns and -4.53 ns), each time on an `sg13g2_nand3_1` driving about 0.5 pF
   into one of the `_100xx_` flops; r35 ended the stage at +0.05 ns. Where the slack goes (the hook's hold cells, the
