@@ -51,8 +51,10 @@ write_timing_model -library_name ${level}_$corner -cell_name $level $views/${lev
 # The parent balances its tree so that its registers take the clock when this level's registers do on average, the
 # arrival that both levels' port budgets count from. The view's clock_tree_path arcs give only the earliest and the
 # latest register (2.37 and 3.19 ns at the slow corner in run r19), whose midpoint lies 0.17 ns past that mean.
+# The register count follows the mean, so that the parent can weigh this level's registers against its own.
+lassign [::clock_arrival::measure clk_vec] clock registers means
 set arrival [open $views/${level}_$corner.arrival w]
-puts $arrival "clk_vec [format %.4f [mean_clock_arrival clk_vec]]"
+puts $arrival "clk_vec [format %.4f [mean_clock_arrival clk_vec]] [dict size $registers]"
 close $arrival
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/$level.lef

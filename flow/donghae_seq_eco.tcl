@@ -810,7 +810,71 @@ proc eco_mode_view {mode} {
     unset_case_analysis [get_ports scan_en]
   }
 }
+# Input budgets across the hierarchy
+# Port delays on clk_vec count from the register nearest the mean clock arrival. The ECO's view has the sites' registers only
+# through their views, so its mean is the top's registers' own. Flat timing has every register, and the sites' 4 x N
+# registers then set the mean, which lies earlier by the gap between the two means when the sites' registers take
+# the clock earlier than the top's. An input's hold slack falls by that gap there. The gap is worked out on the
+# functional view from each site pin's arrival and the view's mean insertion and register count (the sites take no
+# clock in standby), and the input paths of every mode are held to the hold margin plus the gap.
+proc flat_mean_gap {corner} {
+  lassign [::clock_arrival::measure clk_vec] clock pins means
+  set top_count [dict size $pins]
+  set top_mean [mean_clock_arrival clk_vec $corner]
+  set input [open $::env(BLOCK_VIEWS)/[lindex $::block_masters 0]_$corner.arrival]
+  lassign [read $input] clock insertion site_count
+  close $input
+  if {![string is integer -strict $site_count] || $site_count < 1} {
+    error "flat mean gap: no register count in the $corner arrival view of [lindex $::block_masters 0]"
+  }
+  set sum [expr {$top_count * $top_mean}]
+  set count $top_count
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] in $::block_masters} {
+      set sum [expr {$sum + $site_count * ([pin_arrival [$inst getName]/clk_vec $corner] + $insertion)}]
+      incr count $site_count
+    }
+  }
+  set gap [expr {$top_mean - $sum / $count}]
+  puts [format "Flat mean gap, %s: top registers %d at %.3f ns, all registers %d at %.3f ns, gap %.3f ns" $corner \
+    $top_count $top_mean $count [expr {$sum / $count}] $gap]
+  return $gap
+}
+proc flat_gap {} {
+  sta::worst_slack_cmd max
+  set gap 0.0
+  foreach corner $::corners {
+    set gap [expr {max($gap, [flat_mean_gap $corner])}]
+  }
+  return $gap
+}
+proc input_hold_misses {misses mode gap} {
+  if {$gap <= 0.0} {
+    return $misses
+  }
+  set limit [expr {$::eco_hold_margin + $gap}]
+  set count 0
+  foreach path [find_timing_paths -from [all_inputs -no_clocks] -path_delay min -group_path_count 10000 \
+                  -endpoint_path_count 1 -slack_max $limit -unique_paths_to_endpoint] {
+    set end [get_property $path endpoint]
+    set launch [get_property $path startpoint_clock]
+    if {[get_property $end is_port] || $launch eq "" || [get_name $launch] ne "clk_vec"} {
+      continue
+    }
+    set pin [get_full_name $end]
+    set slack [expr {[get_property $path slack] - $gap}]
+    if {![dict exists $misses $pin] || $slack < [dict get $misses $pin]} {
+      dict set misses $pin $slack
+    }
+    incr count
+  }
+  puts [format "ECO input hold in %s: %d pins under %.3f ns, held to the margin plus the gap of %.3f ns" $mode \
+    $count $limit $gap]
+  return $misses
+}
+
 proc eco_hold_in_modes {} {
+  set gap [flat_gap]
   set misses {}
   set function_period [get_property [get_clocks clk_vec] period]
   foreach mode {shift standby} {
@@ -832,8 +896,10 @@ proc eco_hold_in_modes {} {
         dict set misses $pin $slack
       }
     }
+    set misses [input_hold_misses $misses $mode $gap]
   }
   eco_mode_view func
+  set misses [input_hold_misses $misses func $gap]
   puts "ECO func after the other modes' hold: setup [format %.3f [expr {[sta::worst_slack_cmd max] * 1e9}]] ns, hold\
     [format %.3f [expr {[sta::worst_slack_cmd min] * 1e9}]] ns"
   # A delay cell that standby's hold repair put on a path that standby does not time for setup (the sites' clocks

@@ -697,36 +697,44 @@ eco_level_step eco_extracted_limits
 # The timer counts a diode as a load, which sign-off sets aside, so nets with eight gates and a diode read as fanout
 # misses, and buffering them put cells on setup paths. The diodes are taken off their nets for repair_design
 # and put back after it.
-set diode_pins {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq $antenna_diode} {
-    set iterm [$inst findITerm A]
-    if {[$iterm getNet] ne "NULL"} {
-      lappend diode_pins $iterm [$iterm getNet]
-      $iterm disconnect
-    }
-  }
-}
 # The resizer stops with RSZ-3006 where it would buffer ahead of a net's loads and one of them is a kept cell (r34's
 # second site round, net10286 with wire16491 on a kept net). The repair then runs again with the cells free and the
 # nets kept, as in the first round.
-keep_macro_nets 1
-if {[catch {repair_design -slew_margin $eco_electrical_margin -cap_margin $eco_electrical_margin} message]} {
-  puts "ECO electrical repair with the kept cells stopped ($message), again with only the nets kept"
+proc electrical_repair {} {
+  set diode_pins {}
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] getName] eq $::antenna_diode} {
+      set iterm [$inst findITerm A]
+      if {[$iterm getNet] ne "NULL"} {
+        lappend diode_pins $iterm [$iterm getNet]
+        $iterm disconnect
+      }
+    }
+  }
+  keep_macro_nets 1
+  if {[catch {repair_design -slew_margin $::eco_electrical_margin -cap_margin $::eco_electrical_margin} message]} {
+    puts "ECO electrical repair with the kept cells stopped ($message), again with only the nets kept"
+    keep_macro_nets 0
+    keep_macro_nets 1 0
+    repair_design -slew_margin $::eco_electrical_margin -cap_margin $::eco_electrical_margin
+  }
   keep_macro_nets 0
-  keep_macro_nets 1 0
-  repair_design -slew_margin $eco_electrical_margin -cap_margin $eco_electrical_margin
+  foreach {iterm net} $diode_pins {
+    $iterm connect $net
+  }
 }
-keep_macro_nets 0
-foreach {iterm net} $diode_pins {
-  $iterm connect $net
-}
+electrical_repair
 
 keep_macro_nets 1
 repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp {*}$keep_repair_args
 keep_macro_nets 0
 buffer_slow_stages $eco_slow_stage_margin 0.3 sg13g2_buf_8
 eco_level_step eco_after_setup
+
+# Limits broken by the setup repair
+# The setup repair takes buffers out and sizes cells up without checking their drivers' capacitance limits, an SRAM
+# output's 64 fF among them, so the electrical repair runs again after it.
+electrical_repair
 
 keep_macro_nets 1 0
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin {*}$keep_repair_args

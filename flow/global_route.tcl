@@ -267,6 +267,7 @@ run_hook post_route_repair
 
 # Antennas
 repair_antennas $antenna_diode -iterations 5 -ratio_margin 30 {*}$antenna_repair_args
+run_hook post_antennas
 check_placement -verbose
 check_antennas -report_file $build/reports/8_antennas.txt
 estimate_parasitics -global_routing
