@@ -892,4 +892,26 @@ proc hook_post_route_repair {} {
     detailed_placement {*}$::detail_place_args
     global_route -end_incremental {*}$::global_route_incremental_args
   }
+
+  # Repair on a new global route
+  # With the edge diodes the strips beside the pattern memories stay overflowed, and each incremental route there
+  # sends some of the changed nets round a memory column (300 um between pins, 1.9 mm of route), which undoes the
+  # setup repairs before it. So the whole design is routed again and repaired once on that route, and only the
+  # nets that this repair changed are rerouted.
+  global_route {*}$::global_route_args -congestion_report_file $::build/reports/8_congestion_reroute.rpt
+  estimate_parasitics -global_routing
+  read_mode_constraints func -global_routing
+  puts [format "Top reroute: setup %.3f ns, hold %.3f ns" [expr {[sta::worst_slack_cmd max] * 1e9}] \
+    [expr {[sta::worst_slack_cmd min] * 1e9}]]
+  unset_case_analysis [all_inputs]
+  repair_design -slew_margin $::route_electrical_margin -cap_margin $::route_electrical_margin
+  read_mode_constraints func -global_routing
+  repair_timing -setup -setup_margin $::route_setup_margin -skip_last_gasp
+  repair_timing -hold -hold_margin $::hold_repair_margin -setup_margin $::route_setup_margin
+  puts [format "Top reroute, repaired: setup %.3f ns, hold %.3f ns" [expr {[sta::worst_slack_cmd max] * 1e9}] \
+    [expr {[sta::worst_slack_cmd min] * 1e9}]]
+  strip_block_output_buffers
+  global_route -start_incremental
+  detailed_placement {*}$::detail_place_args
+  global_route -end_incremental {*}$::global_route_incremental_args
 }

@@ -30,9 +30,8 @@ set antenna_diode sg13g2_antennanp
 set crossing_buffer sg13g2_buf_16
 # Diodes beside each gate that a site output drives and each site or pattern memory input pin that no tie cell
 # drives (flow/global_route.tcl). On r36's routed top with all of them, the GDS antenna check found no net over
-# 220 once the route's antenna rounds had run. Without the memory-pin diodes the global route stage read +0.04 ns
-# after its first setup repair, against -0.73 ns with them, but both ended the stage far below zero (-4.53 and
-# -2.55 ns), which is open.
+# 220 once the route's antenna rounds had run. They leave the strips beside the memories overflowed, so the global
+# route stage ends with a whole new route and a repair on it (hook_post_route_repair).
 set edge_diodes {block_loads block_inputs macro_inputs}
 set route_layer_adjustments {Metal2 0.4 Metal3 0.3 Metal4 0.1 Metal5 0.1 TopMetal1 0.1}
 set route_setup_margin 0.05
