@@ -249,13 +249,13 @@ Status
 Both levels are signed off on run r35 (RTL of commit ``c1ed16c``, flow of commit ``04e9110``): the site,
 ``seq_site``, with SIGNOFF PASS and 29 checks passed, and the top, ``donghae_seq``, with SIGNOFF PASS and 30 checks
 passed, in func, standby and shift at all three corners, DRC and LVS clean and no waiver. The project's own flat
-timing across the hierarchy fails on r35 on the kit's Liberty (func setup -0.092 ns, hold -0.020 ns at the fast
-corner); ``signoff/pending`` lists it with its cause. r35's ``make handoff`` gave HANDOFF PASS with 48 files, and the
+timing across the hierarchy fails on r35 (func setup -0.092 ns, hold -0.020 ns at the fast corner);
+``signoff/pending`` lists it. r35's ``make handoff`` gave HANDOFF PASS with 48 files, and the
 views come from r35. Read on a stricter copy of the kit's antenna deck, with the metal and gates inside the sites
 and SRAMs, r35's top GDS has two nets into the sites over the antenna ratio, ``u_site3/bus_data[118]`` at 396 and
 ``u_site0/bus_data[76]`` at 229 on Metal4 against 200, which ``check_antennas`` does not see; r35's build was not
-kept, so that read was not repeated here. The flow that puts diodes at the blocks' inputs has not yet made a
-signed-off layout (donghae-seq, Status). The table lists the top's figures, and the drop of each chip rail as the
+kept, so that read was not repeated here. The flow that puts diodes at the blocks' inputs has made a signed-off site
+(run r38), but no top yet (donghae-seq, Status). The table lists the top's figures, and the drop of each chip rail as the
 hand-off measured it.
 
 =============================  ==============================================================  =============

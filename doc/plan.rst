@@ -462,7 +462,10 @@ As built, the port drives a short tree of its own to the four root gates and the
 flow adds buffers behind that one until the top's mean register arrival meets the sites' pin arrival plus the mean
 register insertion that the site's abstract writes beside each timing view (2.572 ns at the slow corner, 1.194 ns
 at the fast one). On the r19 site the split alone brought the sites' registers to within 0.05 ns of the top's at
-the slow corner; at the fast one they lead by 0.18 ns.
+the slow corner; at the fast one they lead by 0.18 ns. Flat timing counts the input budgets from the mean over all registers, so that
+lead comes off an input's hold slack there (0.210 ns on r36's routed top). The abstract writes the site's register
+count beside its mean insertion, and the top's ECO holds each ``clk_vec`` input path to its hold margin plus the
+gap between the two means.
 
 ``clk_reg`` enters at the north edge and clocks only the register port's ``clk_reg`` side. In test mode that side
 takes ``clk_vec`` through the clock mux, whose select ``test_mode`` is constant in every mode. The two clocks are

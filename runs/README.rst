@@ -628,3 +628,14 @@ given). Area is the standard-cell area, macros left out.
      - 0
      - 602,920
      - ``r36_diodes.rst``
+   * - r38
+     - seq_site
+     - the site with the electrical repair after the setup repair (commit ``2bdb7e2``), in ``make signoff`` at
+       ``91029fd``; sign-off SIGNOFF PASS, 30 passed
+     - +0.081
+     - 0
+     - +0.047 (fast)
+     - 0
+     - 0
+     - 602,943
+     - ``r38_release.rst``

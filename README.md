@@ -16,56 +16,54 @@ GDS by flow/gds_image.py, with the four sites of the same run. The site alone, r
 
 ## Status
 
-**Open: no layout of this commit's flow is signed off yet.** On r35's top GDS, read on a stricter copy of the kit's
-antenna deck with the metal and gates inside the sites and the SRAMs, two nets into the sites break the antenna rule
-(`u_site3/bus_data[118]` 396 and `u_site0/bus_data[76]` 229 on Metal4, against 200), where `check_antennas` and
-sign-off see none; r35's build was not kept, so that read was not repeated here. The flow now puts a diode beside
-each input pin of a site or SRAM that no tie cell drives, and `make antenna-gds` checks each level's GDS on that
-stricter copy of the deck. Runs r36 and r37 ([runs/r36_diodes.rst](runs/r36_diodes.rst)):
+**Open: no top layout of this commit's flow exists yet, so the current flow is not signed off at the top.** On r35's
+top GDS, read on a stricter copy of the kit's antenna deck with the metal and gates inside the sites and the SRAMs,
+two nets into the sites break the antenna rule (`u_site3/bus_data[118]` 396 and `u_site0/bus_data[76]` 229 on
+Metal4, against 200), where `check_antennas` and sign-off see none; r35's build was not kept, so that read was not
+repeated here. The flow puts a diode beside each input pin of a site or SRAM that no tie cell drives, and
+`make antenna-gds` checks each level's GDS on that stricter copy of the deck. Run r38
+([runs/r38_release.rst](runs/r38_release.rst)) is `make signoff` of this flow:
 
-- r36's site (commit `81da799`): its GDS passes the new check (one net stands at 200.4, within the 220 that may
-  stand), but its sign-off is **SIGNOFF FAIL** on slack alone (func setup -0.055 ns on `_36591_/Q` to `_36886_/D`,
-  fast hold -0.001 ns on `_36503_/Q` to `_33978_/SCD`; 28 checks pass). Both paths start on a flop whose output net
-  also carries a scan link across an SRAM, a net that the ECO keeps from its repairs. A third ECO round with those
-  nets' cells free and delay cells at their hold pins met sign-off's slack in a trial (setup +0.071 ns, hold
-  +0.047 ns), and is now the site's flow (commit `5b44381`);
-- r37, the site with that third round (commit `96bab9b`): sign-off's slack passes (63 of 63 items; setup +0.081 ns,
-  hold +0.047 ns), but its sign-off is **SIGNOFF FAIL** on `electrical`: two output pins of the lower SRAM drive
-  more than their 64 fF (`B_DOUT[15]` 66.28 fF, `B_DOUT[12]` 65.3 fF), which was not traced. Its GDS passes the
-  antenna check (the same clock-gate net stands at 200.4);
-- r36's top, with diodes at the site and memory pins: on its routed layout, after the route's antenna rounds, the
-  GDS check passes (**ANTENNA GDS PASS**, no net failing, four standing between 200.3 and 202.0). That layout is
-  before the ECO rounds, whose reroutes can move faults; the run was stopped there. Its timing is not closed: the
-  global route stage ended at setup -2.55 ns (open, below). No top of this flow has been laid out to the end.
+- r38's site (stages at commit `2bdb7e2`, found current by `make signoff` at `91029fd`): **SIGNOFF PASS**, 30
+  checks passed, setup +0.081 ns, hold +0.047 ns. The ECO now repairs slew and capacitance again after its setup
+  repair, which in r37 had left an SRAM output at 66.28 fF against 64 fF.
+- The top's global route stage now ends with a whole new global route and one repair on it: on r36's clock-tree
+  database the stage then ended at setup -0.078 ns, against -2.553 ns before, since every incremental route in the
+  overflowed strips beside the memories had undone the repairs before it.
+- For flat timing, the top's ECO holds each `clk_vec` input path to its hold margin plus the gap between the top's
+  mean clock arrival and the mean over all registers, which the site's views now allow it to work out (0.210 ns at
+  the fast corner on r36's routed top).
+- r38's top flow had not reached its end when this commit was made, so its sign-off, GDS antenna check, flat timing
+  and hand-off are still to come.
 
 The last layouts signed off are r35's, both levels SIGNOFF PASS in func, standby and shift at all three corners
 ([runs/r35_release.rst](runs/r35_release.rst)), from the RTL of commit `c1ed16c` and the flow of commit `04e9110`;
 their top GDS holds the two antenna faults above. Since release 1.1 five faults of the RTL have been mended (see RTL
-freeze). The own flat-timing check fails on r35 on the kit's Liberty (func setup -0.092 ns, hold -0.020 ns func and
--0.023 ns shift at the fast corner; `signoff/pending` lists it with its cause).
+freeze). The own flat-timing check fails on r35 (func setup -0.092 ns, hold -0.020 ns func and -0.023 ns shift at the
+fast corner); `signoff/pending` lists it.
 
-Every row below is from r35, the last signed-off layouts, unless it names another run; the function checks (bench,
-coverage, mutants) are those of r35's sign-off on this RTL. The run records in [runs/](runs/README.rst) give every run's commit.
+Every top figure below is from r35, the last signed-off top, and every site figure from r38, unless a row names
+another run; the function checks (bench, coverage, mutants) are those of the two sign-offs on this RTL. The run records in [runs/](runs/README.rst) give every run's commit.
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
-| Vector clock, slow corner, 5% OCV, 0.26 ns uncertainty, extracted | 8.574 ns, no negative slack | top: setup +0.022 ns (func, `_09996_/Q` to `_10028_/D`; standby +0.287 ns), hold +0.070 ns (fast, shift) and output hold +0.125 ns (fast), 57 of 57 items; site: setup +0.071 ns, hold +0.070 ns (fast), in func, standby and shift | r35 |
-| Flow's routed timing against sign-off's | within a few percent of the path | within 18 ps on every endpoint at both corners (r07, r09 layouts, same Liberty). The flow keeps the kit's Liberty and sign-off uses the open flow's copy: on r35's top the own flat timing reads -0.092 ns on the path where sign-off reads +0.022 ns | r11, r35 |
-| Detailed route | no violation | 0 at both levels, after the route and after each ECO round | r35 |
-| DRC and LVS | clean, no waiver | clean, LVS matched at both levels | r35 |
-| Antenna | no net over the ratio | `check_antennas` (sign-off): 0 at both levels (r35). On the GDS with the sites' and SRAMs' insides: r35's top has 2 nets over (396 and 229 on Metal4, against 200; not repeated here); r36's site has none over 220 (`make antenna-gds`, one at 200.4, which may stand) | r35, r36 |
+| Vector clock, slow corner, 5% OCV, 0.26 ns uncertainty, extracted | 8.574 ns, no negative slack | top: setup +0.022 ns (func, `_09996_/Q` to `_10028_/D`; standby +0.287 ns), hold +0.070 ns (fast, shift) and output hold +0.125 ns (fast), 57 of 57 items; site: setup +0.081 ns, hold +0.047 ns (fast), in func, standby and shift | r35, r38 |
+| Flow's routed timing against sign-off's | within a few percent of the path | within 18 ps on every endpoint at both corners (r07, r09 layouts, same Liberty). The flow keeps the kit's Liberty (revision 0.1.4) and sign-off the open flow's copy (0.1.3), which differ by at most 4.2 ps in a cell delay; on r35's top the own flat timing reads -0.092 ns on a path where sign-off reads +0.022 ns, a difference not traced | r11, r35, r38 |
+| Detailed route | no violation | 0 at both levels, after the route and after each ECO round | r35, r38 |
+| DRC and LVS | clean, no waiver | clean, LVS matched at both levels | r35, r38 |
+| Antenna | no net over the ratio | `check_antennas` (sign-off): 0 at both levels (r35). On the GDS with the sites' and SRAMs' insides: r35's top has 2 nets over (396 and 229 on Metal4, against 200; not repeated here); r38's site has none over 220 (`make antenna-gds`, one at 200.4 on clock gate `_32145_`, which may stand) | r35, r38 |
 | Global-route overflow, top | none | 59 tracks after the rounds; the detailed router clears them | r35 |
-| Static IR drop, workload window | 1.0% site, 0.6% top | top VDD 0.385%, VDD_SITE 0.133%, VSS 0.470% at 172.8 mW; site 0.419% (5.02 mV, worst rail) at 31.32 mW | r35 |
-| Utilisation in partitions, final layout | 52% | site 53.30% (cells 600,441 um2 and macros, sign-off's figure); top 46.99% (cells 314,577 um2 and macros, `make utilisation`) | r35 |
+| Static IR drop, workload window | 1.0% site, 0.6% top | top VDD 0.385%, VDD_SITE 0.133%, VSS 0.470% at 172.8 mW; site 0.421% (5.05 mV, worst rail) at 31.59 mW | r35, r38 |
+| Utilisation in partitions, final layout | 52% | site 53.45% (cells 602,943 um2 and macros, sign-off's figure); top 46.99% (cells 314,577 um2 and macros, `make utilisation`) | r35, r38 |
 | Outline for 52% | 1.6:1, 40 um channels | site as built 949.92 x 1,813.14 um; die as built 4,039.20 x 2,524.62 um | r35 |
-| Port registers from the mean clock arrival | 0.5 ns with macros (1.2 ns in shift) | top 0.432 ns at the slow corner in func and standby (`_08748_/CLK` at 4.527 ns, mean 4.095 ns, 0 of 414 over), typical 0.396, fast 0.347, shift 0.730 ns; `clk_reg` 0.675 ns; site 0.453 ns | r35 |
-| Clock-pin slew at typical | 150 ps | top 94.0 ps; site 119.6 ps | r35 |
-| Slew, capacitance and fanout | the cells' limits | pass at both levels | r35 |
+| Port registers from the mean clock arrival | 0.5 ns with macros (1.2 ns in shift) | top 0.432 ns at the slow corner in func and standby (`_08748_/CLK` at 4.527 ns, mean 4.095 ns, 0 of 414 over), typical 0.396, fast 0.347, shift 0.730 ns; `clk_reg` 0.675 ns; site 0.428 ns | r35, r38 |
+| Clock-pin slew at typical | 150 ps | top 94.0 ps; site 116.3 ps | r35, r38 |
+| Slew, capacitance and fanout | the cells' limits | pass at both levels | r35, r38 |
 | Sustained vector rate (`bench_vector_rate_pct`) | 100% | 100%, RTL and synthesised netlists | bench, `+test=workload` |
 | Refill, miss to buffered line, no contention | at most 8 cycles | 6 (`REFILL_MAX`) | bench, this commit's RTL |
-| Planned cells (logic, no buffers) | 17,000 a site, 14,000 top | 18,983 site, 6,355 top (sign-off's counts on r35's synthesis) | r35 |
-| Mutants | 85% over all, control 70% | top 27 of 30 (90%), control 18 of 20 (survivors 18, 22, 23, 90, 92); site 100% of all, control 95% with the site's unit bench (85% by the top bench alone; survivor 107) | r35 |
-| Coverage, lines and branches | 90% | top 98.7% and 98.3%; site 99.64% and 99.62% (99.3% and 98.5% by the top bench alone) | r35 |
+| Planned cells (logic, no buffers) | 17,000 a site, 14,000 top | 18,983 site, 6,355 top (sign-off's counts) | r35, r38 |
+| Mutants | 85% over all, control 70% | top 27 of 30 (90%), control 18 of 20 (survivors 18, 22, 23, 90, 92); site 100% of all, control 95% with the site's unit bench (85% by the top bench alone; survivor 107) | r35, r38 |
+| Coverage, lines and branches | 90% | top 98.7% and 98.3%; site 99.64% and 99.62% (99.3% and 98.5% by the top bench alone) | r35, r38 |
 | Idle ratio | at most 15% | 8.53% (standard cells 10.62 mW idle against 124.5 mW under full load) | r35, `make idle-ratio` |
 | Scan | eight balanced chains a partition, 40 in all | shift simulation passes 40 of 40 chains (longest 589 flops, 717 cycles) | r35, `make scan-sim` |
 | Four-state standby simulation | no unknown top output or register; full rate after power-up | passes | r35, `make standby-sim` |
@@ -89,25 +87,26 @@ Closed:
 - `make handoff` on r35's final databases: HANDOFF PASS, 48 files, every damaged-input check failing as it must
   ([doc/integration.rst](doc/integration.rst)).
 - Release 1.1 (commit `d6db4a9`): SIGNOFF PASS at both levels, r29 and r30.
+- The site of the current flow: SIGNOFF PASS on r38, and its GDS passes `make antenna-gds` (one net stands at
+  200.4).
 
 Open:
 
 - No layout of the current flow is signed off at the top, and the antenna faults of r35's top are not yet shown
   mended on a final top GDS (see Status).
-- The site of the current flow (r37) fails sign-off's `electrical` on two outputs of its lower SRAM, 66.28 and
-  65.3 fF against 64 fF; r36, without the third ECO round, met it. Not traced; `signoff/pending` lists it.
-- The top's global route stage loses its slack after its first setup repair (r36: -0.73 ns there, -2.55 ns at the
-  end; without the memory-pin diodes +0.04 ns and -4.53 ns), each time on an `sg13g2_nand3_1` driving about 0.5 pF
-  into one of the `_100xx_` flops; r35 ended the stage at +0.05 ns. Where the slack goes (the hook's hold cells, the
-  antenna repair's jumpers and diodes, or the incremental routes between them) was not traced.
+- The top's global route stage was judged on r36's clock-tree database with a whole new route and a repair on it
+  (setup -0.078 ns, hold -0.280 ns on an SRAM BIST pin at the stage's end); r38's top is its first layout to the end.
 - Before the route's antenna rounds, r36's top had one net ending on a gate inside `u_bank1_col2` at 285.9 on
   Metal3, though that memory's pins had diodes; the rounds cleared it, and which pin it was was not found.
 - `signoff/pending` holds a `tool:` row for the antenna check, which cannot see inside the sites and SRAMs; the own
   check `make antenna-gds` stands in for it.
-- Flat timing (own check) fails on r35 on the kit's Liberty: func setup -0.092 ns on `_09996_/Q` to `_10028_/D` in
-  the top, where sign-off reads +0.022 ns on its copy of the Liberty; hold -0.020 ns (func) and -0.023 ns (shift) at
-  the fast corner on `scan_in[4]` to `_08748_/SCD`, an input path whose budget counts from the mean over the sites'
-  and the top's registers together, where sign-off counts from the top's. The partition ports meet.
+- Flat timing (own check) fails on r35: func setup -0.092 ns on `_09996_/Q` to `_10028_/D` in the top, where
+  sign-off reads +0.022 ns; hold -0.020 ns (func) and -0.023 ns (shift) at the fast corner on `scan_in[4]` to
+  `_08748_/SCD`. Flat timing's input budgets count from the mean clock arrival over all registers, which lay
+  0.210 ns before the top's own mean at the fast corner on r36's routed top, and the top's ECO now holds input paths
+  to their hold margin plus that gap. The setup difference is not the Liberty's (the kit's revision and sign-off's
+  copy differ by at most 4.2 ps in a cell delay) and was not traced, since r35's build was not kept. Neither has
+  been checked on a new layout yet.
 - The top's global route overflows before detailed routing (59 tracks on r35); the detailed router clears them.
   The ECO's reroutes work in the dense rows beside the pattern macros, where the cells it sizes up are legalised up
   to 240 um away. The second ECO round's detailed route took 21 rounds and 45 minutes on r35.
