@@ -119,3 +119,26 @@ registers 0.428 ns from the mean, clock-pin slew 116.3 ps, DRC clean, LVS matche
 
 ``make antenna-gds-seq_site`` on the site's GDS, one thread, beside the top's flow: **ANTENNA GDS PASS**, 0 nets
 failing; one stands at 200.4 on Metal4 (clock gate ``_32145_``, as in r36 and r37).
+
+Top, global route stage (commit ``91029fd``)
+--------------------------------------------
+
+.. code-block:: text
+
+   stage                 wall time and result
+   synthesis to tree     204 s
+   global route          5,160 s; 21 channel buffers; 3,060 edge diodes; first global route 165 tracks over after
+                         40 rounds (13 min); 621 buffers from repair_design; func setup +0.02 ns and hold +0.10 ns
+                         after the mode hold repairs; 139 hold cells buffered off long wires by the hook
+   hook's new route      setup -0.139 ns, hold -0.317 ns on it; after repair_design (55 buffers in 83 nets), setup
+                         and hold repair: setup +0.054 ns, hold -0.212 ns; 96 buffers on site outputs taken out
+                         again (nothing but its clamp may load a site output)
+   antenna repair        307 violations, then 30, 15, 3 and 1 over five rounds (361 jumpers, 198 diodes); the
+                         check after it reads 1 net over the ratio (left to the detailed route's rounds)
+   stage end             setup -0.62 ns (_08719_/Q to _10086_/D, weak gates on 0.08 to 0.11 pF: an sg13g2_inv_1 at
+                         0.72 ns and an sg13g2_nand4_1 at 1.44 ns of slew), hold -0.16 ns
+
+The stage ends far better than r36's (-2.55 ns) but not at the trial's -0.078 ns. Between the repaired reroute
+(+0.054 ns) and the stage's end lie the removal of the 96 site-output buffers, the incremental route and the antenna
+repair, which together cost 0.67 ns; they were not told apart (the trial's hook had taken out none). The detailed
+route started at 22:04.

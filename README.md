@@ -27,9 +27,10 @@ repeated here. The flow puts a diode beside each input pin of a site or SRAM tha
 - r38's site (stages at commit `2bdb7e2`, found current by `make signoff` at `91029fd`): **SIGNOFF PASS**, 30
   checks passed, setup +0.081 ns, hold +0.047 ns. The ECO now repairs slew and capacitance again after its setup
   repair, which in r37 had left an SRAM output at 66.28 fF against 64 fF.
-- The top's global route stage now ends with a whole new global route and one repair on it: on r36's clock-tree
-  database the stage then ended at setup -0.078 ns, against -2.553 ns before, since every incremental route in the
-  overflowed strips beside the memories had undone the repairs before it.
+- The top's global route stage now ends with a whole new global route and one repair on it, since every
+  incremental route in the overflowed strips beside the memories had undone the repairs before it: on r36's
+  clock-tree database the stage then ended at setup -0.078 ns, against -2.553 ns before, and r38's ended at
+  -0.62 ns (+0.054 ns after the repair on the new route), which its ECO rounds are to repair.
 - For flat timing, the top's ECO holds each `clk_vec` input path to its hold margin plus the gap between the top's
   mean clock arrival and the mean over all registers, which the site's views now allow it to work out (0.210 ns at
   the fast corner on r36's routed top).
@@ -94,8 +95,9 @@ Open:
 
 - No layout of the current flow is signed off at the top, and the antenna faults of r35's top are not yet shown
   mended on a final top GDS (see Status).
-- The top's global route stage was judged on r36's clock-tree database with a whole new route and a repair on it
-  (setup -0.078 ns, hold -0.280 ns on an SRAM BIST pin at the stage's end); r38's top is its first layout to the end.
+- The top's global route stage ends at setup -0.62 ns on r38 (+0.054 ns after its repair on the new route). The
+  removal of 96 buffers that the repair put on site outputs, the incremental route and the antenna repair come
+  between the two, and were not told apart.
 - Before the route's antenna rounds, r36's top had one net ending on a gate inside `u_bank1_col2` at 285.9 on
   Metal3, though that memory's pins had diodes; the rounds cleared it, and which pin it was was not found.
 - `signoff/pending` holds a `tool:` row for the antenna check, which cannot see inside the sites and SRAMs; the own
