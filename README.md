@@ -34,8 +34,8 @@ repeated here. The flow puts a diode beside each input pin of a site or SRAM tha
 - For flat timing, the top's ECO holds each `clk_vec` input path to its hold margin plus the gap between the top's
   mean clock arrival and the mean over all registers, which the site's views now allow it to work out (0.210 ns at
   the fast corner on r36's routed top).
-- r38's top flow had not reached its end when this commit was made, so its sign-off, GDS antenna check, flat timing
-  and hand-off are still to come.
+- r38's top was stopped in its detailed route, so its sign-off, GDS antenna check, flat timing and hand-off are
+  still to come; `make signoff` in the same build folder resumes it there.
 
 The last layouts signed off are r35's, both levels SIGNOFF PASS in func, standby and shift at all three corners
 ([runs/r35_release.rst](runs/r35_release.rst)), from the RTL of commit `c1ed16c` and the flow of commit `04e9110`;
