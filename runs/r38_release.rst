@@ -115,7 +115,9 @@ current by its content stamp (``site_flow`` 1 s).
 ``signoff run signoff/seq_site.toml -j 8`` on it (its own output folder): **SIGNOFF PASS**, 30 passed (frozen,
 rebuilt, levels and faults not applicable): setup +0.080815 ns, hold +0.04718 ns, electrical 28 of 28, cell area
 602,943 um2 (utilisation 53.45%), 20,884 synthesised cells, power 31.592 mW, IR drop 0.421% (5.05 mV), port
-registers 0.428 ns from the mean, clock-pin slew 116.3 ps, DRC clean, LVS matched.
+registers 0.428 ns from the mean, clock-pin slew 116.3 ps, DRC clean, LVS matched. The release's own ``signoff run
+signoff/seq_site.toml -j 8 --record``, beside the top's flow, gave the same verdict and figures (**SIGNOFF PASS**, 29
+passed, record not applicable since it writes the figures) and updated the site's rows of ``runs/signoff.csv``.
 
 ``make antenna-gds-seq_site`` on the site's GDS, one thread, beside the top's flow: **ANTENNA GDS PASS**, 0 nets
 failing; one stands at 200.4 on Metal4 (clock gate ``_32145_``, as in r36 and r37).

@@ -24,15 +24,15 @@ seq_site,bench_refill_max_cycles,6
 seq_site,bench_vector_rate_pct,100
 seq_site,bench_workload_end_ns,60446.7
 seq_site,bench_workload_start_ns,23891.3
-seq_site,cell_area_um2,600441
+seq_site,cell_area_um2,602943
 seq_site,core_area_um2,1.6919e+06
 seq_site,die_area_um2,1.72234e+06
 seq_site,excepted_endpoints,0
 seq_site,exceptions,4
-seq_site,hold_slack_ns,0.069665
+seq_site,hold_slack_ns,0.04718
 seq_site,period_ns,8.574
-seq_site,power_mw,31.3183
-seq_site,setup_slack_ns,0.070574
+seq_site,power_mw,31.592
+seq_site,setup_slack_ns,0.080815
 seq_site,synth_cells,20884
 seq_site,timed_endpoints,31947
-seq_site,wire_length_um,2.02881e+06
+seq_site,wire_length_um,2.03611e+06
