@@ -143,6 +143,6 @@ Top, global route stage (commit ``91029fd``)
 The stage ends far better than r36's (-2.55 ns) but not at the trial's -0.078 ns. Between the repaired reroute
 (+0.054 ns) and the stage's end lie the removal of the 96 site-output buffers, the incremental route and the antenna
 repair, which together cost 0.67 ns; they were not told apart (the trial's hook had taken out none). The detailed
-route started at 22:04 and was stopped at 23:05 with the session, in its ninth round (486 violations left
+route started at 22:04 and was stopped at 23:02 with the session, in its ninth round (486 violations left
 after the eighth); it ran on one core from the sixth round on. The top's flow resumes at its detailed route in the
 same build folder, since every earlier stage is current by its stamp.
